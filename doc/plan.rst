@@ -1,0 +1,419 @@
+.. ============================================================================
+.. plan.rst
+.. Triplet fit processor specification and plan
+.. ============================================================================
+
+=====================================================
+Bujum-TFP triplet fit processor: specification
+=====================================================
+
+1 Design
+========
+
+The triplet fit processor (TFP) fits hit triplets of one tracker sector with a
+multiple-scattering helix model and links them into four-hit tracks. The hits
+of a frame are binned by layer and azimuth into SRAM. Every triplet of the
+search window is enumerated exactly once and fitted by one of ``N_TILES``
+identical fit tiles, each of which accepts one triplet a cycle. The linker
+joins a layer 1-2-3 triplet to a layer 2-3-4 triplet that shares hits 2 and 3
+when their curvatures agree within the curvature window.
+
+The block has two levels. ``tfp_tile`` is hardened once and placed
+``N_TILES`` times. ``tfp_top`` holds the hit writer, eight SRAMs, the
+enumerator, the issue pipeline, the linker, the configuration registers and
+the archive bus pipeline. ``N_TILES`` is 12 (three groups of four tiles).
+
+2 Clocks, resets and modes
+==========================
+
+The clocks are listed below.
+
+======== ======== ================= ============ ==================================
+Clock    Port     Functional period Shift period Domain
+======== ======== ================= ============ ==================================
+clk      clk      1.0 ns            10 ns        everything except configuration
+axi_clk  axi_clk  2.0 ns            10 ns        AXI4-Lite slave and its registers
+======== ======== ================= ============ ==================================
+
+``axi_clk`` is ``clk`` divided by two in the chip's clock unit and arrives
+edge-aligned with every second rising edge of ``clk``. The two clocks are
+related, so every transfer between them is a timed path and no synchronizer
+is used for data.
+
+Each domain has an active-low reset, ``rst_n`` for ``clk`` and ``axi_rst_n``
+for ``axi_clk``. Each is asserted asynchronously at its pin, passes a
+two-stage reset synchronizer (``tfp_sync``) and is used synchronously inside.
+``test_mode`` selects the raw pin in place of the synchronizer output. Every
+ready and every outgoing valid of a port is masked by its domain's
+synchronized reset.
+
+The table below gives what each reset alone does.
+
+=========== ================================================ ===============================================
+Reset       Clears                                           Leaves unchanged
+=========== ================================================ ===============================================
+rst_n       hit writer, bin counts, buffer states, frame     staging and committed configuration registers,
+            counter, configuration snapshots, enumerator,    archive pipeline
+            issue pipeline, tile valid bits, linker, track
+            FIFO
+axi_rst_n   AXI4-Lite channel state, staging and committed   snapshots already taken, every ``clk`` register
+            configuration registers (to their reset values)
+=========== ================================================ ===============================================
+
+A frame whose start word is accepted while ``axi_rst_n`` is in effect takes
+the reset values of the committed configuration.
+
+The minimum reset length is four cycles of the reset's own clock: two cycles
+to pass the synchronizer and two cycles of internal reset, which clear every
+valid bit, pointer and handshake register (all of them have a synchronous
+reset). ``rst_n`` therefore must be held low for at least 4 ns and
+``axi_rst_n`` for at least 8 ns.
+
+There are two modes, ``func`` and ``shift``. In ``shift`` both clocks run at
+100 MHz from their pins, ``scan_en`` is high and drives the test enable of
+every clock gate, and ``test_mode`` is high. Scan chains never mix the two
+clock domains.
+
+3 Data formats
+==============
+
+3.1 Hit
+-------
+
+A hit is 64 bits. Two hits travel in one 128-bit word on the hit port, the
+first in bits 63:0.
+
+======= ======= =======================================================
+Bits    Field   Meaning
+======= ======= =======================================================
+15:0    x       signed, 4 um a count
+31:16   y       signed, 4 um a count
+47:32   z       signed, 4 um a count
+63:48   tag     layer and bin, see below
+======= ======= =======================================================
+
+The 16-bit tag occupies bits 63:48. Its fields are given below.
+
+========= ======== ==========================================================
+Tag bits  Field    Meaning
+========= ======== ==========================================================
+15:13     layer    0: empty slot, 1 to 4: layer 1 to 4, 5 to 7: invalid
+12:8      bin      azimuthal bin, 0 to 31
+7:0       reserved must be zero
+========= ======== ==========================================================
+
+An empty slot (layer code 0) is neither stored nor counted. A hit whose layer
+code is 5 to 7, whose reserved bits are not zero, whose bin already holds 16
+hits, or whose index exceeds 4095 is dropped and counted as a hit drop.
+
+A hit's index is its slot position in its frame: ``2 * beat + slot``, where
+``beat`` counts the accepted words of the frame from 0 and ``slot`` is 0 for
+bits 63:0 and 1 for bits 127:64. Empty and dropped slots advance the index.
+
+3.2 Stored hit and doublet
+--------------------------
+
+A binned hit is stored as 64 bits: ``{4'b0, index[11:0], z, y, x}``. A hit on
+the internal buses is the low 60 bits of that word. A doublet is two such
+hits, ``{h3[59:0], h2[59:0]}``, 120 bits.
+
+3.3 Track word
+--------------
+
+Tracks leave on ``trk_data`` with ``trk_eof`` low.
+
+========= ============ =====================================================
+Bits      Field        Meaning
+========= ============ =====================================================
+11:0      index1       layer-1 hit (outer hit of the 1-2-3 triplet)
+23:12     index2       layer-2 hit
+35:24     index3       layer-3 hit
+47:36     index4       layer-4 hit (outer hit of the 2-3-4 triplet)
+65:48     curvature    signed, see section 4.6
+81:66     chi2         unsigned, see section 4.6
+89:82     frame        frame number
+127:90    --           zero
+========= ============ =====================================================
+
+3.4 Trailer word
+----------------
+
+Every frame ends with one trailer word, ``trk_eof`` high, after all its
+tracks.
+
+========= ============== ====================================================
+Bits      Field          Meaning
+========= ============== ====================================================
+23:0      fitted         triplets fitted in the frame
+47:24     passed         triplets that passed the chi-square cut
+63:48     tracks         tracks sent, saturating
+79:64     pair_drops     passing results dropped by the pairing rule, saturating
+95:80     hit_drops      hits dropped by the hit writer, saturating
+103:96    frame          frame number
+111:104   malformed      framing faults charged to the frame, saturating
+127:112   --             zero
+========= ============== ====================================================
+
+4 Fit arithmetic
+================
+
+This section defines the tile's result bit for bit. All values are integers.
+``rnd(v, n)`` divides ``v`` by ``2**n`` and rounds to the nearest integer,
+ties away from zero (``rnd(v, 0) = v``). ``trunc(v, n)`` is ``floor(v / 2**n)``.
+``sat(v, w)`` clamps ``v`` to the signed ``w``-bit range and ``usat(v, w)``
+to ``[0, 2**w - 1]``.
+
+4.1 Hit order
+-------------
+
+A triplet is the outer hit ``o`` and the doublet ``(h2, h3)``. The kind is 0
+for a layer-1 outer hit and 1 for a layer-4 outer hit. The fit uses the hits
+``(A, B, C)``: ``(o, h2, h3)`` for kind 0 and ``(h2, h3, o)`` for kind 1.
+
+4.2 Chords
+----------
+
+::
+
+    dx1 = xB - xA    dy1 = yB - yA    dz1 = zB - zA
+    dx2 = xC - xB    dy2 = yC - yB    dz2 = zC - zB
+    dx3 = xC - xA    dy3 = yC - yA
+    s1 = dx1*dx1 + dy1*dy1            (34 bits unsigned)
+    s2 = dx2*dx2 + dy2*dy2
+    s3 = dx3*dx3 + dy3*dy3
+    c  = dx1*dy2 - dy1*dx2            (35 bits signed)
+
+4.3 Reciprocal square root
+--------------------------
+
+``r = rsqrt(s)`` approximates ``2**28 / sqrt(s)`` as an 18-bit unsigned
+value. The seed table ``T`` has 256 entries of 18 bits::
+
+    for i in 0..255:
+        j = i mod 128
+        m = (1 + (j + 0.5) / 128) * (2 if i >= 128 else 1)
+        T[i] = round_half_up(2**17 / sqrt(m))
+
+For ``s = 0`` the result is ``2**18 - 1``. Otherwise::
+
+    p  = floor(log2(s))                  position of the leading one, 0..33
+    e  = p - (p mod 2)                   even exponent
+    h  = e / 2
+    u  = s * 2**(16 - e)    if e <= 16   (exact)
+    u  = trunc(s, e - 16)   if e > 16    u lies in [2**16, 2**18)
+    i  = (p mod 2) * 128 + (trunc(u, 9 + (p mod 2)) mod 128)
+    y  = T[i]
+    two Newton-Raphson steps:
+        a  = trunc(y * y, 17)
+        b  = trunc(u * a, 16)
+        d  = max(3 * 2**17 - b, 0)
+        y  = usat(trunc(y * d, 18), 18)
+    r  = usat(y * 2**(11 - h), 18)       if h <= 11
+    r  = usat(rnd(y, h - 11), 18)        if h > 11
+
+``r`` saturates for chords shorter than 1,024 counts (4.1 mm).
+
+4.4 Curvature
+-------------
+
+::
+
+    r1 = rsqrt(s1)    r2 = rsqrt(s2)    r3 = rsqrt(s3)
+    p1    = sat(rnd(c * r1, 28), 20)          chord 2 length times the turn sine, counts
+    phi   = sat(rnd(p1 * r2, 8), 22)          turn sine, 2**-20 a count
+    kappa = sat(rnd(phi * r3, 19), 18)        curvature, 2**-28 per count of 4 um
+
+``kappa`` is ``2 * c / (L1 * L2 * L3)``, the curvature of the circle through
+the three hits in the transverse plane, positive for a counter-clockwise turn.
+
+4.5 Kink angles
+---------------
+
+The transverse kink is the turn of the chord direction at the middle hit,
+``phi`` above. The longitudinal kink is the change of the dip slope::
+
+    t1    = sat(rnd(dz1 * r1, 8), 24)          dip slope of chord 1, 2**-20
+    t2    = sat(rnd(dz2 * r2, 8), 24)
+    theta = sat(t2 - t1, 22)                  2**-20
+    phi16   = sat(rnd(phi, 4), 16)            2**-16
+    theta16 = sat(rnd(theta, 4), 16)
+
+4.6 Chi-square and cut
+----------------------
+
+The configuration gives, for each kind, a transverse weight ``w_phi`` and a
+longitudinal weight ``w_theta`` (16 bits unsigned, 16 rad**-2 a count) and
+one cut ``chi2_cut`` (16 bits unsigned)::
+
+    chi2 = usat(rnd(w_phi[kind] * phi16**2 + w_theta[kind] * theta16**2, 24), 16)
+    pass = chi2 <= chi2_cut
+
+``chi2`` is in units of 1/16. The tile reports ``kappa`` and ``chi2`` of every
+fitted triplet, and its pass bit.
+
+A track joins a passing 1-2-3 result ``a`` and a passing 2-3-4 result ``b``
+of one doublet when ``|kappa_a - kappa_b| <= curv_window``. Its fields are::
+
+    curvature = sat(rnd(kappa_a + kappa_b, 1), 18)
+    chi2      = usat(chi2_a + chi2_b, 16)
+
+5 Internal interfaces
+=====================
+
+5.1 Tile ports
+--------------
+
+The tile's ports are listed below. ``tfp_tile`` uses ``clk`` only.
+
+================== ===== ====== ==========================================================
+Port               Dir   Bits   Meaning
+================== ===== ====== ==========================================================
+clk                in    1      core clock
+rst_n              in    1      synchronized reset from the top, active low, synchronous
+scan_en            in    1      scan shift enable, clock gate test enable
+scan_in            in    4      scan chain inputs
+scan_out           out   4      scan chain outputs (driven once chains are stitched)
+hold               in    1      the group's hold
+iss_valid          in    1      an outer hit is issued
+iss_kind           in    1      0: layer-1 outer hit, 1: layer-4 outer hit
+iss_first          in    1      first outer hit of a round: swap the doublet registers
+iss_last           in    1      last outer hit of a round
+iss_frame_end      in    1      frame-end marker, with ``iss_valid`` low
+iss_bank           in    1      configuration bank of the frame
+iss_hit            in    60     outer hit, stored-hit format
+dbl_a_data         in    120    doublet load bus A
+dbl_a_load         in    1      load bus A into the second doublet register
+dbl_b_data         in    120    doublet load bus B
+dbl_b_load         in    1      load bus B into the second doublet register
+cfg_valid          in    1      configuration load
+cfg_bank           in    1      bank written
+cfg_addr           in    3      0 w_phi kind 0, 1 w_theta kind 0, 2 w_phi kind 1,
+                                3 w_theta kind 1, 4 chi2_cut
+cfg_data           in    16     value
+res_valid          out   1      a fitted triplet's result
+res_pass           out   1      it passed the cut
+res_kind           out   1      its kind
+res_bank           out   1      its bank
+res_last           out   1      result slot of the last outer hit of a round
+res_frame_end      out   1      frame-end marker
+res_outer_index    out   12     outer hit index
+res_h2_index       out   12     doublet's layer-2 hit index
+res_h3_index       out   12     doublet's layer-3 hit index
+res_curv           out   18     kappa
+res_chi2           out   16     chi2
+================== ===== ====== ==========================================================
+
+The tile has a current and a second doublet register. A load strobe writes
+the second register and sets its valid bit. On an ``iss_first`` slot the
+second register moves into the current one, its valid bit included, and the
+second register's valid bit clears. A triplet is fitted when ``iss_valid`` is
+high and the current doublet is valid. ``res_valid``, ``res_last`` and
+``res_frame_end`` are one-cycle strobes in the cycle after the output register
+loaded them, so no result is seen twice. ``res_last`` and ``res_frame_end``
+are sent even when the tile had no doublet.
+
+``hold`` freezes the input register and every pipeline stage on the edge at
+which it is high. The load buses, the second doublet register and the
+configuration banks ignore ``hold``. The latency from the input register to
+the output register is fixed at ``TILE_LATENCY`` cycles (at most 36), with
+hold cycles not counted.
+
+5.2 Groups, issue and hold
+--------------------------
+
+Tile ``t`` belongs to group ``t / 4``. Each group has its own issue bus
+(``iss_*`` above), registered at the enumerator's output, once in
+``tfp_issue_pipe`` in the middle of the array, and at the tile's input
+register. The doublet load buses and the configuration load bus pass the same
+register stages and ignore ``hold``.
+
+The linker drives ``hold[g]`` from a register. The enumerator's group stream
+``g``, the group's issue pipeline registers and its four tiles all stop on the
+edge at which ``hold[g]`` is high. The enumerator reloads a tile's second
+doublet register only after that tile's swap has taken place, so a doublet is
+never overwritten or lost while the group is held.
+
+5.3 Frames, buffers and banks
+-----------------------------
+
+Frame ``n`` is written into SRAM buffer ``n mod 2`` and uses configuration bank
+``n mod 2`` in the tiles and the linker. The hit writer takes a snapshot of
+the committed configuration into the buffer's snapshot register when the
+frame's start word is accepted. A buffer is handed to the enumerator when its
+frame's last word is accepted and its write queues have drained, and is
+returned when the frame's last triplet has been issued. The enumerator starts
+a frame only when its buffer is complete and the bank it needs has been
+released by the linker, that is, once the frame two earlier has sent its
+trailer. It then loads the bank from the buffer's snapshot over the
+configuration load bus (five tile words and the linker's window and frame
+information) before the frame's first triplet.
+
+The search window of anchor bin ``b`` is bins ``b-1`` to ``b+1`` clipped to 0
+to 31. A group takes the next anchor whose doublet count and outer-hit count
+are both non-zero. Its four tiles take the anchor's doublets in rounds of
+four, ordered by layer-2 slot, then layer-3 bin, then layer-3 slot. During a
+round every layer-1 hit of the window is issued (kind 0), then every layer-4
+hit (kind 1), each in bin and slot order. A group that has no anchor left in
+its frame sends ``iss_frame_end`` and goes on to the next frame.
+
+5.4 Linker
+----------
+
+Each link lane takes its tile's results. For each round (one doublet) the
+first four passing kind-0 results in stream order are stored; each of the
+first four passing kind-1 results is compared with every stored entry, and
+each match whose curvatures differ by at most ``curv_window`` becomes a track,
+in entry order. Further passing results of either kind in the round are
+dropped and counted in ``pair_drops``. Tracks of one frame may leave in any
+order; every track of frame ``n`` leaves before frame ``n``'s trailer, and the
+trailer before any track of frame ``n+1``.
+
+6 Throughput
+============
+
+The design occupancy is a Poisson mean of 3 hits per bin per layer, the
+sector's expected occupancy at the design luminosity. At that occupancy an
+anchor has on average 3 layer-2 hits, 9 layer-3 hits in its window (27
+doublets, seven rounds) and 18 outer hits a round. The model's anchor
+scheduler, with no SRAM port conflicts, gives the rate against which the
+workload run is compared.
+
+7 Unit connections
+==================
+
+The signals between the units of ``tfp_top`` are listed below. ``G`` is the
+number of groups and ``T`` is ``N_TILES``. SRAM ``k`` holds layer ``k / 2 + 1``
+of buffer ``k mod 2``. Bin counts are packed as ``occ[(layer * 32 + bin) * 5
++: 5]`` with layer 0 to 3 for layers 1 to 4. A snapshot is packed as
+``{curv_window[17:0], chi2_cut, w_theta_234, w_phi_234, w_theta_123,
+w_phi_123}`` (98 bits, ``w_phi_123`` in bits 15:0) and frame information as
+``{malformed[7:0], hit_drops[15:0], frame[7:0]}`` (32 bits).
+
+=================================== ========================= ========================= ===========================================================
+Signal                              From                      To                        Meaning
+=================================== ========================= ========================= ===========================================================
+frame_ready[1:0]                    tfp_hit_writer            tfp_enumerator, top mux   buffer holds a complete frame (level)
+frame_release[1:0]                  tfp_enumerator            tfp_hit_writer            last triplet of the buffer's frame issued (pulse)
+occ_0, occ_1 [639:0]                tfp_hit_writer            tfp_enumerator            bin counts of buffer 0 and 1
+frame_info_0, frame_info_1 [31:0]   tfp_hit_writer            tfp_enumerator            frame information of buffer 0 and 1
+snap_take[1:0]                      tfp_hit_writer            tfp_config                take the committed set into buffer's snapshot (pulse)
+frames_accepted[15:0]               tfp_hit_writer            tfp_config                FRAMES register
+snap_0, snap_1 [97:0]               tfp_config                tfp_enumerator            snapshot of buffer 0 and 1
+wr_buf                              tfp_hit_writer            top mux                   buffer that the writer owns
+wr_ce, wr_we [3:0]                  tfp_hit_writer            top mux                   writer port of each layer
+wr_addr [31:0], wr_wdata [511:0]    tfp_hit_writer            top mux                   8 and 128 bits a layer
+rd_ce [7:0], rd_addr [63:0]         tfp_enumerator            top mux                   enumerator port of each SRAM
+sram_rdata [1023:0]                 SRAMs                     both                      128 bits an SRAM
+iss_* (per group)                   tfp_enumerator            tfp_issue_pipe            group issue buses, registered
+dbl_a_*, dbl_b_*, cfg_*             tfp_enumerator            tfp_issue_pipe            load buses, registered
+lnk_cfg_valid, lnk_cfg_bank         tfp_enumerator            tfp_linker                linker bank load
+lnk_cfg_window[17:0]                tfp_enumerator            tfp_linker
+lnk_cfg_info[31:0]                  tfp_enumerator            tfp_linker
+hold[G-1:0]                         tfp_linker                enumerator, pipe, tiles   group hold, from a register
+bank_free[1:0]                      tfp_linker                tfp_enumerator            the bank's frame sent its trailer (pulse)
+res_* (per tile)                    tfp_tile                  tfp_linker                tile results
+=================================== ========================= ========================= ===========================================================
+
+The top multiplexes each SRAM: the enumerator's port while ``frame_ready`` of
+its buffer is high, the writer's port of its layer while ``wr_buf`` names its
+buffer, and idle otherwise.
