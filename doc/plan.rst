@@ -109,6 +109,9 @@ hits, or whose index exceeds 4095 is dropped and counted as a hit drop.
 A hit's index is its slot position in its frame: ``2 * beat + slot``, where
 ``beat`` counts the accepted words of the frame from 0 and ``slot`` is 0 for
 bits 63:0 and 1 for bits 127:64. Empty and dropped slots advance the index.
+The count does not wrap, so in a frame of more than 2048 words every hit from
+word 2048 on is dropped. The hits of a bin keep their arrival order, slot 0 of
+a word before slot 1, and this order is the slot order of section 5.3.
 
 3.2 Stored hit and doublet
 --------------------------
@@ -153,6 +156,25 @@ Bits      Field          Meaning
 111:104   malformed      framing faults charged to the frame, saturating
 127:112   --             zero
 ========= ============== ====================================================
+
+3.5 Frames
+----------
+
+A frame starts with the word on which ``hit_sof`` is high and ends with the
+word on which ``hit_eof`` is high, which may be the same word. Frames are
+numbered in the order of their start words, from 0 after ``rst_n`` and modulo
+256. The hit writer handles framing faults as shown below.
+
+=========================== ================================================================
+Fault                       Handling
+=========================== ================================================================
+start word in an open frame the open frame ends before this word and is charged one malformed
+                            count, then the word starts the next frame
+word outside a frame        the word is dropped and one malformed count is charged to the
+                            next frame that starts, whatever its ``hit_eof``
+=========================== ================================================================
+
+A frame ended by a start word is processed like any other.
 
 4 Fit arithmetic
 ================
@@ -377,6 +399,31 @@ anchor has on average 3 layer-2 hits, 9 layer-3 hits in its window (27
 doublets, seven rounds) and 18 outer hits a round. The model's anchor
 scheduler, with no SRAM port conflicts, gives the rate against which the
 workload run is compared.
+
+The scheduler gives each free group the next anchor with work, in frame
+order and across frame boundaries. A round lasts one cycle per outer hit of
+its window, whatever the number of doublets in it, so the only loss is the
+idle tiles of an anchor's last round. Occupancy must be Poisson for this
+figure because a uniform occupancy of 2, 4 or 6 fills every round and hides
+the loss. At lower occupancy most anchors have fewer than four doublets, and
+the rate falls. The table below gives the rates from
+``python3 model/tfp_model.py rate`` and the same with ``--tiles 16`` (2000
+frames a row, seed 1), in fitted triplets a cycle, which is G fits/s at
+1.0 GHz.
+
+=================== ================ ================
+Occupancy (mean)    12 tiles         16 tiles
+=================== ================ ================
+3 (design)          11.56            15.41
+2                   11.05            14.73
+1                   9.31             12.41
+=================== ================ ================
+
+The workload run measures the sustained rate at the ports. It streams
+frames back to back with ``trk_ready`` high and divides the triplets fitted
+in frames 2 to N, from their trailers, by the time between the trailers of
+frame 1 and frame N. This leaves out the first frame's writing and the
+pipeline's fill and drain, which a sustained rate does not contain.
 
 7 Unit connections
 ==================
