@@ -60,8 +60,13 @@ axi_rst_n   AXI4-Lite channel state, staging and committed   snapshots already t
             configuration registers (to their reset values)
 =========== ================================================ ===============================================
 
-A frame whose start word is accepted while ``axi_rst_n`` is in effect takes
-the reset values of the committed configuration.
+A synchronized reset is asserted from the second rising edge of its clock
+after the pin falls, and the domain's registers take their reset values on
+the third. Release follows the same two-edge delay. A core reset discards
+the frames in the hit writer, the buffers and the pipeline, and frame numbers
+restart at 0. An AXI4-Lite transfer in progress when ``axi_rst_n`` is
+asserted is dropped without a response. A frame whose start word is accepted
+while the committed registers hold their reset values takes those values.
 
 The minimum reset length is four cycles of the reset's own clock: two cycles
 to pass the synchronizer and two cycles of internal reset, which clear every
@@ -109,6 +114,30 @@ hits, or whose index exceeds 4095 is dropped and counted as a hit drop.
 A hit's index is its slot position in its frame: ``2 * beat + slot``, where
 ``beat`` counts the accepted words of the frame from 0 and ``slot`` is 0 for
 bits 63:0 and 1 for bits 127:64. Empty and dropped slots advance the index.
+
+A frame runs from an accepted start word (``hit_sof``) to the next accepted
+end word (``hit_eof``), and a word with both markers is a frame of one word.
+Frames are numbered in the order of their start words from 0 after
+``rst_n``, and the frame field of a word is that number modulo 256. A bin
+takes at most 16 hits a frame, in the order of their indexes.
+
+Framing faults are handled as listed below. Each dropped word adds one to
+the ``malformed`` count of a frame, which saturates at 255. Dropped words
+store no hit and do not count as hit drops.
+
+=================================== ============================================ =================================
+Word accepted                       Outcome                                      Charged to
+=================================== ============================================ =================================
+start word while a frame is open    the open frame ends after its previous word; the ended frame, one count, and
+                                    the start word is dropped                    the next frame, one count
+any other word while no frame is    dropped                                      the next frame
+open, an end word included
+=================================== ============================================ =================================
+
+A start word inside an open frame cannot open the next frame, because that
+frame's buffer and snapshot may still be in use (section 5.3). The words
+up to the next start word are therefore dropped as well, and a frame is
+lost without a trailer.
 The count does not wrap, so in a frame of more than 2048 words every hit from
 word 2048 on is dropped. The hits of a bin keep their arrival order, slot 0 of
 a word before slot 1, and this order is the slot order of section 5.3.
@@ -340,6 +369,46 @@ configuration banks ignore ``hold``. The latency from the input register to
 the output register is fixed at ``TILE_LATENCY`` cycles (at most 36), with
 hold cycles not counted.
 
+5.1.1 Tile pipeline
+~~~~~~~~~~~~~~~~~~~
+
+``TILE_LATENCY`` is 21. A slot that the input register takes at edge ``e``
+is loaded into the output register at edge ``e + 21`` when no hold
+intervenes, and its strobes are high in the cycle after that edge. The input
+register is stage 0 and the output register stage 21. No stage holds two
+dependent multiplies. The products of sections 4.4 and 4.5 are formed as two
+partial products of the halves of one factor, which the next stage adds,
+rounds and saturates.
+
+The steps of the longest chain, from the input register to the output
+register, are listed below.
+
+=============================================================================== ======== ======
+Step                                                                            Stages   Cycles
+=============================================================================== ======== ======
+Chord differences                                                               1        1
+Chord products, then squared lengths and cross product                          2 to 3   2
+Reciprocal square roots: normalize, seed, two Newton-Raphson steps, denormalize 4 to 12  9
+``p1``                                                                          13 to 14 2
+``phi``                                                                         15 to 16 2
+``phi16``                                                                       17       1
+Squared angles and weights of the kind and bank                                 18       1
+Weighted terms, then sum and rounding                                           19 to 20 2
+Output register: ``chi2`` saturation and cut                                    21       1
+Total                                                                                    21
+=============================================================================== ======== ======
+
+``kappa`` is formed in stages 17 and 18, and ``t1``, ``t2``, ``theta`` and
+``theta16`` in stages 13 to 16, beside that chain. The weights are read at
+stage 18 and the cut at stage 21, both from the bank of the slot.
+
+The following tile behaviour is not fixed by the ports alone. When
+``dbl_a_load`` and ``dbl_b_load`` are high in one cycle, bus A is loaded. An
+``iss_first`` slot swaps the doublet registers whether or not ``iss_valid``
+is high. A marker slot without a fit carries its ``iss_kind``, ``iss_bank``
+and outer hit index to the result ports. A configuration load with
+``cfg_addr`` 5 to 7 changes nothing.
+
 5.2 Groups, issue and hold
 --------------------------
 
@@ -358,15 +427,32 @@ never overwritten or lost while the group is held.
 5.3 Frames, buffers and banks
 -----------------------------
 
-Frame ``n`` is written into SRAM buffer ``n mod 2`` and uses configuration bank
-``n mod 2`` in the tiles and the linker. The hit writer takes a snapshot of
-the committed configuration into the buffer's snapshot register when the
-frame's start word is accepted. A buffer is handed to the enumerator when its
-frame's last word is accepted and its write queues have drained, and is
-returned when the frame's last triplet has been issued. The enumerator starts
-a frame only when its buffer is complete and the bank it needs has been
-released by the linker, that is, once the frame two earlier has sent its
-trailer. It then loads the bank from the buffer's snapshot over the
+Frame ``n`` is written into SRAM buffer ``n mod 2`` and uses configuration
+bank ``n mod 2`` in the tiles and the linker. A start word is accepted only
+while its buffer is free, that is, unused since ``rst_n`` or returned by the
+enumerator. Between frames ``hit_ready`` therefore stays low until the
+enumerator has returned the buffer of frame ``n-2``, which frame ``n`` needs.
+Inside a frame ``hit_ready`` falls only when the hit writer's input buffer of
+two words can fill, which happens while a layer's write queue (four entries)
+lacks room or the previous frame's queues are still draining.
+
+On the ``clk`` edge after the start word is accepted, the buffer's snapshot
+register is loaded from the committed registers. A frame therefore uses every
+COMMIT applied on or before the edge that accepts its start word, and a COMMIT
+is applied on the ``axi_clk`` edge at which ``s_axi_bvalid`` rises for it.
+
+A hit is written by read-modify-write when it goes into the upper half of a
+word, because the macro has no write mask. The first hit of a word writes the
+whole word with the upper half zero. A buffer is handed to the enumerator
+(``frame_ready`` rises) once its frame's last word has been binned and every
+write queue is empty. It is returned by a one-cycle ``frame_release`` when the
+frame's last triplet has been issued, which also clears its bin counts. While
+``frame_ready`` is high, the buffer's bin counts, frame information and
+snapshot do not change.
+
+The enumerator starts a frame only when its buffer is complete and the bank it
+needs has been released by the linker, that is, once the frame two earlier has
+sent its trailer. It then loads the bank from the buffer's snapshot over the
 configuration load bus (five tile words and the linker's window and frame
 information) before the frame's first triplet.
 
