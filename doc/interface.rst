@@ -87,3 +87,75 @@ Address  Name           Access Reset         Meaning
 Unused bits read as zero. ``s_axi_wstrb`` selects the bytes written. A write
 to a read-only or unmapped address, and a read of an unmapped or write-only
 address, has no effect and answers SLVERR; such a read returns zero.
+Address bits 1:0 are ignored, and write data above a register's width are
+dropped. Writing ``COMMIT`` with bit 0 clear, or with ``s_axi_wstrb[0]``
+clear, answers OKAY and has no effect. ``FRAMES`` counts the start words
+accepted at the hit port and wraps at 65,536.
+
+3 Transfer timing
+=================
+
+The hit port and the track port follow the valid and ready rules of AXI4-Stream:
+a word moves on a ``clk`` edge at which both are high, and a valid word is held
+until it moves. ``hit_ready`` comes from a register and does not depend on
+``hit_valid``.
+
+The AXI4-Lite slave holds one write address and one write data beat, taken in
+either order or on one edge. A write is applied on the first ``axi_clk`` edge
+after both halves are held and the previous write response has been taken, and
+``s_axi_bvalid`` rises on that edge. A read address is taken while no read
+response is waiting. ``s_axi_rdata`` carries the register values as they stood
+before the edge that took the address, and ``s_axi_rvalid`` rises on that edge.
+
+4 Where requests meet
+=====================
+
+The outcome of each case in which requests meet on one resource is given
+below. Frame rules are those of the specification, section 3.1.
+
+=================================== ===========================================================
+Case                                Outcome
+=================================== ===========================================================
+AXI4-Lite read and write taken on   The read returns the value before the write, because the
+one edge                            write is applied one edge later. A read taken on the edge
+                                    that applies the write also returns the old value. A read
+                                    taken after the edge at which ``s_axi_bvalid`` rises
+                                    returns the new value.
+Staging write during a frame        No frame is affected until the next COMMIT.
+COMMIT during a frame               Frames whose start word is accepted on or after the ``clk``
+                                    edge that applies the COMMIT use the new set. Frames
+                                    already started, and those in the enumerator, tiles and
+                                    linker, keep their snapshot.
+Start word on the edge that         The frame uses the new set.
+applies a COMMIT
+Both hit buffers full               Between frames ``hit_ready`` stays low until the
+                                    enumerator returns the buffer that the next frame needs.
+                                    Words of an open frame are still accepted, because its
+                                    buffer is already claimed.
+Write queue of a layer full         ``hit_ready`` falls once the two-word input buffer can
+                                    fill, and rises when the queue drains. No hit is lost.
+Full bin                            The 17th and later hits of a bin in one frame are dropped
+                                    and counted in ``hit_drops``. Their indexes stay used.
+Pairing-buffer overflow             Passing results beyond the four entries of a doublet are
+                                    dropped and counted in ``pair_drops`` of the trailer
+                                    (specification, section 5.4).
+``trk_ready`` low for a long time   ``trk_valid`` holds its word. The linker queues fill and
+                                    hold the tile groups, the enumerator stops and returns no
+                                    buffer, and ``hit_ready`` falls at the next frame
+                                    boundary. No track, result or hit is lost, and the
+                                    archive bus and the AXI4-Lite slave keep working.
+Start word inside an open frame     The open frame ends and gets one ``malformed`` count. The
+                                    start word and the words up to the next start word are
+                                    dropped and charged to the next frame.
+Word outside a frame                Dropped and charged to the next frame's ``malformed``
+                                    count, an end word included.
+``rst_n`` during a hit transfer     ``hit_ready`` is low from the second ``clk`` edge after
+                                    ``rst_n`` falls. Words accepted up to that edge are
+                                    discarded with their frame. ``trk_valid`` falls on the same
+                                    edge.
+``axi_rst_n`` during a transfer     Every AXI4-Lite ready and valid is low from the second
+                                    ``axi_clk`` edge after ``axi_rst_n`` falls. A held write
+                                    is not applied and its response is not sent. Frames
+                                    already started keep their snapshot.
+Archive word during ``rst_n``       Passes unchanged, two cycles after input.
+=================================== ===========================================================

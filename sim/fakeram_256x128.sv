@@ -1,0 +1,30 @@
+// ============================================================================
+// fakeram_256x128.sv
+// Simulation model of the 256x128 SRAM macro
+// ============================================================================
+
+module fakeram_256x128 (
+    output logic [127:0] rd_out,
+    input  logic [7:0]   addr_in,
+    input  logic         we_in,
+    input  logic [127:0] wd_in,
+    input  logic         clk,
+    input  logic         ce_in
+);
+
+    logic [127:0] memory [0:255];
+
+    // Whole-word write. A read returns the word in the next cycle, and
+    // rd_out holds through idle and write cycles.
+    always_ff @(posedge clk) begin
+        if (ce_in) begin
+            if (we_in) begin
+                memory[addr_in] <= wd_in;
+            end
+            else begin
+                rd_out <= memory[addr_in];
+            end
+        end
+    end
+
+endmodule
