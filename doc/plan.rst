@@ -420,9 +420,26 @@ register stages and ignore ``hold``.
 
 The linker drives ``hold[g]`` from a register. The enumerator's group stream
 ``g``, the group's issue pipeline registers and its four tiles all stop on the
-edge at which ``hold[g]`` is high. The enumerator reloads a tile's second
-doublet register only after that tile's swap has taken place, so a doublet is
-never overwritten or lost while the group is held.
+edge at which ``hold[g]`` is high. The load buses and their strobes, the
+tiles' second doublet registers and their idle configuration banks ignore
+``hold``, so nothing sent on the shared buses is lost while one group is held.
+
+A tile writes its second doublet register on the edge at which a strobe is at
+its port, and swaps on the edge at which an ``iss_first`` slot is at its port
+with ``hold`` low. The enumerator keeps the two apart for every tile: the
+strobe for round ``r + 1`` is written at least five edges after the swap of
+round ``r`` and at least one edge before the swap of round ``r + 1``, with
+any hold in between. To do so it follows each group's ``iss_first`` bit
+through a copy of the middle register that the same hold freezes, and starts
+the next round's load no earlier than the cycle in which that marker meets
+the tiles with ``hold`` low. A tile that gets no doublet for a round, which
+happens only in an anchor's last round, swaps in an empty register and is
+idle for that round.
+
+While ``hold[g]`` is high the enumerator issues no new SRAM read for group
+``g``. A read already issued is captured in the cycle after the read whatever
+the hold, because the read stages never stall and the group's hit queue
+reserves room for every read in flight.
 
 5.3 Frames, buffers and banks
 -----------------------------
@@ -450,19 +467,33 @@ frame's last triplet has been issued, which also clears its bin counts. While
 ``frame_ready`` is high, the buffer's bin counts, frame information and
 snapshot do not change.
 
-The enumerator starts a frame only when its buffer is complete and the bank it
-needs has been released by the linker, that is, once the frame two earlier has
-sent its trailer. It then loads the bank from the buffer's snapshot over the
-configuration load bus (five tile words and the linker's window and frame
-information) before the frame's first triplet.
+The enumerator starts frame ``n`` when ``frame_ready[n mod 2]`` is high and
+bank ``n mod 2`` is free. A bank is free after ``rst_n`` and after a
+``bank_free`` pulse for it, which the linker sends once the frame that last
+used the bank has sent its trailer. The enumerator then sends the buffer's
+snapshot on the configuration load bus in five consecutive cycles,
+``cfg_addr`` 0 to 4, and the linker's window and frame information on
+``lnk_cfg_*`` in the first of them, before the frame's first triplet. After a
+``frame_release`` the enumerator takes a new frame from that buffer only once
+its ``frame_ready`` has been low, which the hit writer guarantees in the
+cycle after the pulse.
 
 The search window of anchor bin ``b`` is bins ``b-1`` to ``b+1`` clipped to 0
-to 31. A group takes the next anchor whose doublet count and outer-hit count
-are both non-zero. Its four tiles take the anchor's doublets in rounds of
-four, ordered by layer-2 slot, then layer-3 bin, then layer-3 slot. During a
-round every layer-1 hit of the window is issued (kind 0), then every layer-4
-hit (kind 1), each in bin and slot order. A group that has no anchor left in
-its frame sends ``iss_frame_end`` and goes on to the next frame.
+to 31. A group takes the lowest anchor bin of its frame that no group has
+taken and whose doublet count and outer-hit count are both non-zero. Claims
+are served one a cycle, in round-robin order of the groups. The group's four
+tiles take the anchor's doublets in rounds of four, ordered by layer-2 slot,
+then layer-3 bin, then layer-3 slot, so that tile ``j`` of the group holds
+doublet ``4r + j`` in round ``r``. During a round every layer-1 hit of the
+window is issued (kind 0), then every layer-4 hit (kind 1), each in bin and
+slot order, with ``iss_first`` on the first and ``iss_last`` on the last.
+
+A group that has no anchor left in its frame sends one ``iss_frame_end`` slot
+(``iss_valid`` low, ``iss_bank`` the frame's bank) and goes on to the next
+frame. Every group sends exactly one such slot for every frame, after its
+last triplet of the frame and before its first of the next, also for a frame
+in which it took no anchor. ``frame_release`` pulses two cycles after the
+last group's frame-end slot has entered the enumerator's issue register.
 
 5.4 Linker
 ----------
@@ -475,6 +506,134 @@ in entry order. Further passing results of either kind in the round are
 dropped and counted in ``pair_drops``. Tracks of one frame may leave in any
 order; every track of frame ``n`` leaves before frame ``n``'s trailer, and the
 trailer before any track of frame ``n+1``.
+
+5.5 Enumerator
+--------------
+
+The enumerator (``tfp_enumerator``) turns the bin counts and hits of a read
+buffer into the groups' issue streams and the doublet loads. It is built from
+the modules below. Every output to ``tfp_issue_pipe``, the linker and the
+SRAMs is registered.
+
+===================== ========= ===========================================================
+Module                Instances Function
+===================== ========= ===========================================================
+``tfp_frame_sched``   1         frame start, bank load, anchor claims, buffer release
+``tfp_doublet_gen``   1         doublets of a round onto the load buses, layer-2 and -3 reads
+``tfp_group_stream``  G         anchor queue, outer-hit reads, window buffer, hit queue,
+                                issue register, swap marker
+``tfp_window_buffer`` G         first words of the group's layer-1 and layer-4 windows
+``tfp_outer_port``    4         read port of the layer-1 and layer-4 SRAM of each buffer
+``tfp_round_robin``   6         grant among the groups (claims, loads, outer ports)
+===================== ========= ===========================================================
+
+A group holds up to two anchors in its queue, the one it issues and the next.
+It asks for the next anchor once every round of the queued anchors has been
+loaded, which is one round before the last round is issued. The scheduler
+answers three cycles later with the anchor's bin counts and round count
+(``ceil(doublets / 4)``). A group that finds its frame exhausted gets a
+frame-end entry, merged into its next anchor when the next frame is already
+open.
+
+Three engines work on the queue at their own pace. The doublet generator
+loads round ``r + 1`` into the tiles' second registers while round ``r`` is
+issued. The fetch walks the outer-hit words of the window in issue order and
+runs ahead of the issue by up to eight hits. The emitter moves one hit a
+cycle from the hit queue to the issue register and holds a round's first hit
+until the round's doublets are loaded.
+
+Doublet generation
+~~~~~~~~~~~~~~~~~~
+
+The generator serves one group at a time, in round-robin order, and keeps
+each group's position in its anchor between rounds. Each cycle it reads one
+layer-2 word and one layer-3 word and loads two doublets on buses A and B
+when both layer-3 hits of the word belong to the round, or one on bus A
+otherwise. A round of four doublets therefore takes two to four cycles, and
+the next group starts in the cycle after. The first strobe enters the output
+register four cycles after the load is granted. At the design occupancy the
+generator is busy 43% of the time.
+
+Outer-hit reads and window buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the first round of an anchor the group reads its layer-1 and layer-4
+windows from the SRAM and keeps the first eight words of each in its window
+buffer. Later rounds read the kept words from flops and reread from the SRAM
+only the words beyond the eighth. A read is granted by the port's round-robin
+arbiter in the cycle it is asked for, the address is registered, and the word
+enters the hit queue three cycles after the grant. The read stages never stall.
+The fetch asks for a word only when the queue has room for the word's hits
+together with every hit in flight, and not while the group's ``hold`` is high.
+
+A window buffer word holds two hits (120 bits), because bins start on word
+boundaries. At a Poisson mean of 3 a layer's window fills 5.25 words on
+average. The table below gives, for each buffer size, the share of windows
+that do not fit and the words that a later round must reread.
+
+============ ================================ ===================================
+Buffer words Windows that do not fit          Words reread per later round (mean)
+============ ================================ ===================================
+4            67%                              1.40
+6            20%                              0.31
+8            2.4%                             0.03
+============ ================================ ===================================
+
+The buffer holds eight words per layer. The design occupancy needs only four
+(see the rates below), and eight keep the SRAM ports nearly idle after round 0
+up to a mean of 5. The storage of the enumerator is listed below.
+
+========================= ========================= =========
+Storage                   Size                      Flops
+========================= ========================= =========
+Window buffers            3 x 2 layers x 8 x 120    5,760
+Hit queues                3 x 8 x 66                1,584
+Anchor queues             3 x 2 x 66                396
+Issue registers           3 x 66                    198
+Load bus registers        2 x 120 + 2 x 12 strobes  264
+========================= ========================= =========
+
+The hit queue needs eight entries because a read takes three cycles from the
+fetch decision to the queue and a word carries up to two hits. With four
+entries a group issues on only about 80% of the cycles.
+
+Bubbles
+~~~~~~~
+
+The cost of each change of round, anchor and frame is given below, for a
+group that is not held. ``e`` is the edge at which a round's first slot
+enters the issue register.
+
+==================== ==================================================================
+Change               Cost
+==================== ==================================================================
+Round                none when the round has at least 7 outer hits (9 when no two of
+                     its doublets share a layer-3 word) and the generator is free. The
+                     next first slot can enter at ``e + 7`` at the earliest.
+Anchor               as a round. The next anchor is claimed one round ahead and its
+                     words are fetched across the boundary.
+Frame                one slot for ``iss_frame_end``, in each group
+Bank load            none for the groups still in the previous frame. A new frame's
+                     first claim follows its five configuration cycles.
+Window overflow      none while the hit queue covers the wait for the SRAM port
+==================== ==================================================================
+
+The issue rate was measured with the enumerator, the issue pipeline and
+behavioural tiles, SRAMs, hit writer and linker, over 300 frames written back
+to back with Poisson occupancy and no hold. It is given below in fitted
+triplets a cycle (G fits/s at 1.0 GHz), against the ideal of the same frames
+with no bubbles and no port conflicts.
+
+================ ================ =============== =====================
+Occupancy (mean) 8-word buffer    4-word buffer   Ideal, same frames
+================ ================ =============== =====================
+1.5              9.2              --              10.5
+3 (design)       11.52            11.51           11.55
+5                11.83            11.78           11.84
+================ ================ =============== =====================
+
+Below the design occupancy most rounds are shorter than seven outer hits, and
+the time from a swap to the next round's loads sets the rate.
 
 6 Throughput
 ============
@@ -550,3 +709,182 @@ res_* (per tile)                    tfp_tile                  tfp_linker        
 The top multiplexes each SRAM: the enumerator's port while ``frame_ready`` of
 its buffer is high, the writer's port of its layer while ``wr_buf`` names its
 buffer, and idle otherwise.
+
+8 Floorplan and power
+=====================
+
+8.1 Tile outline
+----------------
+
+The tile outline follows from its synthesized netlist. With every flop
+counted as its scan twin, the netlist of 29,306 cells and 4,562 flops covers
+4,412.5 um2. At the specification's 58% utilization the core is 7,608 um2.
+The core is twice as wide as it is tall, so the array of two columns stays
+short and the tile's single pin edge is its short side. Rounded up to an even
+number of 0.27 um rows and to 0.108 um steps, the core is 122.580 x 62.100 um
+and the die 123.660 x 63.180 um, with a 0.54 um margin. The outline is
+recomputed from each synthesis until RTL freeze. Port buffers, repair and
+taps raise the placed utilization to about 60%. The floorplan check holds it
+to 57 to 62%.
+
+All 417 signal ports of the tile lie on its east edge on M4, two tracks
+apart. From south to north they are ordered as configuration, doublet loads,
+issue bus, controls and clock, results and scan. The supply pins are the M6
+straps, which run the full width of the tile.
+
+8.2 Array and die
+-----------------
+
+The twelve tiles stand in two columns of six rows on either side of the
+spine. Tile ``t`` is placed in row ``t / 2`` and column ``t mod 2``, so each
+group of four tiles fills two neighbouring rows and its hold and issue bus
+stay local. The left column is placed R0 and the right column MY, so every
+tile's pin edge faces the spine. The regions of the top are given below, in
+um from the die's south-west corner.
+
+=================== ============ ================================================================
+Region              Size         Use
+=================== ============ ================================================================
+South band          103.68 high  configuration along the south edge, SRAM pairs, hit writer at
+                                 the west end, enumerator under the spine
+Tile array          271.404 x    two columns of 123.66 x 63.18 um tiles around the spine
+                    438.48
+Spine               24.084 wide  link lanes, middle issue registers, track merge, hold, clock trunk
+Channels            11.88 high   archive bus on M4 and M6, supply straps
+West, east margins  14.04 wide   archive stage registers, hit and archive pins, track pins
+North band          21.60 high   track FIFO and output
+Band gaps           5.94 high    between the array and each band
+Die                 299.484 x
+                    575.640
+=================== ============ ================================================================
+
+The spine carries about 650 vertical wires beside the second row. At about 30
+usable tracks per um on M3, M5 and M7 together these need 22 um, so the spine
+is 24.084 um (446 sites). The five channels between tile rows are 11.88 um
+(44 rows), within the specification's 12 um. The archive bus needs about
+100 of its 512 wires in each channel and band, against about 240 M4 tracks
+and 180 M6 tracks in a channel. Its west and east register stages are fenced
+into the margin strips, over the extent of their pins and 12 um beyond, so
+the bus crosses the die between the two stages, which have the whole cycle
+for it.
+
+8.3 SRAM placement
+------------------
+
+The eight SRAMs form four pairs in the south band, 10.8 um above the south
+edge, two pairs on each side of the spine's axis. Pair ``p`` holds SRAMs
+``2p`` and ``2p + 1``, the two buffers of layer ``p + 1``, which share the
+writer's and the enumerator's port logic of that layer. The macro has all
+its pins on one 84 um edge (M4). The left SRAM of a pair is placed MY and the
+right one R0, so both pin edges face the 19.98 um channel between them. Each
+input needs about five hold buffers (about 50 ps at every corner), which is
+1,380 buffers or 121 um2 in a channel of 1,678 um2. Pairs stand 6.48 um apart
+back to back, and 16.2 um apart at the spine's axis, where the enumerator
+feeds the spine. Every macro has a keep-out of 2 um in which no row remains.
+
+8.4 Pins
+--------
+
+The ports of the top are placed by name on their edges as listed below.
+Shares are measured along the edge from its south or west end.
+
+=================================================== ======== ==============
+Ports                                               Edge     Share
+=================================================== ======== ==============
+``hit_*``                                           west     0.02 to 0.48
+``arc_in_*``                                        west     0.52 to 0.98
+``trk_*``                                           east     0.52 to 0.98
+``arc_out_*``                                       east     0.02 to 0.48
+``s_axi_*``                                         south    0.05 to 0.60
+clocks, resets, ``test_mode``, ``scan_*``           south    0.62 to 0.95
+=================================================== ======== ==============
+
+Pins on the west and east edges use M4 and M6, and those on the south edge
+M5.
+
+8.5 Power grid
+--------------
+
+The tile's grid has M1 and M2 rails, M5 straps of 0.12 um and M6 straps of
+0.288 um, both at a pitch of 5.4 um. The M6 straps run to the tile's edges
+and are its supply pins. The top has the same rails, M5 and M6 straps at
+10.8 um, M7 straps of 0.544 um at 10.8 um, which cross every tile and meet
+its M6 pins, and a mesh of 1.6 um straps on M8 and M9 at a pitch of 25 um.
+The SRAMs' M4 supply pins are reached by M5 straps at 2.16 um over each
+macro. Via arrays between M6 and M7 use a cut pitch of 0.078 um and between
+M8 and M9 one of 0.114 um, as the technology's spacing rules need. The mesh
+is fed at the bump positions, which are modelled as pad-sized feed regions
+on the M9 straps, with the bumps of each rail 50 um apart.
+
+The specification's 3% static drop per rail is shared as 0.5% inside the
+tile and 2.5% in the top. A tile fed over its M6 pins drops about 0.2%,
+while the top's M9 mesh carries the current of the whole block and drops
+1.3% with pad-sized feeds at the tiles' power density. Neither grid has
+been analysed for drop yet.
+
+9 Timing budgets and Vt plan
+============================
+
+9.1 Constraints
+---------------
+
+Each level is constrained in two modes, ``func`` and ``shift``, by its own
+files. Both clocks carry 30 ps of setup and 8 ps of hold uncertainty, and
+every cell and net a derate of 5% early and late (10% on the SRAM, whose
+single view covers every corner). Drivers are ``BUFx4_ASAP7_75t_R`` and
+loads 10 fF at every port. Port delays count from the mean clock arrival at
+the registers. ``scan_en`` and ``test_mode`` are fixed by case analysis, low
+in ``func`` and high in ``shift``. At the top the reset pins are bounded by
+a maximum delay of one ``clk`` period to their synchronizers in ``func`` and
+of 5 ns with the synchronizers bypassed in ``shift``, and their hold check is
+dropped. In ``func`` the setup check of the scan ports is dropped, because
+the tiles' timing views cannot show that a low ``scan_en`` blocks their
+scan inputs.
+
+9.2 Tile port budgets
+---------------------
+
+The tile is timed at its own level with the budgets below, which give the
+time used outside the tile at the top. The minimum delay of every port is 0.
+
+=============================== ===== ======= ================================================
+Ports                           Dir   Budget  Path at the top
+=============================== ===== ======= ================================================
+``iss_*``, ``dbl_*``, ``cfg_*`` in    600 ps  middle issue register in the spine, broadcast
+                                              to the four tiles of a group or to all twelve
+``hold``                        in    400 ps  linker's hold register beside the group's rows
+``rst_n``                       in    450 ps  reset tree from the core reset synchronizer
+``scan_in*``                    in    500 ps  previous tile's chain or a scan pin
+``res_*``                       out   500 ps  to the link lane beside the tile in the spine
+``scan_out*``                   out   500 ps  next tile's chain or a scan pin
+=============================== ===== ======= ================================================
+
+The inputs of the issue, load and configuration buses go straight to the
+tile's input registers, so 370 ps inside the tile are ample and the top gets
+the larger share for its broadcast. ``hold`` reaches the clock gate of every
+stage (89 gates), so the tile keeps 570 ps for that fan-out. The result
+outputs leave from the tile's output register, and the lane beside the tile
+needs little of the cycle. At every port the budget and the time inside the
+tile add up to the period less the setup uncertainty.
+
+9.3 Vt plan
+-----------
+
+Synthesis offers the RVT, LVT and SLVT cells at the slow corner together and
+weighs leakage against area, with 100 ps of setup uncertainty added to the
+30 ps of the constraints. Placement repairs every path to at least 100 ps of
+setup slack at the slow corner, so that every stage carries the reserve that
+the Vt recovery will spend on RVT cells. Hold buffers and clock-tree buffers
+are to be RVT. The placed tile, with ideal clocks, shows the figures below.
+
+========================== ============= ===========
+Figure                     Tile          Top
+========================== ============= ===========
+Placed cells               30,068        113,391
+Setup WNS at SS            +129.3 ps     +22.3 ps
+RVT / LVT / SLVT           48 / 33 / 19% 77 / 13 / 10%
+========================== ============= ===========
+
+The tile's mix already lies within the mix required after the Vt recovery.
+The top's figures rest on the tile's views from its placed database and on
+the SRAM's single typical view, so they are estimates.
