@@ -880,11 +880,13 @@ are to be RVT. The placed tile, with ideal clocks, shows the figures below.
 ========================== ============= ===========
 Figure                     Tile          Top
 ========================== ============= ===========
-Placed cells               30,068        113,391
-Setup WNS at SS            +129.3 ps     +22.3 ps
-RVT / LVT / SLVT           48 / 33 / 19% 77 / 13 / 10%
+Placed cells               30,068        112,692
+Setup WNS at SS            +129.3 ps     -54.5 ps
+RVT / LVT / SLVT           48 / 33 / 19% 78 / 14 / 8%
 ========================== ============= ===========
 
 The tile's mix already lies within the mix required after the Vt recovery.
-The top's figures rest on the tile's views from its placed database and on
-the SRAM's single typical view, so they are estimates.
+The top was repaired to 0 ps only. Its failing paths lie in the link lanes
+and in the reset masking of the port handshakes, and the top holds no
+reserve yet. The top's figures rest on the tile's views from its placed
+database and on the SRAM's single typical view, so they are estimates.

@@ -1,0 +1,156 @@
+# ==============================================================================
+# Makefile
+# Bujum-TFP build: synthesis, floorplan, power grid and placement
+# ==============================================================================
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+STAGE := scripts/run_stage.sh
+
+.PHONY: all synth-tile floorplan-tile scan-tile pdn-tile place-tile views-tile \
+        synth-top floorplan-top scan-top pdn-top place-top \
+        early early-tile early-top ci-flow check-floorplan pictures
+
+all: place-tile place-top
+
+# ------------------------------------------------------------------------------
+# Levels: each public target runs the level's own stage in a sub-make that
+# reads that level's settings
+# ------------------------------------------------------------------------------
+
+synth-tile floorplan-tile scan-tile pdn-tile place-tile views-tile early-tile:
+	@$(MAKE) --no-print-directory LEVEL=tfp_tile stage-$(subst -tile,,$@)
+
+# The top reads the views of the placed tile.
+synth-top floorplan-top scan-top pdn-top place-top early-top: views-tile
+	@$(MAKE) --no-print-directory LEVEL=tfp_top stage-$(subst -top,,$@)
+
+early: early-tile early-top
+
+# The flow through placement of the tile, held to its checks and to the
+# floorplan targets.
+ci-flow:
+	@$(MAKE) --no-print-directory LEVEL=tfp_tile stage-place STRICT=1
+	@$(MAKE) --no-print-directory LEVEL=tfp_tile stage-check
+
+check-floorplan:
+	@$(MAKE) --no-print-directory LEVEL=tfp_tile stage-check
+	@$(MAKE) --no-print-directory LEVEL=tfp_top stage-check
+
+pictures:
+	@$(MAKE) --no-print-directory LEVEL=tfp_tile stage-picture
+	@$(MAKE) --no-print-directory LEVEL=tfp_top stage-picture
+
+ifdef LEVEL
+include flow/$(LEVEL).mk
+export
+
+BUILD   := build/$(LEVEL)
+RESULTS := $(BUILD)/results
+REPORTS := $(BUILD)/reports
+LOGS    := $(BUILD)/logs
+STRICT  ?= 0
+
+RTL_FILES   := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+MACRO_FILES := $(MACRO_LEFS) $(MACRO_LIBS_SS) $(MACRO_LIBS_TT) $(MACRO_LIBS_FF)
+SETTINGS    := Makefile tools/tools.mk flow/read_design.tcl
+
+# the values of a stage's own settings, hashed with its inputs
+values = $(foreach name,$(1),$(name)=$($(name));)
+
+SYNTH_VALUES     := $(call values,DESIGN_NAME SDC_FILE SYNTH_EFFORT SYNTH_RESERVE_PS SYNTH_BLACKBOX)
+FLOORPLAN_VALUES := $(call values,FLOORPLAN_STYLE CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_HALO \
+                      PIN_LAYERS_HORIZONTAL PIN_LAYERS_VERTICAL PIN_GROUPS TILE_MASTER TILE_ROWS \
+                      SPINE_WIDTH CHANNEL_WIDTH WEST_MARGIN EAST_MARGIN SRAM_MASTER SRAM_Y \
+                      SRAM_CHANNEL SRAM_PAIR_GAP SRAM_CENTER_GAP SOUTH_BAND NORTH_BAND BAND_GAP \
+                      MARGIN_FENCES FENCE_REACH)
+PDN_VALUES       := $(call values,PDN_STYLE PDN_M5_PITCH PDN_M6_PITCH PDN_M7_PITCH PDN_M8_PITCH \
+                      PDN_M9_PITCH TILE_MASTER SRAM_MASTER)
+PLACE_VALUES     := $(call values,SDC_FILE MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER \
+                      PLACE_DENSITY CELL_PAD PLACE_REPAIR_TIMING SETUP_MARGIN SCAN_CHAINS SCAN_BAND \
+                      SCAN_SYNC_STAGES)
+
+.PHONY: stage-synth stage-floorplan stage-scan stage-pdn stage-place stage-views \
+        stage-early stage-check stage-picture
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+stage-synth:
+	@$(STAGE) $(BUILD)/synth.stamp $(BUILD)/synth.v $(LOGS)/synth.log \
+	    "$(RTL_FILES) $(SDC_FILES) /opt/signoff/sdc.tcl tools/synth.tcl $(MACRO_FILES) $(SETTINGS)" "$(SYNTH_VALUES)" \
+	    SYNTH_TOP=$(DESIGN_NAME) SYNTH_FILES=\"$(RTL_FILES)\" SYNTH_SDC=$(SDC_FILE) \
+	    SYNTH_NETLIST=$(BUILD)/synth.v SYNTH_REPORTS=$(REPORTS)/synth \
+	    SYNTH_MACRO_LIBS=\"$(MACRO_LIBS_SS)\" SYNTH_MACRO_LEFS=\"$(MACRO_LEFS)\" \
+	    SYNTH_BLACKBOX=\"$(SYNTH_BLACKBOX)\" THREADS=$(THREADS) \
+	    $(SYNTHESIZE)
+	@grep -h "FLOW-040" $(LOGS)/synth.log || true
+
+# ------------------------------------------------------------------------------
+# Layout stages, each from the database of the one before
+# ------------------------------------------------------------------------------
+
+stage-floorplan: stage-synth
+	@$(STAGE) $(BUILD)/floorplan.stamp $(RESULTS)/1_floorplan.odb $(LOGS)/1_floorplan.log \
+	    "$(BUILD)/synth.v flow/floorplan.tcl $(SDC_FILES) $(MACRO_FILES) $(SETTINGS)" "$(FLOORPLAN_VALUES)" \
+	    NETLIST=$(BUILD)/synth.v RESULTS=$(RESULTS) $(LAYOUT) flow/floorplan.tcl
+	@grep -h "^floorplan:" $(LOGS)/1_floorplan.log
+
+stage-scan: stage-floorplan
+	@$(STAGE) $(BUILD)/scan.stamp $(RESULTS)/2_scan.odb $(LOGS)/2_scan.log \
+	    "$(RESULTS)/1_floorplan.odb flow/scan_swap.tcl $(SETTINGS)" "" \
+	    INPUT_DB=$(RESULTS)/1_floorplan.odb SDC_FILE= RESULTS=$(RESULTS) $(LAYOUT) flow/scan_swap.tcl
+	@grep -h "^scan_swap:" $(LOGS)/2_scan.log
+
+stage-pdn: stage-scan
+	@$(STAGE) $(BUILD)/pdn.stamp $(RESULTS)/3_pdn.odb $(LOGS)/3_pdn.log \
+	    "$(RESULTS)/2_scan.odb flow/pdn.tcl $(SETTINGS)" "$(PDN_VALUES)" \
+	    INPUT_DB=$(RESULTS)/2_scan.odb SDC_FILE= RESULTS=$(RESULTS) $(LAYOUT) flow/pdn.tcl
+
+stage-place: stage-pdn
+	@$(STAGE) $(BUILD)/place.stamp $(RESULTS)/4_place.odb $(LOGS)/4_place.log \
+	    "$(RESULTS)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(SDC_FILES) $(SETTINGS)" "$(PLACE_VALUES)" \
+	    INPUT_DB=$(RESULTS)/3_pdn.odb RESULTS=$(RESULTS) $(LAYOUT) flow/place.tcl
+	@$(STAGE) $(BUILD)/report.stamp $(REPORTS)/place_summary.txt $(LOGS)/4_report.log \
+	    "$(RESULTS)/4_place.odb flow/report.tcl $(SDC_FILES) $(SETTINGS)" "" \
+	    INPUT_DB=$(RESULTS)/4_place.odb STAGE=place REPORTS=$(REPORTS) CHECK_PLACEMENT=1 STRICT=0 \
+	    $(LAYOUT) flow/report.tcl
+	@cat $(REPORTS)/place_summary.txt
+	@if [ "$(STRICT)" = 1 ]; then \
+	    INPUT_DB=$(RESULTS)/4_place.odb STAGE=place REPORTS=$(REPORTS) CHECK_PLACEMENT=1 STRICT=1 \
+	    $(LAYOUT) flow/report.tcl > $(LOGS)/4_checks.log 2>&1 || \
+	    { grep -A20 "^FAILED" $(LOGS)/4_checks.log; echo "ci-flow: checks failed"; exit 1; }; \
+	fi
+
+# ------------------------------------------------------------------------------
+# Abstract and timing views of the placed tile, one corner a session
+# ------------------------------------------------------------------------------
+
+stage-views: stage-place
+	@for corner in SS TT FF; do \
+	    $(STAGE) $(BUILD)/views_$$corner.stamp $(BUILD)/views/$(DESIGN_NAME)_$$corner.lib \
+	        $(LOGS)/5_views_$$corner.log \
+	        "$(RESULTS)/4_place.odb flow/write_views.tcl $(SDC_FILES) $(SETTINGS)" "" \
+	        INPUT_DB=$(RESULTS)/4_place.odb CORNER=$$corner VIEWS=$(BUILD)/views \
+	        $(LAYOUT) flow/write_views.tcl || exit 1; \
+	done
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+stage-early: stage-place
+	$(PINNED) $(SIGNOFF) run signoff/$(LEVEL).toml --early $(RESULTS)/4_place.def
+
+stage-check:
+	python3 scripts/check_floorplan.py --level $(LEVEL) --def $(RESULTS)/4_place.def \
+	    --settings flow/$(LEVEL).mk
+
+stage-picture:
+	@mkdir -p doc/images
+	DEF=$(RESULTS)/4_place.def IMAGE=doc/images/$(LEVEL)_placed.png $(PICTURE) flow/picture.tcl \
+	    > $(LOGS)/picture.log 2>&1
+
+endif

@@ -1,0 +1,62 @@
+# ==============================================================================
+# tfp_tile.mk
+# Fit tile layout settings by stage
+# ==============================================================================
+
+DESIGN_NAME = tfp_tile
+DESIGN_JSON = designs/tfp_tile.json
+SDC_FILE    = constraints/tfp_tile.func.sdc
+SDC_FILES   = constraints/tfp_tile.func.sdc constraints/tfp_tile.shift.sdc \
+              constraints/tfp_tile.interface.sdc
+MACRO_LEFS  =
+MACRO_LIBS_SS =
+MACRO_LIBS_TT =
+MACRO_LIBS_FF =
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+SYNTH_EFFORT     = medium
+SYNTH_RESERVE_PS = 100
+SYNTH_BLACKBOX   =
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+FLOORPLAN_STYLE       = tile
+CORE_UTILIZATION      = 58
+CORE_ASPECT           = 2.0
+CORE_MARGIN           = 0.540
+MACRO_HALO            = 2
+PIN_LAYERS_HORIZONTAL = M4
+PIN_LAYERS_VERTICAL   = M5
+
+# Every port faces the spine: the east edge in the tile's own frame. From
+# south to north: configuration and doublet loads, issue bus, controls and
+# clock, results and scan.
+PIN_GROUPS = right:* {cfg_* dbl_b_* dbl_a_* iss_* hold rst_n scan_en scan_in* clk res_* scan_out*}
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+PDN_STYLE    = tile
+PDN_M5_PITCH = 5.4
+PDN_M6_PITCH = 5.4
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+SCAN_CHAINS         = clk {0 1 2 3}
+SCAN_BAND           = 8.64
+
+MIN_ROUTING_LAYER   = M2
+MIN_CLOCK_LAYER     = M4
+MAX_ROUTING_LAYER   = M6
+PLACE_DENSITY       = 0.66
+CELL_PAD            = 0
+PLACE_REPAIR_TIMING = 1
+SETUP_MARGIN        = 100

@@ -1,0 +1,100 @@
+# ==============================================================================
+# tfp_top.mk
+# Processor top layout settings by stage
+# ==============================================================================
+
+DESIGN_NAME = tfp_top
+DESIGN_JSON = design.json
+SDC_FILE    = constraints/tfp_top.func.sdc
+SDC_FILES   = constraints/tfp_top.func.sdc constraints/tfp_top.shift.sdc \
+              constraints/tfp_top.interface.sdc
+
+TILE_VIEWS    = build/tfp_tile/views
+SRAM_DIR      = $(FLOW_HOME)/platforms/asap7
+MACRO_LEFS    = $(SRAM_DIR)/lef/fakeram_256x128.lef $(TILE_VIEWS)/tfp_tile.lef
+MACRO_LIBS_SS = $(SRAM_DIR)/lib/NLDM/fakeram_256x128.lib $(TILE_VIEWS)/tfp_tile_SS.lib
+MACRO_LIBS_TT = $(SRAM_DIR)/lib/NLDM/fakeram_256x128.lib $(TILE_VIEWS)/tfp_tile_TT.lib
+MACRO_LIBS_FF = $(SRAM_DIR)/lib/NLDM/fakeram_256x128.lib $(TILE_VIEWS)/tfp_tile_FF.lib
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+SYNTH_EFFORT     = medium
+SYNTH_RESERVE_PS = 100
+SYNTH_BLACKBOX   = tfp_tile
+
+# ------------------------------------------------------------------------------
+# Floorplan, in um
+# ------------------------------------------------------------------------------
+
+FLOORPLAN_STYLE = array
+CORE_MARGIN     = 1.080
+MACRO_HALO      = 2
+
+# Tiles in two columns of six rows around the spine, the right column
+# mirrored so that every tile faces it.
+TILE_MASTER   = tfp_tile
+TILE_ROWS     = 6
+SPINE_WIDTH   = 24.084
+CHANNEL_WIDTH = 11.880
+WEST_MARGIN   = 14.040
+EAST_MARGIN   = 14.040
+
+# South band: configuration rows along the edge, then the SRAM pairs with
+# their pin edges facing a shared channel. North band: track FIFO.
+# The pairs stand two each side of the spine's axis.
+SRAM_MASTER     = fakeram_256x128
+SRAM_Y          = 10.800
+SRAM_CHANNEL    = 19.980
+SRAM_PAIR_GAP   = 6.480
+SRAM_CENTER_GAP = 16.200
+SOUTH_BAND      = 103.680
+NORTH_BAND      = 21.600
+BAND_GAP        = 5.940
+
+# Archive bus stages, fenced into the margin strips beside their pins. The
+# bus crosses the die between the two stages, which have the whole cycle.
+MARGIN_FENCES = u_archive_west.* arc_in_* u_archive_east.* arc_out_*
+FENCE_REACH   = 12
+
+PIN_LAYERS_HORIZONTAL = M4 M6
+PIN_LAYERS_VERTICAL   = M5
+
+# Regions are given as shares of the edge, turned into um by the floorplan.
+PIN_GROUPS = \
+    left:0.02-0.48   {hit_*} \
+    left:0.52-0.98   {arc_in_*} \
+    right:0.52-0.98  {trk_*} \
+    right:0.02-0.48  {arc_out_*} \
+    bottom:0.05-0.60 {s_axi_*} \
+    bottom:0.62-0.95 {clk axi_clk rst_n axi_rst_n test_mode scan_en scan_in* scan_out*}
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+PDN_STYLE    = top
+PDN_M5_PITCH = 10.8
+PDN_M6_PITCH = 10.8
+PDN_M7_PITCH = 10.8
+PDN_M8_PITCH = 25.0
+PDN_M9_PITCH = 25.0
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+# Core flops fill chains 24 to 30 after the tiles' 0 to 23, configuration
+# flops chain 31 alone.
+SCAN_CHAINS         = clk {24 25 26 27 28 29 30} axi_clk {31}
+SCAN_BAND           = 8.64
+SCAN_SYNC_STAGES    = stage1 stage2
+
+MIN_ROUTING_LAYER   = M2
+MIN_CLOCK_LAYER     = M4
+MAX_ROUTING_LAYER   = M7
+PLACE_DENSITY       = 0.60
+CELL_PAD            = 0
+PLACE_REPAIR_TIMING = 1
+SETUP_MARGIN        = 0

@@ -1,0 +1,43 @@
+.. ============================================================================
+.. ci_checks_01.rst
+.. The flow's checks on deliberately broken inputs
+.. ============================================================================
+
+=====================================
+ci_checks_01: checks on broken inputs
+=====================================
+
+Each check of the flow was run once on an input broken for the purpose, to
+show that it fails. None of these inputs is kept.
+
+The stage report (``flow/report.tcl`` with ``STRICT=1``, as ``make ci-flow``
+runs it) was given a constraint file in which one output delay named a port
+that does not exist, so that the outputs it should have covered were left
+without a delay. It exited with 1::
+
+    FAILED: unconstrained endpoints:
+    root[0]
+    root[10]
+    ...
+    FAILED: constraints that match nothing:
+    get_ports no_such_port
+
+The same report on a copy of the placed top in which one SRAM was moved onto
+two tiles and one flop's VDD pin was disconnected exited with 1::
+
+    FAILED: macro u_sram\[0\].u_macro is not fixed
+    FAILED: macros u_sram\[0\].u_macro and u_tile\[0\] overlap
+    FAILED: macros u_sram\[0\].u_macro and u_tile\[2\] overlap
+    FAILED: supply pin u_config.read_data\[4\]$_DFFE_PP_/VDD is not on a POWER net
+    FAILED: check_placement:
+    [WARNING DPL-0005] Overlap check failed (25).
+
+The floorplan check (``scripts/check_floorplan.py``) was given a copy of the
+placed tile's DEF with ``res_valid`` moved to the west edge. It exited with
+1::
+
+    FAIL  417 signal pins on their edges (1 not, such as res_valid on the
+          west edge at 0.76, not east 0.0-1.0)
+    1 failed
+
+On the unbroken databases all of these checks pass.

@@ -1,0 +1,6 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
+tile_place_01,tfp_tile,placement,27.3,0.0,20.4,,,4492.5,30108
+tile_place_02,tfp_tile,placement,129.3,0.0,20.4,,,4509.2,30068
+top_place_01,tfp_top,placement,-223.9,-38511.6,19.2,,,19593.1,111399
+top_place_02,tfp_top,placement,22.3,0.0,25.6,,,19785.7,113391
+top_place_03,tfp_top,placement,-54.5,-309.1,25.3,,,19688.3,112692
