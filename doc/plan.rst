@@ -635,6 +635,99 @@ Occupancy (mean) 8-word buffer    4-word buffer   Ideal, same frames
 Below the design occupancy most rounds are shorter than seven outer hits, and
 the time from a swap to the next round's loads sets the rate.
 
+5.6 Linker
+----------
+
+The linker (``tfp_linker``) contains one link lane (``tfp_link_lane``) per
+tile, placed beside its tile in the central spine, a merge beside each
+group's lanes, and the frame merge, trailer and track FIFO in the north band.
+A tile's result strobes enter its lane directly from the tile's output
+register. The linker adds ``scan_en`` to the ports of section 7 for the test
+enable of its clock gates.
+
+A lane applies the pairing rule of section 5.4 as results arrive. It counts
+the passing results of each kind in the round and clears both counts on
+``res_last``. A passing kind-0 result is queued with its slot while fewer than
+four are stored. A passing kind-1 result among the first four is queued with
+the number of stored entries when there is at least one, and is otherwise
+discarded, because it cannot pair. Every other passing result is counted in
+``pair_drops``, and failing results are only counted. A frame-end marker is
+queued with the lane's counts of the frame and clears them.
+
+The lane assumes the phase order of section 5.2, in which every kind-0 result
+of a round precedes its kind-1 results. It stores kind-0 results and compares
+kind-1 results only. A kind-0 result that followed a kind-1 result in the same
+round would pair with later kind-1 results only.
+
+The queue head is processed as follows. A kind-0 entry is written into its
+slot of the pairing buffer in one cycle. A kind-1 entry stays at the head
+while it is compared with the stored entries in slot order, one a cycle, and
+each match leaves as a track in the same cycle, with the fields of section
+4.6. A lane therefore spends at most 16 cycles a round on comparison, which is
+less than a round lasts at the design occupancy (18 outer hits). The
+comparison stops while the lane's output register is full. A frame-end marker
+leaves once the output register is free.
+
+The queue holds six entries. A lane raises its backlog when it holds four or
+more, and ``hold[g]`` is registered from the OR of the backlogs of group
+``g``. Let the push that reaches the threshold happen at edge ``E0``. The hold
+register is high from ``E1``, and the tiles' output registers stop at ``E2``,
+so the results that the tiles loaded at ``E0`` and ``E1`` are still pushed, at
+``E1`` and ``E2``. At most one result or marker arrives a cycle, so the round
+trip is two entries and the queue needs the threshold plus two.
+
+Each group's merge sends the tracks of its lanes in round-robin order. When
+every one of its lanes offers a frame-end marker, it sends one marker with the
+summed counts and takes all four. Two FIFOs of two entries, one at each end of
+the spine, carry a group's words north, so the wires along the spine run
+between registers. The frame merge treats the three groups the same way. A track
+takes the frame number from the frame information of its bank. A marker
+becomes the frame's trailer (section 3.4) with the frame's track count and
+the bank's frame information, and ``bank_free`` for its bank pulses in the
+next cycle. Nothing in the linker reads the bank after that pulse. The
+track FIFO holds four words, and its first entry drives ``trk_data``.
+``trk_valid`` is the FIFO's valid bit masked by ``rst_n``.
+
+A merge waits only for frame-end markers. The four tiles of a group share one
+issue stream and one hold, so their lanes receive each marker in the same
+cycle. A lane that has not yet received the marker of the oldest open frame
+holds only that frame's entries, which every merge stage accepts, so its queue
+drains and its group's hold falls. A lane that holds the marker needs nothing
+more from its group. A backlog of a later frame can therefore hold only a
+group that has already delivered the markers that the merges wait for, and
+the merge cannot deadlock.
+
+The sizes and rules of the linker are given below.
+
+=================== ==================================================================
+Item                Value
+=================== ==================================================================
+Lane queue          6 entries of 75 bits
+Hold threshold      4 entries
+Hold round trip     2 entries
+Pairing buffer      4 entries a lane
+Comparison          one stored entry a cycle, a match leaves as a track in that cycle
+Group FIFOs         two of 2 entries for each group
+Track FIFO          4 entries
+Merge order         round robin among the lanes of a group and among the groups,
+                    frames in order
+=================== ==================================================================
+
+The trailer counts are formed as follows.
+
+=========== ======================================== ======================================
+Field       Counted                                  Width
+=========== ======================================== ======================================
+fitted      ``res_valid`` strobes, in each lane      24 bits, summed by the merges
+passed      passing results, in each lane            24 bits, summed by the merges
+pair_drops  passing results dropped by the rule      16 bits, saturating in each lane and
+                                                     in each sum
+tracks      tracks entering the track FIFO           16 bits, saturating
+=========== ======================================== ======================================
+
+A frame has at most 24,576 doublets with 96 outer hits each, that is fewer than
+``2**22`` triplets, so the fitted and passed sums cannot overflow.
+
 6 Throughput
 ============
 

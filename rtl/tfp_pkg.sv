@@ -31,6 +31,11 @@ package tfp_pkg;
     localparam int SNAP_W      = 98;
     localparam int INFO_W      = 32;
 
+    // linker words
+    localparam int FITTED_W    = 24;
+    localparam int DROPS_W     = 16;
+    localparam int LINK_W      = 4 * INDEX_W + CURV_W + CHI2_W + 1;
+
     // scan
     localparam int TILE_CHAINS = 4;
     localparam int TOP_CHAINS  = 32;

@@ -1,0 +1,168 @@
+.. ============================================================================
+.. design_review.rst
+.. Review findings, their fixes and their coverage
+.. ============================================================================
+
+=====================================================
+Bujum-TFP triplet fit processor: design review
+=====================================================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below was shown with a failing case.
+The table gives the case, its severity, the fix taken into the specification
+and the testbench run or flow run that covers it. Runs named ``top:NAME`` are
+runs of ``tfp_top_tb`` with ``+test=NAME`` and ``tile:NAME`` runs of
+``tfp_tile_tb``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - One group of twelve tiles at 3 hits in every bin fits 486 triplets in
+       54 cycles (9.0 G fits/s), 10.3 at a Poisson mean of 3.
+     - high
+     - Groups of four tiles with their own anchor, stream and hold. Groups
+       cross frame boundaries. The design occupancy is a Poisson mean of 3.
+     - REVIEW_1
+   * - 2
+     - The frame-start shadow copy reaches the tiles while triplets of the
+       previous frame are still in flight. A frame start between two AXI
+       writes uses a half-written set.
+     - high
+     - Staging registers and a commit register. Two banks in the tiles and
+       the linker, a bank bit on every triplet and result.
+     - REVIEW_2
+   * - 3
+     - A held tile output register is captured on every frozen edge, and a
+       running middle register loads a frozen enumerator output twice.
+     - high
+     - Hold freezes a group's stream, issue registers and tiles on one edge.
+       A result is a one-cycle strobe after its output register loads.
+     - REVIEW_3
+   * - 4
+     - The platform's SRAM model ORs each write into the old word, so reused
+       buffers read back merged hits.
+     - high
+     - The project's own overwrite model, read-modify-write with a write
+       queue per layer.
+     - REVIEW_4
+   * - 5
+     - With cut and window at their maxima, one 2-3-4 result makes four
+       tracks, so lane headroom counted in results overflows.
+     - high
+     - Passing results are queued ahead of pairing and expanded into tracks
+       one a cycle. The threshold covers the hold round trip in results.
+     - REVIEW_5
+   * - 6
+     - A read issued two cycles before hold is lost, and the next word is
+       issued twice after release.
+     - high
+     - Read data are captured in the cycle after every read. Hold only
+       withholds new reads.
+     - REVIEW_6
+   * - 7
+     - A ready flop stays high at the edge at which the synchronized reset
+       clears the logic behind it, so a transfer is accepted and lost.
+     - medium
+     - Every ready and outgoing valid is masked by its domain's synchronized
+       reset.
+     - REVIEW_7
+   * - 8
+     - A 12 um central channel has about 500 usable vertical tracks against
+       about 1,000 needed by the issue buses, results and configuration.
+     - high
+     - A central spine of about 24 um holds the link lanes beside their
+       tiles. Plain channels between rows stay at most 12 um.
+     - REVIEW_8
+   * - 9
+     - The tile needs 37,000 to 45,000 cells in a mapping that meets timing,
+       against an estimate of 27,000.
+     - medium
+     - The reciprocal unit and the tile are synthesized first, and the tile,
+       spine and die are sized from those counts.
+     - REVIEW_9
+   * - 10
+     - 30% RVT cells in a 775 ps stage cost 70 to 140 ps, against a 60 ps
+       reserve.
+     - medium
+     - Every tile stage holds at least 100 ps of slack at SS before the Vt
+       recovery. Hold buffers, clock-tree cells and non-critical flops are
+       RVT from the start.
+     - REVIEW_10
+   * - 11
+     - An M8 and M9 mesh fed at point bumps drops 2.7% against a 2.0% share
+       for the top.
+     - medium
+     - The drop is split 0.5% tile and 2.5% top, with pad-sized feeds.
+     - REVIEW_11
+
+2 Cases from the second review
+==============================
+
+A second reading of the plan against the requirements gave the cases below.
+Each held for the plan, and each is fixed in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 12
+     - A group held while the shared load buses carry the next doublet or a
+       configuration word either loses the word or overwrites the doublet
+       waiting in the second register.
+     - high
+     - Load buses, strobes, second doublet registers and configuration banks
+       ignore hold. A tile's second register is reloaded only after its swap
+       has passed the tile input, tracked per group with the hold applied.
+     - REVIEW_12
+   * - 13
+     - With five passing 1-2-3 results and one 2-3-4 result on a doublet,
+       the tracks depend on which phase comes first.
+     - high
+     - The first four passing results of each kind are accepted in stream
+       order, the rest dropped and counted. The layer-1 phase always comes
+       first.
+     - REVIEW_13
+   * - 14
+     - With ``trk_ready`` low, a single shadow copy is overwritten by a later
+       commit before the waiting frame's bank is loaded, so the frame is
+       fitted with the wrong configuration.
+     - high
+     - One snapshot per SRAM buffer, taken when the frame's start word is
+       accepted.
+     - REVIEW_14
+   * - 15
+     - Three groups streaming outer hits share the layer-1 and layer-4 ports,
+       which limits the rate to about 10.5 G fits/s.
+     - high
+     - Each group buffers its outer-hit window in flops during the first
+       round of an anchor and reuses it for the later rounds.
+     - REVIEW_15
+   * - 16
+     - A core reset clears the archive valid flops, so words on a bus
+       without ready are lost.
+     - medium
+     - The archive valid flops have no reset and ``arc_out_valid`` is never
+       masked.
+     - REVIEW_16
+   * - 17
+     - A frame with an odd number of hits has no defined filler, and a zero
+       tag reads as a hit of layer 1, bin 0.
+     - medium
+     - Layer code 0 marks an empty slot, which is neither stored nor counted
+       and advances the index.
+     - REVIEW_17
