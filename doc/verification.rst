@@ -50,10 +50,13 @@ Doublet load                    On bus A or B at random, on an edge after the sw
 Stray load                      A load with random data on a free edge, later overwritten by
                                 the real load of the same round
 Idle round                      A round with no load, which must report only ``res_last``
-Configuration load              Five words into an idle bank, one a cycle with gaps. A bank
-                                is idle when its frame has closed and every result of it has
-                                left. After half of the frames the bank is first filled with
-                                random values and reloaded before its next frame.
+Configuration load              Five words into an idle bank, one a cycle with gaps, with the
+                                addresses in a random order. A bank is idle when its frame has
+                                closed and every result of it has left. After half of the
+                                frames the bank is first filled with random values and
+                                reloaded before its next frame.
+Void configuration load         ``cfg_addr`` 5 to 7 with random data into either bank, on 4%
+                                of the cycles without a real load, which must change nothing
 Hold                            Pulses of 1 to 10 cycles, starting on 7% of the free cycles.
                                 The slot on the bus stays until an edge without hold.
 Reset                           2 to 4 cycles. Hold may be high on the first reset edge only,
@@ -61,7 +64,39 @@ Reset                           2 to 4 cycles. Hold may be high on the first res
 Idle inputs                     Random data on every bus whose strobe is low
 =============================== ==============================================================
 
-2.2 Checks
+2.2 Crafted vectors
+-------------------
+
+The case vectors seldom land near a rounding tie or a saturation limit, so
+an error in a low bit of a partial product can pass them. The bench
+therefore holds its own copy of the fit arithmetic of the specification,
+section 4. At the start of every run it is compared with every case vector,
+and a single difference fails the run. It then predicts the crafted cases
+below, which are played like the others. A run also fails when a crafted
+target is not reached.
+
+The crafted cases are listed below.
+
+==================== ======================================================================
+Case                 Contents
+==================== ======================================================================
+crafted              From 300,000 random triplets, the four nearest to a rounding tie in
+                     each step (``p1``, ``phi``, ``kappa``, ``t1``, ``t2``, ``phi16`` and
+                     ``theta16`` on either sign, and ``chi2``), the four nearest to each
+                     limit of ``kappa`` and four beyond each. Then one triplet for every
+                     rounded ``theta16`` from 32,762 to 32,769 and from -32,770 to -32,763,
+                     with weights that keep ``chi2`` below saturation there. Each bank's
+                     cut equals the ``chi2`` of one of its triplets.
+kappa offsets        72 triplets whose product ``phi * r3`` lies ``2**j`` below or above
+                     a rounding tie in magnitude, for j = 0 to 17 and either sign. Hits A
+                     and C fix ``r3``, and B is moved until ``phi`` takes the one value
+                     that gives the offset.
+chi2 offsets 0 to 11 47 triplets whose weighted sum lies at a rounding tie or ``2**j``
+                     below or above it, for j = 0 to 22. The weights of each bank and kind
+                     are solved for one triplet, so each case holds four.
+==================== ======================================================================
+
+2.3 Checks
 ----------
 
 Every slot that must produce a strobe enters an event list with the number of
@@ -71,6 +106,8 @@ that is exactly ``N`` hold-free edges old must be seen, with ``res_valid``,
 ``res_last`` and ``res_frame_end`` as expected, and no strobe may be seen at
 any other time. A result is compared bit for bit with the model's curvature,
 chi-square and pass bit and with the slot's kind, bank and three indices.
+A marker strobe without a fit must carry its slot's kind, bank and outer
+hit index.
 After a held edge and after a reset edge no strobe may be seen. A run fails if
 a hold never met a first slot, a last slot, a frame-end slot, a doublet load,
 a configuration load or a result about to leave.
@@ -81,10 +118,11 @@ register with its result, hold edges not counted. The strobe is seen in the
 cycle after the second of these edges. The measured latency is the same in
 every run and must not exceed 36.
 
-2.3 Runs
+2.4 Runs
 --------
 
-The tile runs are listed below.
+The tile runs are listed below. Every run plays the two cases and the crafted
+cases, and all five take about 1.1 s in Verilator.
 
 ======================= ============================================================ ===========
 Run                     Covers                                                       Seconds
@@ -92,7 +130,8 @@ Run                     Covers                                                  
 test=latency            Every vector, no hold or gaps, earliest loads. Latency       < 1
                         figure.
 test=hold seed=1..3     Random holds at every phase, bubbles, stray and late loads,  < 1 each
-                        idle rounds, bank scrambling and reloads while held
+                        void configuration loads, idle rounds, bank scrambling and
+                        reloads while held
 test=reset seed=4       As hold, with a reset in mid-stream and the whole program    < 1
                         replayed after it
 ======================= ============================================================ ===========
@@ -165,10 +204,14 @@ staging and committed registers must read zero, and every frame not yet
 started is committed again. Frames started before an ``axi_rst_n`` keep their
 snapshot and are checked as usual.
 
-``FIGURE fit_rate_gfps`` is the number of fitted triplets in the trailers
-divided by the time in nanoseconds from the edge that accepted the first hit
-word to the edge that took the last trailer. It includes the loading of the
-first frame and the drain of the last.
+``FIGURE fit_rate_gfps`` is the sustained rate of the specification,
+section 6: the fitted triplets in the trailers of frames 2 to N divided by
+the time in nanoseconds between the edges that took the trailers of frame 1
+and frame N. ``FIGURE fit_rate_end_to_end_gfps`` divides the fitted
+triplets of every frame by the time from the edge that accepted the first
+hit word to the edge that took the last trailer, so it also holds the
+writing of the first frame and the drain of the last. The run fails when a
+trailer is missing or fewer than three frames are played.
 
 3.3 Runs
 --------
@@ -180,7 +223,7 @@ Run                     Covers                                                  
 ======================= =================================================================== =======
 test=workload           Case ``workload`` (ten frames at a Poisson mean of 3) back to back,     2
                         ``hit_valid`` and ``trk_ready`` always high, commits during the
-                        previous frame. Rate figure.
+                        previous frame. Rate figures.
 test=low_occupancy      Case ``low_occupancy`` (mean of 1), 90% valid and ready                <1
 test=random seed=3, 4   Cases ``random``, ``buffer_reuse`` and ``same_layer``: random hits,     4
                         invalid tags, random sets, full bins in every frame on both
@@ -237,6 +280,10 @@ Throughput against 11.4 G fits/s                    workload
 ``rst_n`` alone while the archive bus streams       reset_core, reset_min (archive check in
                                                     every cycle)
 Frames with an odd hit count, empty frames          limits (run fails without both)
+Rounding ties and saturation limits of the fit      tile crafted cases (section 2.2)
+Configuration load order and void addresses         tile runs (random order, ``cfg_addr`` 5
+                                                    to 7)
+Marker slot fields at the tile's result ports       tile runs
 =================================================== ==========================================
 
 The phase order of a round in the top is fixed by the specification, section
@@ -244,3 +291,76 @@ The phase order of a round in the top is fixed by the specification, section
 meets a particular phase of an SRAM read cannot be forced from the ports. The
 random and limits runs raise many holds through track backpressure, and a lost
 or repeated outer hit would show as a wrong count or track.
+
+5 Coverage and mutants
+======================
+
+Coverage and mutants were measured with the sign-off command on RTL, one
+level at a time (checks lock, design, bench, coverage and mutants, four
+threads). The results are given below, before and after the tile bench
+gained the crafted cases, the random configuration order, the void
+configuration loads and the marker check. The top bench changed only in
+its rate figures, and the top's RTL was being reworked during the top run.
+
+=========================== =============== =============== ===============
+Measure                     Tile before     Tile after      Top
+=========================== =============== =============== ===============
+Lines                       97.9% (467/477) 98.3% (469/477) 98.2% (1341/1365)
+Branches                    98.5% (323/328) 98.8% (324/328) 97.8% (718/734)
+Mutants, all (bar 26 of 30) 26              29              23
+Mutants, control (14 of 20) 19              20              19
+Bench time, all runs        0.6 s           1.1 s           17.3 s
+=========================== =============== =============== ===============
+
+A second draw of the tile's mutants (``--seed 2``) was caught 30 of 30 and
+20 of 20. The tile lines that no run reaches are the saturations of ``p1``
+and ``phi`` in ``tfp_curvature``. With 16-bit coordinates ``|p1|`` stays
+below the length of chord 2 (at most 92,682 counts) and ``|phi|`` near
+``2**20``, so neither limit can be met.
+
+The survivors are listed below with the reason that no test of this bench
+kills them.
+
+===== ========================================== ===================================================
+Level Survivor                                   Reason
+===== ========================================== ===================================================
+tile  ``tfp_chi2_cut`` bit 7 of ``rounded``      Equivalent. The saturation compare reads only bits
+      forced high in ``rounded > 65535``         22 to 16, so no input changes an output. The
+                                                 prover stopped at eight cycles, short of the
+                                                 21-stage pipeline.
+top   ``u_tile[8]`` stage 2 advance forced high  A clock gate enable for power. The stage then
+                                                 loads while empty, which changes the tile's
+                                                 result fields only while no strobe is high, and
+                                                 the linker never reads them then.
+top   ``u_tile[2]`` ``frame_end[12]`` dropped    The data stages skip a frame-end marker, so its
+      from the stage enables                     outer index reaches the lane stale. The lane does
+                                                 not use it. The tile bench catches the same
+                                                 change through its marker check.
+top   clock gate test enable held low            Shows only with ``scan_en`` high, which the
+                                                 functional bench holds low as sign-off's
+                                                 ``[[inserted]]`` table does.
+top   ``tfp_frame_sched`` reset of ``anchors``   Redundant reset. ``anchors`` of a buffer is
+      lost                                       written on the edge that opens the buffer and
+                                                 read only while it is open.
+top   ``tfp_linker`` saturation of the frame's   A long counter. It needs a frame with 65,519
+      track count at 65,519                      tracks, which no case holds.
+top   lane 1 queue slot 1, ``chi2`` bit 14 low   Needs a track whose 1-2-3 result with ``chi2``
+                                                 bit 14 set waits in the second queue slot of lane
+                                                 1 and whose sum does not saturate. No case gives
+                                                 one, also with the pairing frames replayed 16
+                                                 times at random port timing.
+top   ``u_tile[2]`` ``phi16`` upper limit        Needs a passing, linked triplet of tile 2 with
+      changed from 32,767 to 32,735              ``phi16`` saturated and ``chi2`` below saturation.
+                                                 The tile bench kills the same change.
+top   ``u_tile[6]`` seed bit 6 of one            Two Newton-Raphson steps absorb the seed error,
+      reciprocal square root forced high         and only about 0.3% of chord lengths change
+                                                 ``r``. None of them reaches a track in the cases.
+===== ========================================== ===================================================
+
+The top's survivors were not tried for equivalence, because the prover
+cannot model the memories of the design. The top misses the bar for all
+mutants by three. Five of its eight survivors are either unobservable at the
+ports or a long counter. The other three need data that only new model
+cases can give, namely tracks from chosen tiles with saturated ``phi16`` or
+large ``chi2``.
+

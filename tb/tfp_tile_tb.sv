@@ -237,6 +237,590 @@ module tfp_tile_tb;
     endtask
 
     // ========================================================================
+    // Reference arithmetic
+    // ========================================================================
+
+    // The fit of the specification, section 4, step by step. It is checked
+    // against every model vector before it predicts the crafted vectors.
+    longint seed_table[256];
+
+    typedef struct {
+        longint c_r1;
+        longint p1_r2;
+        longint phi_r3;
+        longint dz1_r1;
+        longint dz2_r2;
+        longint phi;
+        longint theta;
+        longint kappa_rounded;
+        longint theta16_rounded;
+        longint chi2_sum;
+        longint kappa;
+        longint phi16;
+        longint theta16;
+        longint chi2;
+        bit     pass;
+    } fit_t;
+
+    function automatic longint rnd(longint value, int shift);
+        longint half;
+        if (shift == 0) return value;
+        half = longint'(1) << (shift - 1);
+        if (value >= 0) return (value + half) >>> shift;
+        return -((half - value) >>> shift);
+    endfunction
+
+    function automatic longint sat(longint value, int width);
+        longint high;
+        high = (longint'(1) << (width - 1)) - 1;
+        if (value > high) return high;
+        if (value < -high - 1) return -high - 1;
+        return value;
+    endfunction
+
+    function automatic longint usat(longint value, int width);
+        longint high;
+        high = (longint'(1) << width) - 1;
+        if (value > high) return high;
+        if (value < 0) return 0;
+        return value;
+    endfunction
+
+    task automatic fill_seed_table();
+        real m;
+        for (int i = 0; i < 256; i++) begin
+            m = (1.0 + (real'(i % 128) + 0.5) / 128.0) * (i >= 128 ? 2.0 : 1.0);
+            seed_table[i] = longint'($floor(131072.0 / $sqrt(m) + 0.5));
+        end
+    endtask
+
+    function automatic longint rsqrt(longint s);
+        int     p;
+        int     odd;
+        int     e;
+        int     h;
+        longint u;
+        longint y;
+        longint a;
+        longint b;
+        longint d;
+        if (s == 0) return (longint'(1) << 18) - 1;
+        p = 0;
+        while ((s >> (p + 1)) != 0) p++;
+        odd = p % 2;
+        e = p - odd;
+        h = e / 2;
+        u = (e <= 16) ? (s << (16 - e)) : (s >> (e - 16));
+        y = seed_table[odd * 128 + int'((u >> (9 + odd)) % 128)];
+        repeat (2) begin
+            a = (y * y) >>> 17;
+            b = (u * a) >>> 16;
+            d = 3 * (longint'(1) << 17) - b;
+            if (d < 0) d = 0;
+            y = usat((y * d) >>> 18, 18);
+        end
+        if (h <= 11) return usat(y << (11 - h), 18);
+        return usat(rnd(y, h - 11), 18);
+    endfunction
+
+    function automatic longint coordinate(logic [59:0] hit, int field);
+        return longint'($signed(hit[16 * field +: 16]));
+    endfunction
+
+    // bank_config holds w_phi and w_theta of kind 0, then of kind 1, then the cut
+    function automatic fit_t fit_reference(logic [59:0] outer, logic [59:0] h2, logic [59:0] h3, bit kind, logic [79:0] bank_config);
+        fit_t        f;
+        logic [59:0] hit_a;
+        logic [59:0] hit_b;
+        logic [59:0] hit_c;
+        longint      dx1;
+        longint      dy1;
+        longint      dz1;
+        longint      dx2;
+        longint      dy2;
+        longint      dz2;
+        longint      dx3;
+        longint      dy3;
+        longint      r1;
+        longint      r2;
+        longint      r3;
+        longint      p1;
+        longint      t1;
+        longint      t2;
+        longint      w_phi;
+        longint      w_theta;
+        hit_a = kind ? h2 : outer;
+        hit_b = kind ? h3 : h2;
+        hit_c = kind ? outer : h3;
+        dx1 = coordinate(hit_b, 0) - coordinate(hit_a, 0);
+        dy1 = coordinate(hit_b, 1) - coordinate(hit_a, 1);
+        dz1 = coordinate(hit_b, 2) - coordinate(hit_a, 2);
+        dx2 = coordinate(hit_c, 0) - coordinate(hit_b, 0);
+        dy2 = coordinate(hit_c, 1) - coordinate(hit_b, 1);
+        dz2 = coordinate(hit_c, 2) - coordinate(hit_b, 2);
+        dx3 = coordinate(hit_c, 0) - coordinate(hit_a, 0);
+        dy3 = coordinate(hit_c, 1) - coordinate(hit_a, 1);
+        r1 = rsqrt(dx1 * dx1 + dy1 * dy1);
+        r2 = rsqrt(dx2 * dx2 + dy2 * dy2);
+        r3 = rsqrt(dx3 * dx3 + dy3 * dy3);
+
+        // curvature
+        f.c_r1          = (dx1 * dy2 - dy1 * dx2) * r1;
+        p1              = sat(rnd(f.c_r1, 28), 20);
+        f.p1_r2         = p1 * r2;
+        f.phi           = sat(rnd(f.p1_r2, 8), 22);
+        f.phi_r3        = f.phi * r3;
+        f.kappa_rounded = rnd(f.phi_r3, 19);
+        f.kappa         = sat(f.kappa_rounded, 18);
+
+        // kink angles
+        f.dz1_r1          = dz1 * r1;
+        f.dz2_r2          = dz2 * r2;
+        t1                = sat(rnd(f.dz1_r1, 8), 24);
+        t2                = sat(rnd(f.dz2_r2, 8), 24);
+        f.theta           = sat(t2 - t1, 22);
+        f.phi16           = sat(rnd(f.phi, 4), 16);
+        f.theta16_rounded = rnd(f.theta, 4);
+        f.theta16         = sat(f.theta16_rounded, 16);
+
+        // chi-square and cut
+        w_phi      = longint'(bank_config[32 * kind +: 16]);
+        w_theta    = longint'(bank_config[32 * kind + 16 +: 16]);
+        f.chi2_sum = w_phi * f.phi16 * f.phi16 + w_theta * f.theta16 * f.theta16;
+        f.chi2     = usat(rnd(f.chi2_sum, 24), 16);
+        f.pass     = f.chi2 <= longint'(bank_config[79:64]);
+        return f;
+    endfunction
+
+    function automatic logic [34:0] fit_word(fit_t f);
+        return {f.pass, 16'(f.chi2), 18'(f.kappa)};
+    endfunction
+
+    task automatic check_reference();
+        fit_t        f;
+        logic [34:0] word;
+        logic [79:0] setting;
+        int          c;
+        int          mismatches;
+        mismatches = 0;
+        foreach (vec_in[v]) begin
+            c = vec_case[v];
+            setting = case_bank_cfg[2 * c + (vec_in[v][181] ? 1 : 0)];
+            f = fit_vector(vec_in[v], setting);
+            word = fit_word(f);
+            if (word !== vec_out[v]) begin
+                mismatches++;
+                if (mismatches <= 3) fail($sformatf("bench reference gives %h for vector %0d of case %s, the model %h",
+                                                    word, v - case_first_vec[c] + 1, case_names[c], vec_out[v]));
+            end
+        end
+        $display("reference: %0d model vectors, %0d differ", vec_in.size(), mismatches);
+    endtask
+
+    // ========================================================================
+    // Crafted vectors
+    // ========================================================================
+
+    // Triplets chosen from a random search for being nearest to a rounding
+    // tie of each step of section 4, on either sign, or at the saturation
+    // limits of kappa and theta16. The cases' triplets reach these points
+    // too rarely to show an error in a low bit of a partial product.
+    localparam int CRAFT_SEARCH   = 300_000;
+    localparam int CRAFT_KEEP     = 4;
+    localparam int CRAFT_FAMILIES = 19;
+    localparam int THETA_ATTEMPTS = 400;
+
+    string        family_name[CRAFT_FAMILIES] = '{
+        "p1 tie +", "p1 tie -", "phi tie +", "phi tie -", "kappa tie +", "kappa tie -",
+        "t1 tie +", "t1 tie -", "t2 tie +", "t2 tie -", "phi16 tie +", "phi16 tie -",
+        "theta16 tie +", "theta16 tie -", "chi2 tie", "kappa limit +", "kappa limit -",
+        "kappa saturated +", "kappa saturated -"};
+    longint       family_distance[CRAFT_FAMILIES][CRAFT_KEEP];
+    logic [183:0] family_vector[CRAFT_FAMILIES][CRAFT_KEEP];
+    logic [183:0] crafted[$];
+
+    function automatic longint tie_distance(longint value, int shift);
+        longint magnitude;
+        longint remainder;
+        magnitude = value < 0 ? -value : value;
+        remainder = magnitude & ((longint'(1) << shift) - 1);
+        remainder -= longint'(1) << (shift - 1);
+        return remainder < 0 ? -remainder : remainder;
+    endfunction
+
+    function automatic logic [59:0] make_hit(longint x, longint y, longint z);
+        return {12'(rand32()), 16'(sat(z, 16)), 16'(sat(y, 16)), 16'(sat(x, 16))};
+    endfunction
+
+    function automatic logic [183:0] make_vector(logic [59:0] hit_a, logic [59:0] hit_b, logic [59:0] hit_c, bit kind, bit bank);
+        if (kind) return {2'b0, bank, kind, hit_b, hit_a, hit_c};
+        return {2'b0, bank, kind, hit_c, hit_b, hit_a};
+    endfunction
+
+    function automatic fit_t fit_vector(logic [183:0] vector, logic [79:0] bank_config);
+        return fit_reference(vector[59:0], vector[119:60], vector[179:120], vector[180], bank_config);
+    endfunction
+
+    task automatic keep_candidate(int family, longint distance, logic [183:0] vector);
+        int worst;
+        if (distance < 0) return;
+        worst = 0;
+        for (int k = 1; k < CRAFT_KEEP; k++) begin
+            if (family_distance[family][k] > family_distance[family][worst]) worst = k;
+        end
+        if (distance < family_distance[family][worst]) begin
+            family_distance[family][worst] = distance;
+            family_vector[family][worst]   = vector;
+        end
+    endtask
+
+    task automatic add_case(string name, logic [183:0] vectors[$], logic [79:0] configs[2]);
+        fit_t f;
+        int   c;
+        c = case_names.size();
+        case_names.push_back(name);
+        case_first_vec.push_back(vec_in.size());
+        case_vec_count.push_back(vectors.size());
+        case_bank_cfg.push_back(configs[0]);
+        case_bank_cfg.push_back(configs[1]);
+        foreach (vectors[i]) begin
+            f = fit_vector(vectors[i], configs[vectors[i][181]]);
+            vec_in.push_back(vectors[i]);
+            vec_out.push_back(fit_word(f));
+            vec_case.push_back(c);
+        end
+        $display("case %s: %0d vectors", name, vectors.size());
+    endtask
+
+    // Inverse of an odd value modulo 2**bits, by Newton's iteration.
+    function automatic longint inverse_odd(longint value, int bits);
+        longint mask;
+        longint x;
+        longint t;
+        mask = (longint'(1) << bits) - 1;
+        x = value & mask;
+        repeat (5) begin
+            t = (value * x) & mask;
+            t = (2 - t) & mask;
+            x = (x * t) & mask;
+        end
+        return x;
+    endfunction
+
+    // The discarded part of phi * r3 is set to each offset of 2**j below and
+    // above the tie, in magnitude and on either sign, so that the carry from
+    // every bit into the rounding is seen. A and C lie on one long chord,
+    // which fixes r3, and B is moved until phi takes the one value that
+    // gives the offset.
+    task automatic craft_kappa_offsets();
+        logic [183:0] vectors[$];
+        logic [79:0]  configs[2];
+        logic [183:0] vector;
+        fit_t         f;
+        longint       half_chord;
+        longint       ay;
+        longint       r3;
+        longint       residue;
+        longint       phi_wanted;
+        longint       low;
+        longint       high;
+        longint       middle;
+        longint       bx;
+        longint       direction;
+        int           missing;
+        bit           found;
+        missing = 0;
+        for (int b = 0; b < 2; b++) configs[b] = {16'(rand32()), 16'(rand32()), 16'(rand32()), 16'(rand32()), 16'(rand32())};
+        for (int sign = 0; sign < 2; sign++) begin
+            for (int side = 0; side < 2; side++) begin
+                for (int j = 0; j < 18; j++) begin
+                    found = 1'b0;
+                    for (int attempt = 0; attempt < 8 && !found; attempt++) begin
+                        // an odd r3, so that phi follows from the wanted residue
+                        do begin
+                            half_chord = rand_range(28000, 32000);
+                            r3 = rsqrt(4 * half_chord * half_chord);
+                        end while (r3 % 2 == 0);
+                        ay = rand_range(-4000, 4000);
+                        residue = (longint'(1) << 18) + (side ? 1 : -1) * (longint'(1) << j);
+                        if (sign) residue = (longint'(1) << 19) - residue;
+                        phi_wanted = (residue * inverse_odd(r3, 19)) & ((longint'(1) << 19) - 1);
+                        if (sign) phi_wanted -= longint'(1) << 19;
+                        if (phi_wanted == 0) continue;
+
+                        // B below the chord turns counter-clockwise, giving a positive phi
+                        direction = phi_wanted > 0 ? -1 : 1;
+                        for (int tries = 0; tries < 400 && !found; tries++) begin
+                            bx = rand_range(-half_chord / 2, half_chord / 2);
+                            low = 0;
+                            high = 16000;
+                            while (high - low > 1) begin
+                                middle = (low + high) / 2;
+                                vector = make_vector(make_hit(-half_chord, ay, 0), make_hit(bx, ay + direction * middle, 0),
+                                                     make_hit(half_chord, ay, 0), 1'b0, 1'b0);
+                                f = fit_vector(vector, configs[0]);
+                                if ((f.phi < 0 ? -f.phi : f.phi) < (phi_wanted < 0 ? -phi_wanted : phi_wanted)) low = middle;
+                                else high = middle;
+                            end
+                            for (longint h = low - 2; h <= low + 3 && !found; h++) begin
+                                vector = make_vector(make_hit(-half_chord, ay, rand_range(-3000, 3000)),
+                                                     make_hit(bx, ay + direction * h, rand_range(-3000, 3000)),
+                                                     make_hit(half_chord, ay, rand_range(-3000, 3000)),
+                                                     rand32() % 2, rand32() % 2);
+                                f = fit_vector(vector, configs[vector[181]]);
+                                if (f.phi == phi_wanted && f.kappa == f.kappa_rounded
+                                    && ((f.phi_r3 < 0 ? -f.phi_r3 : f.phi_r3) & ((longint'(1) << 19) - 1))
+                                       == (longint'(1) << 18) + (side ? 1 : -1) * (longint'(1) << j)) begin
+                                    found = 1'b1;
+                                    vectors.push_back(vector);
+                                end
+                            end
+                        end
+                    end
+                    if (!found) missing++;
+                end
+            end
+        end
+        if (missing > 0) fail($sformatf("kappa offsets: %0d of 72 not reached", missing));
+        add_case("kappa offsets", vectors, configs);
+    endtask
+
+    // The weights of each bank and kind are solved so that the sum of the
+    // chi-square lies at the tie, or 2**j below or above it. Four offsets
+    // fit in one case, one for each bank and kind.
+    task automatic craft_chi2_offsets();
+        longint       targets[$];
+        logic [183:0] vectors[$];
+        logic [79:0]  configs[2];
+        logic [183:0] vector;
+        fit_t         f;
+        longint       square_phi;
+        longint       square_theta;
+        longint       inverse;
+        longint       w_phi;
+        longint       w_theta;
+        longint       mask;
+        int           slot;
+        int           missing;
+        bit           found;
+        mask = (longint'(1) << 24) - 1;
+        targets.push_back(longint'(1) << 23);
+        for (int j = 0; j < 23; j++) begin
+            targets.push_back((longint'(1) << 23) - (longint'(1) << j));
+            targets.push_back((longint'(1) << 23) + (longint'(1) << j));
+        end
+        missing = 0;
+        slot = 0;
+        foreach (targets[t]) begin
+            if (slot == 0) begin
+                vectors.delete();
+                for (int b = 0; b < 2; b++) configs[b] = {16'(rand32()), 64'h0};
+            end
+            found = 1'b0;
+            for (int attempt = 0; attempt < 200 && !found; attempt++) begin
+                vector = gentle_triplet(1'(slot % 2), 1'(slot / 2));
+                f = fit_vector(vector, configs[slot / 2]);
+                square_phi = f.phi16 * f.phi16;
+                square_theta = f.theta16 * f.theta16;
+                if (square_phi % 2 == 0 || square_phi + square_theta >= (longint'(1) << 24)) continue;
+                inverse = inverse_odd(square_phi, 24);
+                for (int tries = 0; tries < 4000 && !found; tries++) begin
+                    w_theta = longint'(rand32() % 65536);
+                    w_phi = (((targets[t] - w_theta * square_theta) & mask) * inverse) & mask;
+                    if (w_phi < 65536) begin
+                        configs[slot / 2][32 * (slot % 2) +: 32] = {16'(w_theta), 16'(w_phi)};
+                        f = fit_vector(vector, configs[slot / 2]);
+                        if ((f.chi2_sum & mask) == targets[t] && f.chi2 < 65535) found = 1'b1;
+                    end
+                end
+            end
+            if (found) begin
+                vectors.push_back(vector);
+                if (slot % 2 == 1) configs[slot / 2][79:64] = 16'(f.chi2);
+                slot++;
+            end else begin
+                missing++;
+            end
+            if (slot == 4 || (t == targets.size() - 1 && slot > 0)) begin
+                add_case($sformatf("chi2 offsets %0d", t / 4), vectors, configs);
+                slot = 0;
+            end
+        end
+        if (missing > 0) fail($sformatf("chi2 offsets: %0d of %0d not reached", missing, targets.size()));
+    endtask
+
+    // Random points at three scales, or a gentle arc of long chords.
+    function automatic logic [183:0] random_triplet();
+        longint ax;
+        longint ay;
+        longint bx;
+        longint by;
+        longint cx;
+        longint cy;
+        longint scale;
+        real    angle;
+        real    turn;
+        real    length;
+        if (chance(50)) begin
+            scale = (rand32() % 3 == 0) ? 300 : ((rand32() % 2 == 0) ? 3000 : 30000);
+            return make_vector(make_hit(rand_range(-scale, scale), rand_range(-scale, scale), rand_range(-scale, scale)),
+                               make_hit(rand_range(-scale, scale), rand_range(-scale, scale), rand_range(-scale, scale)),
+                               make_hit(rand_range(-scale, scale), rand_range(-scale, scale), rand_range(-scale, scale)),
+                               rand32() % 2, rand32() % 2);
+        end
+        angle  = 6.283185 * real'(rand32() % 10000) / 10000.0;
+        turn   = 0.6 * (real'(rand32() % 10000) / 10000.0 - 0.5);
+        length = real'(rand_range(1500, 12000));
+        ax = rand_range(-8000, 8000);
+        ay = rand_range(-8000, 8000);
+        bx = ax + longint'(length * $cos(angle));
+        by = ay + longint'(length * $sin(angle));
+        cx = bx + longint'(length * $cos(angle + turn));
+        cy = by + longint'(length * $sin(angle + turn));
+        return make_vector(make_hit(ax, ay, rand_range(-4000, 4000)),
+                           make_hit(bx, by, rand_range(-4000, 4000)),
+                           make_hit(cx, cy, rand_range(-4000, 4000)),
+                           rand32() % 2, rand32() % 2);
+    endfunction
+
+    // A short stretch of a helix with a small turn and a small kink in dip.
+    function automatic logic [183:0] gentle_triplet(bit kind, bit bank);
+        real    angle;
+        real    turn;
+        real    length;
+        real    slope;
+        longint ax;
+        longint ay;
+        longint az;
+        longint bx;
+        longint by;
+        longint bz;
+        angle  = 6.283185 * real'(rand32() % 10000) / 10000.0;
+        turn   = 0.08 * (real'(rand32() % 10000) / 10000.0 - 0.5);
+        length = real'(rand_range(2000, 12000));
+        slope  = 0.6 * (real'(rand32() % 10000) / 10000.0 - 0.5);
+        ax = rand_range(-6000, 6000);
+        ay = rand_range(-6000, 6000);
+        az = rand_range(-6000, 6000);
+        bx = ax + longint'(length * $cos(angle));
+        by = ay + longint'(length * $sin(angle));
+        bz = az + longint'(length * slope);
+        return make_vector(make_hit(ax, ay, az), make_hit(bx, by, bz),
+                           make_hit(bx + longint'(length * $cos(angle + turn)), by + longint'(length * $sin(angle + turn)),
+                                    bz + longint'(length * (slope + 0.08 * (real'(rand32() % 10000) / 10000.0 - 0.5)))),
+                           kind, bank);
+    endfunction
+
+    // Long, nearly straight chords; the third z is stepped until the rounded
+    // theta16 takes each value next to its limits.
+    task automatic craft_theta_limits(logic [79:0] configs[2]);
+        longint targets[$];
+        bit     found[$];
+        longint ax;
+        longint bx;
+        longint cx;
+        longint za;
+        longint zb;
+        longint center;
+        longint dz1;
+        int     left;
+        logic [183:0] vector;
+        fit_t   f;
+        for (longint t = 32762; t <= 32769; t++) begin
+            targets.push_back(t);
+            targets.push_back(-t - 1);
+        end
+        foreach (targets[i]) found.push_back(1'b0);
+        left = targets.size();
+        for (int attempt = 0; attempt < THETA_ATTEMPTS && left > 0; attempt++) begin
+            ax = rand_range(-31000, -28000);
+            bx = rand_range(-1500, 1500);
+            cx = rand_range(28000, 31000);
+            za = rand_range(-1500, 1500);
+            dz1 = rand_range(-2000, 2000);
+            zb = za + dz1;
+            foreach (targets[i]) begin
+                if (found[i]) continue;
+                center = zb + longint'(real'(cx - bx) * (real'(targets[i]) * 16.0 / 1048576.0 + real'(dz1) / real'(bx - ax)));
+                for (longint zc = center - 12; zc <= center + 12; zc++) begin
+                    vector = make_vector(make_hit(ax, rand_range(-300, 300), za), make_hit(bx, rand_range(-300, 300), zb),
+                                         make_hit(cx, rand_range(-300, 300), zc), rand32() % 2, rand32() % 2);
+                    f = fit_vector(vector, configs[vector[181]]);
+                    for (int j = 0; j < targets.size(); j++) begin
+                        if (!found[j] && f.theta16_rounded == targets[j]) begin
+                            found[j] = 1'b1;
+                            left--;
+                            crafted.push_back(vector);
+                        end
+                    end
+                end
+            end
+        end
+        if (left > 0) fail($sformatf("theta16 limits: %0d of %0d values not reached", left, targets.size()));
+    endtask
+
+    task automatic add_crafted_case();
+        logic [79:0] configs[2];
+        logic [183:0] vector;
+        fit_t        f;
+        int          step;
+        longint      product[7];
+        int          shift[7];
+        longint      chosen;
+
+        // weights kept low enough that theta16 at its limit does not saturate chi2
+        for (int b = 0; b < 2; b++) begin
+            configs[b] = {16'hffff, 16'(rand_range(600, 1000)), 16'(rand_range(100, 1000)),
+                          16'(rand_range(600, 1000)), 16'(rand_range(100, 1000))};
+        end
+        for (int family = 0; family < CRAFT_FAMILIES; family++) begin
+            for (int k = 0; k < CRAFT_KEEP; k++) family_distance[family][k] = 64'h7fff_ffff_ffff_ffff;
+        end
+
+        // search
+        shift = '{28, 8, 19, 8, 8, 4, 4};
+        for (int n = 0; n < CRAFT_SEARCH; n++) begin
+            vector = random_triplet();
+            f = fit_vector(vector, configs[vector[181]]);
+            product = '{f.c_r1, f.p1_r2, f.phi_r3, f.dz1_r1, f.dz2_r2, f.phi, f.theta};
+            for (step = 0; step < 7; step++) begin
+                if (step == 2 && f.kappa != f.kappa_rounded) continue;
+                if (step == 6 && f.theta16 != f.theta16_rounded) continue;
+                keep_candidate(2 * step + int'(product[step] < 0), tie_distance(product[step], shift[step]), vector);
+            end
+            if (f.chi2_sum < (longint'(65535) << 24)) keep_candidate(14, tie_distance(f.chi2_sum, 24), vector);
+            if (f.kappa_rounded >= 0) keep_candidate(15, f.kappa_rounded > 131071 ? f.kappa_rounded - 131071 : 131071 - f.kappa_rounded, vector);
+            else keep_candidate(16, f.kappa_rounded < -131072 ? -131072 - f.kappa_rounded : f.kappa_rounded + 131072, vector);
+            if (f.kappa_rounded > 131071) keep_candidate(17, longint'(rand32()), vector);
+            if (f.kappa_rounded < -131072) keep_candidate(18, longint'(rand32()), vector);
+        end
+        for (int family = 0; family < CRAFT_FAMILIES; family++) begin
+            chosen = family_distance[family][0];
+            for (int k = 0; k < CRAFT_KEEP; k++) begin
+                if (family_distance[family][k] < chosen) chosen = family_distance[family][k];
+                if (family_distance[family][k] != 64'h7fff_ffff_ffff_ffff) crafted.push_back(family_vector[family][k]);
+            end
+            if (chosen == 64'h7fff_ffff_ffff_ffff) fail($sformatf("crafted family %s not found", family_name[family]));
+            else if (family < 17) $display("crafted %-14s nearest %0d", family_name[family], chosen);
+        end
+        craft_theta_limits(configs);
+
+        // each bank's cut equals the chi2 of one of its vectors, so chi2 == cut is met
+        for (int b = 0; b < 2; b++) begin
+            longint cuts[$];
+            foreach (crafted[i]) begin
+                f = fit_vector(crafted[i], configs[b]);
+                if (crafted[i][181] == b && f.chi2 < 65535) cuts.push_back(f.chi2);
+            end
+            if (cuts.size() > 0) configs[b][79:64] = 16'(cuts[rand_range(0, cuts.size() - 1)]);
+        end
+
+        add_case("crafted", crafted, configs);
+        craft_kappa_offsets();
+        craft_chi2_offsets();
+    endtask
+
+    // ========================================================================
     // Slot program
     // ========================================================================
 
@@ -445,7 +1029,15 @@ module tfp_tile_tb;
             fail($sformatf("slot %0d res_valid %b, expected %b", s, res_valid, v >= 0));
             return;
         end
-        if (v < 0) return;
+
+        // a marker without a fit still carries its slot's kind, bank and outer index
+        if (v < 0) begin
+            if (res_kind !== slot_kind[s] || res_bank !== slot_bank[s] || res_outer_index !== slot_hit[s][59:48]) begin
+                fail($sformatf("marker slot %0d: kind %b bank %b index %h, expected %b %b %h", s, res_kind, res_bank,
+                               res_outer_index, slot_kind[s], slot_bank[s], slot_hit[s][59:48]));
+            end
+            return;
+        end
         expected = vec_out[v];
         if (res_curv !== expected[17:0] || res_chi2 !== expected[33:18] || res_pass !== expected[34]
             || res_kind !== vec_in[v][180] || res_bank !== vec_in[v][181]
@@ -470,6 +1062,8 @@ module tfp_tile_tb;
     int     bank_case[2];
     bit     scramble_wanted[2];
     int     cfg_step = 0;
+    int     cfg_order[5] = '{0, 1, 2, 3, 4};
+    int     stray_configs = 0;
     int     cfg_target_bank = 0;
     bit     cfg_scramble = '0;
     int     cfg_case = 0;
@@ -591,12 +1185,27 @@ module tfp_tile_tb;
                 end
             end
         end
+        if (cfg_step == 0) begin
+            for (int i = 4; i > 0; i--) begin
+                int j;
+                int t;
+                j = rand_range(0, i);
+                t = cfg_order[i];
+                cfg_order[i] = cfg_order[j];
+                cfg_order[j] = t;
+            end
+        end
         if (cfg_step >= 0 && (!use_bubbles || chance(70))) begin
             cfg_valid = 1'b1;
             cfg_bank  = cfg_target_bank;
-            cfg_addr  = cfg_step;
-            cfg_data  = cfg_scramble ? 16'(rand32()) : case_bank_cfg[2 * cfg_case + cfg_target_bank][16 * cfg_step +: 16];
+            cfg_addr  = 3'(cfg_order[cfg_step]);
+            cfg_data  = cfg_scramble ? 16'(rand32()) : case_bank_cfg[2 * cfg_case + cfg_target_bank][16 * cfg_order[cfg_step] +: 16];
             cfg_now   = 1'b1;
+        end else if (use_bubbles && chance(4)) begin
+            // addresses 5 to 7 change nothing, in either bank at any time
+            cfg_valid = 1'b1;
+            cfg_addr  = 3'(rand_range(5, 7));
+            stray_configs++;
         end
 
         // doublet loads, only after the previous swap and never on the edge of one
@@ -721,6 +1330,9 @@ module tfp_tile_tb;
         #0.002;
 
         load_cases();
+        fill_seed_table();
+        check_reference();
+        add_crafted_case();
         build_program();
         index_banks();
         reset_stimulus();
@@ -770,7 +1382,8 @@ module tfp_tile_tb;
         // Summary
         // ====================================================================
 
-        $display("results checked %0d, markers checked %0d, hold pulses %0d", results_checked, markers_checked, hold_pulses);
+        $display("results checked %0d, markers checked %0d, hold pulses %0d, stray configuration loads %0d",
+                 results_checked, markers_checked, hold_pulses, stray_configs);
         if (results_checked == 0) fail("no result checked");
         if (use_hold) begin
             $display("holds at: first %0d, last %0d, frame end %0d, load %0d, configuration %0d, result %0d, bubble %0d",

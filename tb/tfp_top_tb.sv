@@ -376,6 +376,8 @@ module tfp_top_tb;
     bit     expect_loaded = '0;
     longint fitted_total = 0;
     longint last_trailer_cycle = -1;
+    longint trailer_cycle[$];
+    longint trailer_fitted[$];
     int     frames_checked = 0;
     int     tracks_checked = 0;
 
@@ -589,6 +591,8 @@ module tfp_top_tb;
         end
         fitted_total += trk_data[23:0];
         last_trailer_cycle = cycle;
+        trailer_cycle.push_back(cycle);
+        trailer_fitted.push_back(longint'(trk_data[23:0]));
         frames_checked++;
         void'(expect_play.pop_front());
         void'(expect_number.pop_front());
@@ -1370,19 +1374,36 @@ module tfp_top_tb;
         if (odd_frames == 0 || empty_frames == 0) fail("no frame with an odd hit count or no empty frame");
     endtask
 
+    // The sustained rate counts the triplets of frames 2 to N over the time
+    // between the trailers of frames 1 and N. The end-to-end figure also
+    // holds the first frame's writing and the pipeline's fill and drain.
     task automatic run_workload();
-        real elapsed_ns;
+        real    elapsed_ns;
+        real    sustained_ns;
+        longint sustained_fitted;
+        int     frames;
         add_whole_case("workload");
         start_play();
         play_and_check(200_000);
-        if (last_trailer_cycle > first_hit_cycle && first_hit_cycle >= 0) begin
-            elapsed_ns = real'(last_trailer_cycle - first_hit_cycle) * period_ns;
-            $display("fitted %0d triplets in %0.1f ns, of which %0.1f ns load the first frame",
-                     fitted_total, elapsed_ns, real'(play_done_cycle[0] - first_hit_cycle) * period_ns);
-            $display("FIGURE fit_rate_gfps %0.3f", real'(fitted_total) / elapsed_ns);
-        end else begin
-            fail("no rate measured");
+        frames = trailer_cycle.size();
+        if (frames < 3 || frames != play_frame.size()) begin
+            fail($sformatf("rate needs a trailer for each of at least three frames, got %0d of %0d", frames, play_frame.size()));
+            return;
         end
+        sustained_fitted = 0;
+        for (int i = 1; i < frames; i++) sustained_fitted += trailer_fitted[i];
+        sustained_ns = real'(trailer_cycle[frames - 1] - trailer_cycle[0]) * period_ns;
+        elapsed_ns = real'(last_trailer_cycle - first_hit_cycle) * period_ns;
+        if (sustained_fitted == 0 || sustained_ns <= 0.0 || first_hit_cycle < 0) begin
+            fail("no rate measured");
+            return;
+        end
+        $display("frames 2 to %0d: %0d triplets in %0.1f ns between the trailers of frames 1 and %0d",
+                 frames, sustained_fitted, sustained_ns, frames);
+        $display("all frames: %0d triplets in %0.1f ns from the first hit word, of which %0.1f ns load the first frame",
+                 fitted_total, elapsed_ns, real'(play_done_cycle[0] - first_hit_cycle) * period_ns);
+        $display("FIGURE fit_rate_gfps %0.3f", real'(sustained_fitted) / sustained_ns);
+        $display("FIGURE fit_rate_end_to_end_gfps %0.3f", real'(fitted_total) / elapsed_ns);
     endtask
 
     // Frames 0 and 1 are short and their tracks wait. Frames 2 and 3 are
