@@ -1,13 +1,13 @@
 // ============================================================================
 // tfp_link_lane.sv
-// Result queue, pairing and track expansion of one tile
+// Result queue and pairing of one tile
 // ============================================================================
 
 module tfp_link_lane
     import tfp_pkg::*;
 #(
-    parameter int QUEUE_DEPTH    = 6,
-    parameter int HOLD_THRESHOLD = 4
+    parameter int QUEUE_DEPTH    = 3,
+    parameter int HOLD_THRESHOLD = 2
 ) (
     input  logic                   clk,
     input  logic                   rst_n,
@@ -19,61 +19,50 @@ module tfp_link_lane
     input  logic                   res_bank,
     input  logic                   res_last,
     input  logic                   res_frame_end,
-    input  logic [INDEX_W-1:0]     res_outer_index,
-    input  logic [INDEX_W-1:0]     res_h2_index,
-    input  logic [INDEX_W-1:0]     res_h3_index,
-    input  logic [CURV_W-1:0]      res_curv,
-    input  logic [CHI2_W-1:0]      res_chi2,
+    input  logic [STORED_W-1:0]    res_payload,
+    input  logic [2*INDEX_W-1:0]   res_doublet,
 
     input  logic [1:0][CURV_W-1:0] window,
+    output logic                   dropped,
     output logic                   backlog,
 
     output logic                   out_valid,
     output logic                   out_marker,
-    output logic [LINK_W-1:0]      out_data,
+    output logic                   out_bank,
+    output logic [STORED_W-1:0]    out_stored,
+    output logic [RESULT_W-1:0]    out_result,
     input  logic                   out_take
 );
 
-    localparam int LEVEL_W   = $clog2(QUEUE_DEPTH + 1);
-    localparam int BODY_W    = 3 * INDEX_W + CURV_W + CHI2_W;
-    localparam int MARKER_W  = 2 * FITTED_W + DROPS_W;
-    localparam int SUM_W     = CURV_W + 1;
+    localparam int LEVEL_W = $clog2(QUEUE_DEPTH + 1);
+    localparam int ENTRY_W = STORED_W + 6;
 
-    // A marker entry carries the frame's counts in place of the result
-    // fields
+    // The payload is {chi2, curv, outer} for a result, and the lane's share
+    // of the group's frame counts for a marker. The doublet of a kind-1
+    // entry is kept once per round, in the register that its tag names.
     typedef struct packed {
         logic                marker;
         logic                kind;
         logic                bank;
         logic [1:0]          slot;
-        logic [CHI2_W-1:0]   chi2;
-        logic [CURV_W-1:0]   curv;
-        logic [INDEX_W-1:0]  h3;
-        logic [INDEX_W-1:0]  h2;
-        logic [INDEX_W-1:0]  outer;
+        logic                tag;
+        logic [STORED_W-1:0] payload;
     } entry_t;
 
     // ========================================================================
-    // Pairing rule and frame counts
+    // Pairing rule
     // ========================================================================
 
-    // The enumerator issues every kind-0 result of a round before its kind-1
-    // results, so kind-0 entries are stored and kind-1 entries compared. A
-    // kind-1 result cannot pair in a round without stored entries, so it is
-    // queued only when there are some, with the slot of the last one.
-
-    logic [2:0]          stored_count;
-    logic [2:0]          compared_count;
-    logic [FITTED_W-1:0] fitted_count;
-    logic [FITTED_W-1:0] passed_count;
-    logic [DROPS_W-1:0]  drop_count;
-
-    logic                passing;
-    logic                store_first;
-    logic                take_second;
-    logic                store_second;
-    logic                dropped;
-    logic                push;
+    // Every kind-0 result of a round comes before its kind-1 results, so
+    // kind-0 entries are stored and kind-1 entries compared. A kind-1 result
+    // cannot pair in a round without stored entries and is not queued.
+    logic [2:0] stored_count;
+    logic [2:0] compared_count;
+    logic       passing;
+    logic       store_first;
+    logic       take_second;
+    logic       store_second;
+    logic       push;
 
     assign passing      = res_valid & res_pass;
     assign store_first  = passing & !res_kind & !stored_count[2];
@@ -97,127 +86,157 @@ module tfp_link_lane
         end
     end
 
+    // Only kind-1 entries need the doublet, and a kind-0 entry of the later
+    // round lies between the kind-1 entries of two rounds. A queue of up to
+    // four therefore holds kind-1 entries of at most two rounds, and two
+    // registers, taken in turn, cover them.
+    logic                          first_second;
+    logic                          input_tag;
+    logic [1:0][2*INDEX_W-1:0]     doublet;
+
+    assign first_second = store_second & (compared_count == 3'd0);
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            fitted_count <= '0;
-            passed_count <= '0;
-            drop_count   <= '0;
+            input_tag <= 1'b0;
         end
-        else if (res_frame_end) begin
-            fitted_count <= '0;
-            passed_count <= '0;
-            drop_count   <= '0;
-        end
-        else begin
-            fitted_count <= fitted_count + res_valid;
-            passed_count <= passed_count + passing;
-            if (dropped & (drop_count != '1)) begin
-                drop_count <= drop_count + 1'b1;
-            end
+        else if (first_second) begin
+            input_tag <= !input_tag;
         end
     end
 
+    for (genvar i = 0; i < 2; i++) begin : g_doublet
+        logic                 doublet_clk;
+        logic [2*INDEX_W-1:0] value;
+
+        tfp_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (first_second & (input_tag != i)),
+            .test_enable (scan_en),
+            .gated_clk   (doublet_clk)
+        );
+
+        always_ff @(posedge doublet_clk) begin
+            value <= res_doublet;
+        end
+
+        assign doublet[i] = value;
+    end
+
+    // A kind-0 entry carries its pairing slot, a kind-1 entry the last slot
+    // that it is compared with
     entry_t write_entry;
 
-    always_comb begin
-        write_entry.marker = res_frame_end;
-        write_entry.kind   = res_kind;
-        write_entry.bank   = res_bank;
-        write_entry.slot   = res_kind ? stored_count[1:0] - 2'd1 : stored_count[1:0];
-        if (res_frame_end) begin
-            {write_entry.chi2, write_entry.curv, write_entry.h3, write_entry.h2, write_entry.outer} =
-                BODY_W'({drop_count, passed_count, fitted_count});
-        end
-        else begin
-            {write_entry.chi2, write_entry.curv, write_entry.h3, write_entry.h2, write_entry.outer} =
-                {res_chi2, res_curv, res_h3_index, res_h2_index, res_outer_index};
-        end
-    end
+    assign write_entry.marker  = res_frame_end;
+    assign write_entry.kind    = res_kind;
+    assign write_entry.bank    = res_bank;
+    assign write_entry.slot    = res_kind ? stored_count[1:0] - 2'd1 : stored_count[1:0];
+    assign write_entry.tag     = input_tag ^ first_second;
+    assign write_entry.payload = res_payload;
 
     // ========================================================================
     // Result queue
     // ========================================================================
 
-    // A shift queue, so the head is a register for the comparison and the
-    // track sums
-    entry_t              entries [QUEUE_DEPTH];
-    logic [LEVEL_W-1:0]  count;
-    logic                pop;
-
-    entry_t              head;
-    logic                head_valid;
-    logic [MARKER_W-1:0] head_counts;
+    // A ring, so a push loads one entry straight from the tile and the head
+    // is chosen by a one-hot read pointer. No clock gate waits for the pop.
+    entry_t             entries [QUEUE_DEPTH];
+    logic [LEVEL_W-1:0] count;
+    logic [QUEUE_DEPTH-1:0] write_slot;
+    logic [QUEUE_DEPTH-1:0] read_slot;
+    logic               pop;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            count <= '0;
+            count      <= '0;
+            write_slot <= QUEUE_DEPTH'(1);
+            read_slot  <= QUEUE_DEPTH'(1);
         end
         else begin
             count <= count + push - pop;
+            if (push) begin
+                write_slot <= {write_slot[QUEUE_DEPTH-2:0], write_slot[QUEUE_DEPTH-1]};
+            end
+            if (pop) begin
+                read_slot <= {read_slot[QUEUE_DEPTH-2:0], read_slot[QUEUE_DEPTH-1]};
+            end
         end
     end
 
-    // The slot decodes come from the count register, so a late pop only
-    // selects between them
     for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
-        logic   fill;
-        logic   shift;
         logic   entry_clk;
         entry_t value;
 
-        assign fill = push & (pop ? (count == LEVEL_W'(i + 1)) : (count == LEVEL_W'(i)));
-
-        if (i < QUEUE_DEPTH - 1) begin : g_shift
-            assign shift = pop & (count > LEVEL_W'(i + 1));
-        end
-        else begin : g_last
-            assign shift = 1'b0;
-        end
-
         tfp_clock_gate u_gate (
             .clk         (clk),
-            .enable      (fill | shift),
+            .enable      (push & write_slot[i]),
             .test_enable (scan_en),
             .gated_clk   (entry_clk)
         );
 
-        if (i < QUEUE_DEPTH - 1) begin : g_load
-            always_ff @(posedge entry_clk) begin
-                value <= fill ? write_entry : entries[i+1];
-            end
-        end
-        else begin : g_load
-            always_ff @(posedge entry_clk) begin
-                value <= write_entry;
-            end
+        always_ff @(posedge entry_clk) begin
+            value <= write_entry;
         end
 
         assign entries[i] = value;
     end
 
-    assign head        = entries[0];
-    assign head_valid  = count != '0;
-    assign head_counts = MARKER_W'({head.chi2, head.curv, head.h3, head.h2, head.outer});
-    assign backlog     = count >= LEVEL_W'(HOLD_THRESHOLD);
+    entry_t head;
+    logic   head_valid;
 
-    // The hold round trip is counted into the threshold, so a push into a
-    // full queue means that count is wrong
+    always_comb begin
+        head = '0;
+        for (int i = 0; i < QUEUE_DEPTH; i++) begin
+            head = head | ({ENTRY_W{read_slot[i]}} & entries[i]);
+        end
+    end
+
+    assign head_valid = count != '0;
+
+    // The backlog looks one edge ahead, so the hold register takes the push
+    // of this cycle. Of the pops it counts only that of a kind-0 head, which
+    // never waits, so it never counts fewer entries than there will be. The
+    // push comes late from the tile and passes only the last gates.
+    logic               head_store;
+    logic [LEVEL_W-1:0] count_kept;
+
+    assign head_store = head_valid & !head.marker & !head.kind;
+    assign count_kept = count - LEVEL_W'(head_store);
+    assign backlog    = (count_kept >= LEVEL_W'(HOLD_THRESHOLD))
+                      | (push & (count_kept == LEVEL_W'(HOLD_THRESHOLD - 1)));
+
+    // The hold round trip is counted into the depth, so a push into a full
+    // queue means that the count is wrong
     assert property (@(posedge clk) disable iff (!rst_n) !(push & !pop & (count == LEVEL_W'(QUEUE_DEPTH))));
+
+    // A doublet register is written only when no queued kind-1 entry names
+    // it, except a head that leaves on that edge
+    logic tag_in_use;
+
+    always_comb begin
+        tag_in_use = 1'b0;
+        for (int i = 0; i < QUEUE_DEPTH; i++) begin
+            for (int k = 0; k < QUEUE_DEPTH; k++) begin
+                if (read_slot[i] & (LEVEL_W'(k) < count) & !(k == 0 & pop)
+                    & entries[(i + k) % QUEUE_DEPTH].kind & !entries[(i + k) % QUEUE_DEPTH].marker
+                    & (entries[(i + k) % QUEUE_DEPTH].tag != input_tag)) begin
+                    tag_in_use = 1'b1;
+                end
+            end
+        end
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n) !(first_second & tag_in_use));
 
     // ========================================================================
     // Pairing buffer
     // ========================================================================
 
-    logic [INDEX_W-1:0] pair_outer [4];
-    logic [CURV_W-1:0]  pair_curv [4];
-    logic [CHI2_W-1:0]  pair_chi2 [4];
-    logic               head_store;
+    logic [3:0][STORED_W-1:0] pair;
 
     for (genvar i = 0; i < 4; i++) begin : g_pair
-        logic               pair_clk;
-        logic [INDEX_W-1:0] outer;
-        logic [CURV_W-1:0]  curv;
-        logic [CHI2_W-1:0]  chi2;
+        logic                pair_clk;
+        logic [STORED_W-1:0] value;
 
         tfp_clock_gate u_gate (
             .clk         (clk),
@@ -227,124 +246,89 @@ module tfp_link_lane
         );
 
         always_ff @(posedge pair_clk) begin
-            outer <= head.outer;
-            curv  <= head.curv;
-            chi2  <= head.chi2;
+            value <= head.payload;
         end
 
-        assign pair_outer[i] = outer;
-        assign pair_curv[i]  = curv;
-        assign pair_chi2[i]  = chi2;
+        assign pair[i] = value;
     end
 
     // ========================================================================
-    // Comparison and track expansion
+    // Comparison
     // ========================================================================
 
-    // A kind-1 head stays at the head while it is compared with the stored
-    // entries in order, one a cycle, and a match leaves as a track in the
-    // same cycle
-    logic [1:0]         step;
-    logic               last_step;
-    logic               head_marker;
-    logic               head_compare;
-    logic               out_free;
-    logic               match;
-    logic               emit;
-    logic               advance;
-    logic               pop_marker;
+    // A kind-1 head is compared with the stored entries in slot order, one a
+    // cycle. A match stays offered to the group merge until it is taken,
+    // and the step stays on its entry, so one one-hot select serves the
+    // comparison and the track fields.
+    logic [3:0]          step;
+    logic [3:0]          last_slot;
+    logic                last_step;
+    logic                offered;
+    logic                head_marker;
+    logic                head_compare;
+    logic                compare;
+    logic                match;
+    logic                step_done;
+    logic [STORED_W-1:0] selected;
 
-    logic [INDEX_W-1:0] step_outer;
-    logic [CURV_W-1:0]  step_curv;
-    logic [CHI2_W-1:0]  step_chi2;
-    logic [CURV_W-1:0]  head_window;
+    always_comb begin
+        selected = '0;
+        for (int i = 0; i < 4; i++) begin
+            selected = selected | ({STORED_W{step[i]}} & pair[i]);
+        end
+    end
 
-    assign step_outer  = pair_outer[step];
-    assign step_curv   = pair_curv[step];
-    assign step_chi2   = pair_chi2[step];
-    assign head_window = window[head.bank];
+    assign last_slot    = 4'b0001 << head.slot;
+    assign last_step    = (step & last_slot) != '0;
+    assign head_marker  = head_valid & head.marker;
+    assign head_compare = head_valid & !head.marker & head.kind;
+    assign compare      = head_compare & !offered;
 
     // Both differences against the window, each as one three-input sum
-    logic [CURV_W+1:0] window_wide;
-    logic [CURV_W+1:0] head_wide;
-    logic [CURV_W+1:0] step_wide;
+    logic [CURV_W-1:0] head_curv;
+    logic [CURV_W-1:0] step_curv;
+    logic [CURV_W-1:0] head_window;
     logic [CURV_W+1:0] upper;
     logic [CURV_W+1:0] lower;
 
-    assign window_wide = {2'b00, head_window};
-    assign head_wide   = {{2{head.curv[CURV_W-1]}}, head.curv};
-    assign step_wide   = {{2{step_curv[CURV_W-1]}}, step_curv};
-    assign upper       = window_wide + head_wide - step_wide;
-    assign lower       = window_wide - head_wide + step_wide;
+    assign head_curv   = head.payload[INDEX_W +: CURV_W];
+    assign step_curv   = selected[INDEX_W +: CURV_W];
+    assign head_window = window[head.bank];
+    assign upper       = {2'b00, head_window} + {{2{head_curv[CURV_W-1]}}, head_curv}
+                       - {{2{step_curv[CURV_W-1]}}, step_curv};
+    assign lower       = {2'b00, head_window} - {{2{head_curv[CURV_W-1]}}, head_curv}
+                       + {{2{step_curv[CURV_W-1]}}, step_curv};
     assign match       = !upper[CURV_W+1] & !lower[CURV_W+1];
 
-    assign out_free     = !out_valid | out_take;
-    assign head_marker  = head_valid & head.marker;
-    assign head_store   = head_valid & !head.marker & !head.kind;
-    assign head_compare = head_valid & !head.marker & head.kind;
-    assign last_step    = step == head.slot;
-    assign emit         = head_compare & match & out_free;
-    assign advance      = head_compare & (!match | out_free);
-    assign pop_marker   = head_marker & out_free;
-    assign pop          = pop_marker | head_store | (advance & last_step);
+    assign step_done = (compare & !match) | (offered & out_take);
+    assign pop       = head_store | (head_marker & out_take) | (step_done & last_step);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            step <= '0;
-        end
-        else if (advance) begin
-            step <= last_step ? 2'd0 : step + 2'd1;
-        end
-    end
-
-    // Half the sum, ties away from zero: a non-negative sum takes the copy
-    // with one added before the shift. The result always fits 18 bits, so
-    // the saturation of the specification never acts.
-    logic [SUM_W-1:0]  curv_sum;
-    logic [SUM_W-1:0]  curv_sum_up;
-    logic [CURV_W-1:0] track_curv;
-    logic [CHI2_W:0]   chi2_sum;
-    logic [CHI2_W-1:0] track_chi2;
-
-    assign curv_sum    = {head.curv[CURV_W-1], head.curv} + {step_curv[CURV_W-1], step_curv};
-    assign curv_sum_up = {head.curv[CURV_W-1], head.curv} + {step_curv[CURV_W-1], step_curv} + 1'b1;
-    assign track_curv  = CURV_W'((curv_sum[SUM_W-1] ? curv_sum : curv_sum_up) >> 1);
-    assign chi2_sum    = {1'b0, head.chi2} + {1'b0, step_chi2};
-    assign track_chi2  = chi2_sum[CHI2_W] ? '1 : chi2_sum[CHI2_W-1:0];
-
-    // ========================================================================
-    // Output register
-    // ========================================================================
-
-    logic out_clk;
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            out_valid <= 1'b0;
-        end
-        else if (emit | pop_marker) begin
-            out_valid <= 1'b1;
-        end
-        else if (out_take) begin
-            out_valid <= 1'b0;
-        end
-    end
-
-    tfp_clock_gate u_out_gate (
-        .clk         (clk),
-        .enable      (emit | pop_marker),
-        .test_enable (scan_en),
-        .gated_clk   (out_clk)
-    );
-
-    always_ff @(posedge out_clk) begin
-        out_marker <= !emit;
-        if (emit) begin
-            out_data <= {head.bank, track_chi2, track_curv, head.outer, head.h3, head.h2, step_outer};
+            step    <= 4'b0001;
+            offered <= 1'b0;
         end
         else begin
-            out_data <= {head.bank, (LINK_W - 1)'(head_counts)};
+            if (step_done) begin
+                step <= last_step ? 4'b0001 : {step[2:0], 1'b0};
+            end
+            if (compare & match) begin
+                offered <= 1'b1;
+            end
+            else if (out_take) begin
+                offered <= 1'b0;
+            end
         end
     end
+
+    // ========================================================================
+    // Group merge side
+    // ========================================================================
+
+    assign out_valid  = offered | head_marker;
+    assign out_marker = head.marker;
+    assign out_bank   = head.bank;
+    assign out_stored = selected;
+    assign out_result = {doublet[head.tag], head.payload};
 
 endmodule

@@ -36,16 +36,21 @@ module tfp_linker
     output logic                        trk_eof
 );
 
-    // Two more results arrive after the push that reaches the threshold, one
-    // for the hold register and one for the tile output register
-    localparam int QUEUE_DEPTH     = 6;
-    localparam int HOLD_ROUND_TRIP = 2;
+    // The hold register takes the backlog of the push in its own cycle, so
+    // one more result, from the tile output register, arrives after it
+    localparam int QUEUE_DEPTH     = 3;
+    localparam int HOLD_ROUND_TRIP = 1;
     localparam int HOLD_THRESHOLD  = QUEUE_DEPTH - HOLD_ROUND_TRIP;
 
+    localparam int LANE_W      = STORED_W + RESULT_W + 1;
     localparam int WORD_W      = LINK_W + 1;
+    localparam int BODY_W      = LINK_W - 1;
+    localparam int GROUP_DEPTH = 1;
     localparam int TRACK_W     = 90;
     localparam int TRAILER_W   = 112;
-    localparam int OUT_DEPTH   = 4;
+    localparam int OUT_DEPTH   = 2;
+    localparam int SUM_W       = CURV_W + 1;
+    localparam int SHARE_W     = COUNTS_W / GROUP_SIZE;
 
     // ========================================================================
     // Bank load
@@ -56,7 +61,8 @@ module tfp_linker
     logic [1:0][INFO_W-1:0]               frame_info;
 
     for (genvar b = 0; b < 2; b++) begin : g_bank
-        logic bank_clk;
+        logic              bank_clk;
+        logic [INFO_W-1:0] info;
 
         tfp_clock_gate u_gate (
             .clk         (clk),
@@ -64,8 +70,6 @@ module tfp_linker
             .test_enable (scan_en),
             .gated_clk   (bank_clk)
         );
-
-        logic [INFO_W-1:0] info;
 
         always_ff @(posedge bank_clk) begin
             info <= lnk_cfg_info;
@@ -85,41 +89,133 @@ module tfp_linker
     end
 
     // ========================================================================
-    // Lanes and group hold
+    // Lanes, group counts and hold
     // ========================================================================
 
-    logic [N_TILES-1:0]             backlog;
-    logic [N_TILES-1:0]             lane_valid;
-    logic [N_TILES-1:0]             lane_marker;
-    logic [N_TILES-1:0][LINK_W-1:0] lane_data;
-    logic [N_TILES-1:0]             lane_take;
+    logic [N_TILES-1:0]                backlog;
+    logic [N_TILES-1:0]                dropped;
+    logic [N_TILES-1:0]                lane_valid;
+    logic [N_TILES-1:0]                lane_marker;
+    logic [N_TILES-1:0][LANE_W-1:0]    lane_data;
+    logic [N_TILES-1:0]                lane_take;
+    logic [N_GROUPS-1:0][COUNTS_W-1:0] group_counts;
 
     for (genvar t = 0; t < N_TILES; t++) begin : g_lane
+        localparam int SHARE = t % GROUP_SIZE;
+
+        logic [STORED_W-1:0] fields;
+        logic [STORED_W-1:0] payload;
+        logic                bank;
+        logic [STORED_W-1:0] stored;
+        logic [RESULT_W-1:0] result;
+
+        // A frame marker carries the lane's 16-bit share of the group's
+        // counts in place of the low result bits
+        assign fields  = {res_chi2[t*CHI2_W +: CHI2_W],
+                          res_curv[t*CURV_W +: CURV_W],
+                          res_outer_index[t*INDEX_W +: INDEX_W]};
+        assign payload = {fields[STORED_W-1:SHARE_W],
+                          res_frame_end[t] ? group_counts[t / GROUP_SIZE][SHARE*SHARE_W +: SHARE_W]
+                                           : fields[SHARE_W-1:0]};
+
         tfp_link_lane #(
             .QUEUE_DEPTH    (QUEUE_DEPTH),
             .HOLD_THRESHOLD (HOLD_THRESHOLD)
         ) u_lane (
-            .clk             (clk),
-            .rst_n           (rst_n),
-            .scan_en         (scan_en),
-            .res_valid       (res_valid[t]),
-            .res_pass        (res_pass[t]),
-            .res_kind        (res_kind[t]),
-            .res_bank        (res_bank[t]),
-            .res_last        (res_last[t]),
-            .res_frame_end   (res_frame_end[t]),
-            .res_outer_index (res_outer_index[t*INDEX_W +: INDEX_W]),
-            .res_h2_index    (res_h2_index[t*INDEX_W +: INDEX_W]),
-            .res_h3_index    (res_h3_index[t*INDEX_W +: INDEX_W]),
-            .res_curv        (res_curv[t*CURV_W +: CURV_W]),
-            .res_chi2        (res_chi2[t*CHI2_W +: CHI2_W]),
-            .window          (group_window[t / GROUP_SIZE]),
-            .backlog         (backlog[t]),
-            .out_valid       (lane_valid[t]),
-            .out_marker      (lane_marker[t]),
-            .out_data        (lane_data[t]),
-            .out_take        (lane_take[t])
+            .clk           (clk),
+            .rst_n         (rst_n),
+            .scan_en       (scan_en),
+            .res_valid     (res_valid[t]),
+            .res_pass      (res_pass[t]),
+            .res_kind      (res_kind[t]),
+            .res_bank      (res_bank[t]),
+            .res_last      (res_last[t]),
+            .res_frame_end (res_frame_end[t]),
+            .res_payload   (payload),
+            .res_doublet   ({res_h3_index[t*INDEX_W +: INDEX_W], res_h2_index[t*INDEX_W +: INDEX_W]}),
+            .window        (group_window[t / GROUP_SIZE]),
+            .dropped       (dropped[t]),
+            .backlog       (backlog[t]),
+            .out_valid     (lane_valid[t]),
+            .out_marker    (lane_marker[t]),
+            .out_bank      (bank),
+            .out_stored    (stored),
+            .out_result    (result),
+            .out_take      (lane_take[t])
         );
+
+        assign lane_data[t] = {bank, result, stored};
+    end
+
+    // The four lanes of a group see every frame-end marker in the same cycle
+    // and no result in it, so one set of counts serves the group. The
+    // strobes of a cycle are summed into a register first and added in the
+    // next cycle, and a marker takes the counts with that last sum added.
+    for (genvar g = 0; g < N_GROUPS; g++) begin : g_count
+        logic [GROUP_SIZE-1:0] group_valid;
+        logic [GROUP_SIZE-1:0] group_passing;
+        logic [GROUP_SIZE-1:0] group_dropped;
+        logic [2:0]            valid_sum;
+        logic [2:0]            passing_sum;
+        logic [2:0]            dropped_sum;
+        logic [2:0]            valid_last;
+        logic [2:0]            passing_last;
+        logic [2:0]            dropped_last;
+        logic [FITTED_W-1:0]   fitted_count;
+        logic [FITTED_W-1:0]   passed_count;
+        logic [DROPS_W-1:0]    drop_count;
+        logic [FITTED_W-1:0]   fitted_next;
+        logic [FITTED_W-1:0]   passed_next;
+        logic [DROPS_W:0]      drop_total;
+        logic [DROPS_W-1:0]    drop_next;
+
+        assign group_valid   = res_valid[g*GROUP_SIZE +: GROUP_SIZE];
+        assign group_passing = group_valid & res_pass[g*GROUP_SIZE +: GROUP_SIZE];
+        assign group_dropped = dropped[g*GROUP_SIZE +: GROUP_SIZE];
+
+        always_comb begin
+            valid_sum   = '0;
+            passing_sum = '0;
+            dropped_sum = '0;
+            for (int i = 0; i < GROUP_SIZE; i++) begin
+                valid_sum   = valid_sum + 3'(group_valid[i]);
+                passing_sum = passing_sum + 3'(group_passing[i]);
+                dropped_sum = dropped_sum + 3'(group_dropped[i]);
+            end
+        end
+
+        assign fitted_next = fitted_count + FITTED_W'(valid_last);
+        assign passed_next = passed_count + FITTED_W'(passing_last);
+        assign drop_total  = {1'b0, drop_count} + (DROPS_W + 1)'(dropped_last);
+        assign drop_next   = drop_total[DROPS_W] ? '1 : drop_total[DROPS_W-1:0];
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                valid_last   <= '0;
+                passing_last <= '0;
+                dropped_last <= '0;
+                fitted_count <= '0;
+                passed_count <= '0;
+                drop_count   <= '0;
+            end
+            else begin
+                valid_last   <= valid_sum;
+                passing_last <= passing_sum;
+                dropped_last <= dropped_sum;
+                if (res_frame_end[g*GROUP_SIZE]) begin
+                    fitted_count <= '0;
+                    passed_count <= '0;
+                    drop_count   <= '0;
+                end
+                else begin
+                    fitted_count <= fitted_next;
+                    passed_count <= passed_next;
+                    drop_count   <= drop_next;
+                end
+            end
+        end
+
+        assign group_counts[g] = {drop_next, passed_next, fitted_next};
     end
 
     always_ff @(posedge clk) begin
@@ -137,8 +233,9 @@ module tfp_linker
     // Group merge
     // ========================================================================
 
-    // Each group's merge and first FIFO sit beside its lanes, the second FIFO
-    // in the north band. Both ends of the long spine wires are registers.
+    // Each group's merge, track sums and near register sit beside its
+    // lanes, its FIFO in the north band. Both ends of the long spine wires
+    // are registers.
     logic [N_GROUPS-1:0]             spine_valid;
     logic [N_GROUPS-1:0]             spine_marker;
     logic [N_GROUPS-1:0][LINK_W-1:0] spine_data;
@@ -147,7 +244,7 @@ module tfp_linker
     for (genvar g = 0; g < N_GROUPS; g++) begin : g_group
         logic              merge_valid;
         logic              merge_marker;
-        logic [LINK_W-1:0] merge_data;
+        logic [LANE_W-1:0] merge_data;
         logic              near_ready;
         logic              near_valid;
         logic [WORD_W-1:0] near_word;
@@ -155,7 +252,8 @@ module tfp_linker
         logic [WORD_W-1:0] far_word;
 
         tfp_track_merge #(
-            .INPUTS (GROUP_SIZE)
+            .INPUTS (GROUP_SIZE),
+            .WIDTH  (LANE_W)
         ) u_merge (
             .clk        (clk),
             .rst_n      (rst_n),
@@ -169,24 +267,73 @@ module tfp_linker
             .out_ready  (near_ready)
         );
 
-        tfp_track_fifo #(
-            .WIDTH (WORD_W),
-            .DEPTH (2)
-        ) u_near (
-            .clk        (clk),
-            .rst_n      (rst_n),
-            .scan_en    (scan_en),
-            .push_valid (merge_valid),
-            .push_data  ({merge_marker, merge_data}),
-            .push_ready (near_ready),
-            .pop_valid  (near_valid),
-            .pop_data   (near_word),
-            .pop_ready  (far_ready)
+        // Track fields of section 3.3: the stored kind-0 result gives
+        // index1, the compared kind-1 result index4 and the doublet
+        logic              bank;
+        logic [INDEX_W-1:0] stored_outer;
+        logic [CURV_W-1:0] stored_curv;
+        logic [CHI2_W-1:0] stored_chi2;
+        logic [INDEX_W-1:0] compared_outer;
+        logic [CURV_W-1:0] compared_curv;
+        logic [CHI2_W-1:0] compared_chi2;
+        logic [INDEX_W-1:0] h2;
+        logic [INDEX_W-1:0] h3;
+
+        assign {bank, h3, h2, compared_chi2, compared_curv, compared_outer,
+                stored_chi2, stored_curv, stored_outer} = merge_data;
+
+        // Half the sum, ties away from zero: an odd non-negative sum is
+        // rounded up after the shift. It always fits 18 bits, so the saturation of the
+        // specification never acts.
+        logic [SUM_W-1:0]   curv_sum;
+        logic [CURV_W-1:0]  track_curv;
+        logic [CHI2_W:0]    chi2_sum;
+        logic [CHI2_W-1:0]  track_chi2;
+        logic [COUNTS_W-1:0] counts;
+        logic [BODY_W-1:0]  body;
+
+        for (genvar i = 0; i < GROUP_SIZE; i++) begin : g_share
+            assign counts[i*SHARE_W +: SHARE_W] = lane_data[g*GROUP_SIZE + i][STORED_W +: SHARE_W];
+        end
+
+        assign curv_sum     = {stored_curv[CURV_W-1], stored_curv} + {compared_curv[CURV_W-1], compared_curv};
+        assign track_curv   = curv_sum[SUM_W-1:1] + CURV_W'(curv_sum[0] & !curv_sum[SUM_W-1]);
+        assign chi2_sum     = {1'b0, stored_chi2} + {1'b0, compared_chi2};
+        assign track_chi2   = chi2_sum[CHI2_W] ? '1 : chi2_sum[CHI2_W-1:0];
+        assign body         = merge_marker ? BODY_W'(counts)
+                                           : {track_chi2, track_curv,
+                                              compared_outer, h3, h2, stored_outer};
+
+        // One register beside the lanes. Its ready comes from its own valid
+        // bit and the far FIFO's registered ready, so the lanes see no logic
+        // of the north band.
+        logic near_clk;
+
+        assign near_ready = !near_valid | far_ready;
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                near_valid <= 1'b0;
+            end
+            else if (near_ready) begin
+                near_valid <= merge_valid;
+            end
+        end
+
+        tfp_clock_gate u_near_gate (
+            .clk         (clk),
+            .enable      (merge_valid & near_ready),
+            .test_enable (scan_en),
+            .gated_clk   (near_clk)
         );
+
+        always_ff @(posedge near_clk) begin
+            near_word <= {merge_marker, bank, body};
+        end
 
         tfp_track_fifo #(
             .WIDTH (WORD_W),
-            .DEPTH (2)
+            .DEPTH (GROUP_DEPTH)
         ) u_far (
             .clk        (clk),
             .rst_n      (rst_n),
@@ -213,7 +360,8 @@ module tfp_linker
     logic              out_ready;
 
     tfp_track_merge #(
-        .INPUTS (N_GROUPS)
+        .INPUTS (N_GROUPS),
+        .WIDTH  (LINK_W)
     ) u_merge (
         .clk        (clk),
         .rst_n      (rst_n),
@@ -226,6 +374,26 @@ module tfp_linker
         .out_data   (top_data),
         .out_ready  (out_ready)
     );
+
+    // A frame has fewer than 2**22 triplets, so the fitted and passed sums
+    // need no saturation
+    logic [FITTED_W-1:0]                fitted_sum;
+    logic [FITTED_W-1:0]                passed_sum;
+    logic [DROPS_W+1:0]                 drops_sum;
+    logic [DROPS_W-1:0]                 frame_drops;
+
+    always_comb begin
+        fitted_sum = '0;
+        passed_sum = '0;
+        drops_sum  = '0;
+        for (int g = 0; g < N_GROUPS; g++) begin
+            fitted_sum = fitted_sum + spine_data[g][FITTED_W-1:0];
+            passed_sum = passed_sum + spine_data[g][FITTED_W +: FITTED_W];
+            drops_sum  = drops_sum + (DROPS_W + 2)'(spine_data[g][2*FITTED_W +: DROPS_W]);
+        end
+    end
+
+    assign frame_drops = (drops_sum > (DROPS_W + 2)'({DROPS_W{1'b1}})) ? '1 : drops_sum[DROPS_W-1:0];
 
     logic                 top_bank;
     logic [INFO_W-1:0]    top_info;
@@ -240,10 +408,9 @@ module tfp_linker
     assign track_push   = top_valid & !top_marker & out_ready;
     assign trailer_push = top_valid & top_marker & out_ready;
 
-    assign track_word   = {top_info[7:0], top_data[LINK_W-2:0]};
+    assign track_word   = {top_info[7:0], top_data[BODY_W-1:0]};
     assign trailer_word = {top_info[31:24], top_info[7:0], top_info[23:8],
-                           top_data[2*FITTED_W +: DROPS_W], frame_tracks,
-                           top_data[2*FITTED_W-1:0]};
+                           frame_drops, frame_tracks, passed_sum, fitted_sum};
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -266,8 +433,8 @@ module tfp_linker
     // Track FIFO and port
     // ========================================================================
 
-    logic                   out_valid;
-    logic [TRAILER_W:0]     out_word;
+    logic               out_valid;
+    logic [TRAILER_W:0] out_word;
 
     tfp_track_fifo #(
         .WIDTH (TRAILER_W + 1),

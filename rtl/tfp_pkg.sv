@@ -34,6 +34,9 @@ package tfp_pkg;
     // linker words
     localparam int FITTED_W    = 24;
     localparam int DROPS_W     = 16;
+    localparam int COUNTS_W    = 2 * FITTED_W + DROPS_W;
+    localparam int STORED_W    = INDEX_W + CURV_W + CHI2_W;
+    localparam int RESULT_W    = 3 * INDEX_W + CURV_W + CHI2_W;
     localparam int LINK_W      = 4 * INDEX_W + CURV_W + CHI2_W + 1;
 
     // scan
