@@ -11,6 +11,7 @@ module tfp_doublet_gen
 
     // round loads asked for by the groups
     input  logic [N_GROUPS-1:0]        load_request,
+    input  logic [N_GROUPS-1:0]        load_wait,
     input  logic [N_GROUPS*5-1:0]      load_bin,
     input  logic [N_GROUPS-1:0]        load_bank,
     input  logic [N_GROUPS*5-1:0]      load_l2_count,
@@ -56,6 +57,8 @@ module tfp_doublet_gen
     logic [N_GROUPS-1:0] grant;
     logic [1:0]          grant_index;
     logic                grant_any;
+    logic                grant_wait;
+    logic                start;
 
     assign accept = !busy || finish;
 
@@ -66,13 +69,16 @@ module tfp_doublet_gen
         .clk         (clk),
         .rst_n       (rst_n),
         .request     (load_request),
-        .accept      (accept),
+        .accept      (accept && !grant_wait),
         .grant       (grant),
         .grant_index (grant_index),
         .grant_any   (grant_any)
     );
 
-    assign load_grant = accept ? grant : '0;
+    // A granted group whose request must wait loses the cycle.
+    assign grant_wait = |(grant & load_wait);
+    assign start      = accept && grant_any && !grant_wait;
+    assign load_grant = start ? grant : '0;
 
     // --------------------------------------------------------------------
     // Cursor
@@ -135,12 +141,12 @@ module tfp_doublet_gen
         if (!rst_n) begin
             busy <= 1'b0;
         end else if (accept) begin
-            busy <= grant_any;
+            busy <= start;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (accept && grant_any) begin
+        if (start) begin
             group     <= grant_index;
             anchor    <= load_bin[grant_index*5 +: 5];
             bank      <= load_bank[grant_index];
@@ -271,13 +277,19 @@ module tfp_doublet_gen
         end
     end
 
+    // Bus B is loaded only together with bus A and carries the same layer-2
+    // hit, so it takes that half from bus A's register.
+    logic [HIT_W-1:0] pair_hit3;
+
     always_ff @(posedge clk) begin
         if (read_valid[1]) begin
             dbl_a_data <= {hit3_a, hit2};
         end
         if (read_valid[1] && read_pair[1]) begin
-            dbl_b_data <= {hit3_b, hit2};
+            pair_hit3 <= hit3_b;
         end
     end
+
+    assign dbl_b_data = {pair_hit3, dbl_a_data[HIT_W-1:0]};
 
 endmodule

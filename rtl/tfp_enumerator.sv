@@ -6,8 +6,8 @@
 module tfp_enumerator
     import tfp_pkg::*;
 #(
-    parameter int WINDOW_INDEX_W = 3,
-    parameter int QUEUE_PTR_W    = 3
+    parameter int WINDOW_INDEX_W = 2,
+    parameter int QUEUE_PAIRS    = 3
 ) (
     input  logic                       clk,
     input  logic                       rst_n,
@@ -26,7 +26,10 @@ module tfp_enumerator
     // SRAM read ports
     output logic [7:0]                 rd_ce,
     output logic [63:0]                rd_addr,
+    // the top four bits of every stored hit are zero
+    // verilator lint_off UNUSEDSIGNAL
     input  logic [1023:0]              sram_rdata,
+    // verilator lint_on UNUSEDSIGNAL
 
     // group issue buses
     output logic [N_GROUPS-1:0]        iss_valid,
@@ -114,6 +117,7 @@ module tfp_enumerator
     // --------------------------------------------------------------------
 
     logic [N_GROUPS-1:0]    load_request;
+    logic [N_GROUPS-1:0]    load_wait;
     logic [N_GROUPS*5-1:0]  load_bin;
     logic [N_GROUPS-1:0]    load_bank;
     logic [N_GROUPS*5-1:0]  load_l2_count;
@@ -128,6 +132,7 @@ module tfp_enumerator
         .clk              (clk),
         .rst_n            (rst_n),
         .load_request     (load_request),
+        .load_wait        (load_wait),
         .load_bin         (load_bin),
         .load_bank        (load_bank),
         .load_l2_count    (load_l2_count),
@@ -158,39 +163,52 @@ module tfp_enumerator
     // Outer-hit ports, SRAM 0, 1 (layer 1) and 6, 7 (layer 4)
     // --------------------------------------------------------------------
 
-    logic [N_GROUPS-1:0]   fetch_request;
-    logic [N_GROUPS-1:0]   fetch_layer;
-    logic [N_GROUPS-1:0]   fetch_bank;
-    logic [N_GROUPS*8-1:0] fetch_address;
-    logic [N_GROUPS-1:0]   port_grant [4];
-    logic [N_GROUPS-1:0]   fetch_grant;
-    logic [511:0]          outer_rdata;
+    // One read a layer a cycle, from either buffer, so every group selects
+    // its word by layer alone.
+    logic [N_GROUPS-1:0]    fetch_request;
+    logic [N_GROUPS-1:0]    fetch_layer;
+    logic [N_GROUPS-1:0]    fetch_bank;
+    logic [N_GROUPS*8-1:0]  fetch_address;
+    logic [N_GROUPS-1:0]    port_grant [2];
+    logic [N_GROUPS-1:0]    fetch_grant;
+    logic [4*HIT_W-1:0]     outer_rdata;
 
-    assign outer_rdata = {sram_rdata[1023:768], sram_rdata[255:0]};
-
-    for (genvar p = 0; p < 4; p++) begin : g_port
-        localparam int SRAM = (p >= 2) ? p + 4 : p;
+    for (genvar p = 0; p < 2; p++) begin : g_port
+        localparam int SRAM = 6 * p;
 
         logic [N_GROUPS-1:0] port_request;
+        logic                data_bank;
+        logic [2*HIT_W-1:0]  bank_0_word;
+        logic [2*HIT_W-1:0]  bank_1_word;
 
         for (genvar g = 0; g < N_GROUPS; g++) begin : g_request
-            assign port_request[g] = fetch_request[g] && fetch_layer[g] == p[1] && fetch_bank[g] == p[0];
+            assign port_request[g] = fetch_request[g] && fetch_layer[g] == p[0];
         end
 
         tfp_outer_port #(
             .GROUPS (N_GROUPS)
         ) u_port (
-            .clk     (clk),
-            .rst_n   (rst_n),
-            .request (port_request),
-            .address (fetch_address),
-            .grant   (port_grant[p]),
-            .rd_ce   (rd_ce[SRAM]),
-            .rd_addr (rd_addr[SRAM*8 +: 8])
+            .clk       (clk),
+            .rst_n     (rst_n),
+            .request   (port_request),
+            .bank      (fetch_bank),
+            .address   (fetch_address),
+            .grant     (port_grant[p]),
+            .rd_ce     (rd_ce[SRAM +: 2]),
+            .rd_addr   (rd_addr[SRAM*8 +: 8]),
+            .data_bank (data_bank)
         );
+
+        assign rd_addr[(SRAM+1)*8 +: 8] = rd_addr[SRAM*8 +: 8];
+
+        // slot s of a word sits at bit 64 * s
+        assign bank_0_word = {sram_rdata[SRAM*128 + 64 +: HIT_W], sram_rdata[SRAM*128 +: HIT_W]};
+        assign bank_1_word = {sram_rdata[(SRAM+1)*128 + 64 +: HIT_W], sram_rdata[(SRAM+1)*128 +: HIT_W]};
+
+        assign outer_rdata[p*2*HIT_W +: 2*HIT_W] = data_bank ? bank_1_word : bank_0_word;
     end
 
-    assign fetch_grant = port_grant[0] | port_grant[1] | port_grant[2] | port_grant[3];
+    assign fetch_grant = port_grant[0] | port_grant[1];
 
     // --------------------------------------------------------------------
     // Group streams
@@ -199,7 +217,7 @@ module tfp_enumerator
     for (genvar g = 0; g < N_GROUPS; g++) begin : g_group
         tfp_group_stream #(
             .WINDOW_INDEX_W (WINDOW_INDEX_W),
-            .QUEUE_PTR_W    (QUEUE_PTR_W)
+            .QUEUE_PAIRS    (QUEUE_PAIRS)
         ) u_stream (
             .clk              (clk),
             .rst_n            (rst_n),
@@ -217,6 +235,7 @@ module tfp_enumerator
             .desc_l3_counts   (desc_l3_counts),
             .desc_l4_counts   (desc_l4_counts),
             .load_request     (load_request[g]),
+            .load_wait        (load_wait[g]),
             .load_bin         (load_bin[g*5 +: 5]),
             .load_bank        (load_bank[g]),
             .load_l2_count    (load_l2_count[g*5 +: 5]),

@@ -79,7 +79,10 @@ module tfp_frame_sched
 
     logic [N_BINS-1:0] anchors [2];
     logic [N_BINS-1:0] fresh_anchors;
-    logic [OCC_W-1:0]  load_occ;
+    logic              anchors_take;
+    logic              claim_bank;
+    logic              occ_buffer;
+    logic [OCC_W-1:0]  selected_occ;
     logic [SNAP_W-1:0] load_snap;
 
     logic [N_GROUPS-1:0] claimed_end [2];
@@ -87,8 +90,14 @@ module tfp_frame_sched
     logic [1:0]          finished;
 
     assign start     = !loading && frame_ready[next_buffer] && !open[next_buffer] && !bank_busy[next_buffer] && !wait_low[next_buffer];
-    assign load_occ  = load_buffer ? occ_1 : occ_0;
     assign load_snap = load_buffer ? snap_1 : snap_0;
+
+    // The anchor mask of a new frame and the counts of a claim share one
+    // selection of the bin counts. No claim is granted in the cycle before
+    // the mask is taken, so the two never meet.
+    assign anchors_take = loading && load_step == 3'd4;
+    assign occ_buffer   = anchors_take ? load_buffer : claim_bank;
+    assign selected_occ = occ_buffer ? occ_1 : occ_0;
 
     // An anchor is worth a group only with doublets and outer hits.
     always_comb begin
@@ -96,12 +105,12 @@ module tfp_frame_sched
             logic l2_any;
             logic l3_any;
             logic outer_any;
-            l2_any    = bin_count(load_occ, 1, a) != '0;
+            l2_any    = bin_count(selected_occ, 1, a) != '0;
             l3_any    = 1'b0;
             outer_any = 1'b0;
             for (int offset = -1; offset <= 1; offset++) begin
-                l3_any    = l3_any || bin_count(load_occ, 2, a + offset) != '0;
-                outer_any = outer_any || bin_count(load_occ, 0, a + offset) != '0 || bin_count(load_occ, 3, a + offset) != '0;
+                l3_any    = l3_any || bin_count(selected_occ, 2, a + offset) != '0;
+                outer_any = outer_any || bin_count(selected_occ, 0, a + offset) != '0 || bin_count(selected_occ, 3, a + offset) != '0;
             end
             fresh_anchors[a] = l2_any && l3_any && outer_any;
         end
@@ -188,7 +197,7 @@ module tfp_frame_sched
     logic                grant_any;
 
     for (genvar g = 0; g < N_GROUPS; g++) begin : g_eligible
-        assign eligible[g] = claim_request[g] && !claim_busy[g] && open[group_buffer[g]] && !claimed_end[group_buffer[g]][g];
+        assign eligible[g] = claim_request[g] && !claim_busy[g] && open[group_buffer[g]] && !claimed_end[group_buffer[g]][g] && !(loading && load_step == 3'd3);
     end
 
     tfp_round_robin #(
@@ -220,18 +229,9 @@ module tfp_frame_sched
     assign take_own    = grant_any && own_any;
     assign take_next   = grant_any && !own_any && next_any;
 
-    logic [N_BINS-1:0] own_select;
-    logic [N_BINS-1:0] next_select;
-
-    // lowest set bit, one-hot
-    assign own_select  = anchors[own_buffer] & (~anchors[own_buffer] + 1'b1);
-    assign next_select = anchors[!own_buffer] & (~anchors[!own_buffer] + 1'b1);
-
     logic              claim_valid;
     logic [1:0]        claim_group;
     logic [4:0]        claim_bin;
-    logic [N_BINS-1:0] claim_select;
-    logic       claim_bank;
     logic       claim_end_before;
     logic       claim_end_only;
 
@@ -248,7 +248,7 @@ module tfp_frame_sched
             claim_valid <= grant_any;
 
             for (int b = 0; b < 2; b++) begin
-                if (loading && load_step == 3'd4 && load_buffer == b[0]) begin
+                if (anchors_take && load_buffer == b[0]) begin
                     anchors[b]     <= fresh_anchors;
                     claimed_end[b] <= '0;
                     sent_end[b]    <= '0;
@@ -280,7 +280,6 @@ module tfp_frame_sched
         if (grant_any) begin
             claim_group      <= grant_index;
             claim_bin        <= take_own ? own_lowest : next_lowest;
-            claim_select     <= take_own ? own_select : next_select;
             claim_bank       <= take_own ? own_buffer : (take_next ? !own_buffer : own_buffer);
             claim_end_before <= take_next;
             claim_end_only   <= !take_own && !take_next;
@@ -291,7 +290,6 @@ module tfp_frame_sched
     // Descriptor
     // --------------------------------------------------------------------
 
-    logic [OCC_W-1:0] claim_occ;
     logic             count_valid;
     logic [1:0]       count_group;
     logic [4:0]       count_bin;
@@ -301,6 +299,7 @@ module tfp_frame_sched
     logic [14:0]      count_l1;
     logic [4:0]       count_l2;
     logic [14:0]      count_l3;
+    logic [6:0]       count_l3_total;
     logic [14:0]      count_l4;
 
     logic [4:0]       window_l2;
@@ -308,26 +307,37 @@ module tfp_frame_sched
     logic [14:0]      window_l3;
     logic [14:0]      window_l4;
 
-    assign claim_occ = claim_bank ? occ_1 : occ_0;
+    // Bin records {l4, l3, l2, l1} with an empty record on either side. A
+    // shift by the anchor, one stage a bit, leaves bins a-1 to a+1 lowest.
+    localparam int RECORD_W = N_LAYERS * COUNT_W;
 
-    // The one-hot anchor selects the window counts as an AND-OR tree, which
-    // keeps the select fan-out off a binary decoder.
+    logic [(N_BINS+2)*RECORD_W-1:0] bin_records;
+    logic [(N_BINS+2)*RECORD_W-1:0] window_records;
+
     always_comb begin
-        window_l2 = '0;
-        window_l1 = '0;
-        window_l3 = '0;
-        window_l4 = '0;
-        for (int a = 0; a < N_BINS; a++) begin
-            if (claim_select[a]) begin
-                window_l2 = window_l2 | bin_count(claim_occ, 1, a);
+        bin_records = '0;
+        for (int b = 0; b < N_BINS; b++) begin
+            for (int l = 0; l < N_LAYERS; l++) begin
+                bin_records[(b + 1) * RECORD_W + l * COUNT_W +: COUNT_W] = bin_count(selected_occ, l, b);
             end
-            for (int offset = 0; offset < 3; offset++) begin
-                if (claim_select[a]) begin
-                    window_l1[offset*5 +: 5] = window_l1[offset*5 +: 5] | bin_count(claim_occ, 0, a + offset - 1);
-                    window_l3[offset*5 +: 5] = window_l3[offset*5 +: 5] | bin_count(claim_occ, 2, a + offset - 1);
-                    window_l4[offset*5 +: 5] = window_l4[offset*5 +: 5] | bin_count(claim_occ, 3, a + offset - 1);
-                end
+        end
+    end
+
+    always_comb begin
+        window_records = bin_records;
+        for (int k = 4; k >= 0; k--) begin
+            if (claim_bin[k]) begin
+                window_records = window_records >> (RECORD_W << k);
             end
+        end
+    end
+
+    always_comb begin
+        window_l2 = window_records[RECORD_W + COUNT_W +: COUNT_W];
+        for (int offset = 0; offset < 3; offset++) begin
+            window_l1[offset*5 +: 5] = window_records[offset * RECORD_W +: COUNT_W];
+            window_l3[offset*5 +: 5] = window_records[offset * RECORD_W + 2 * COUNT_W +: COUNT_W];
+            window_l4[offset*5 +: 5] = window_records[offset * RECORD_W + 3 * COUNT_W +: COUNT_W];
         end
     end
 
@@ -357,15 +367,15 @@ module tfp_frame_sched
             count_l2         <= window_l2;
             count_l1         <= window_l1;
             count_l3         <= window_l3;
+            count_l3_total   <= 7'(window_l3[4:0]) + 7'(window_l3[9:5]) + 7'(window_l3[14:10]);
             count_l4         <= window_l4;
         end
     end
 
-    logic [6:0]  l3_total;
     logic [10:0] doublets;
 
-    assign l3_total = 7'(count_l3[4:0]) + 7'(count_l3[9:5]) + 7'(count_l3[14:10]);
-    assign doublets = 11'(count_l2) * 11'(l3_total);
+    // the layer-3 total is summed a stage early, off the product's path
+    assign doublets = 11'(count_l2) * 11'(count_l3_total);
 
     for (genvar g = 0; g < N_GROUPS; g++) begin : g_write
         assign desc_write[g] = count_valid && count_group == 2'(g);

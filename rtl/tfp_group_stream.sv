@@ -6,8 +6,8 @@
 module tfp_group_stream
     import tfp_pkg::*;
 #(
-    parameter int WINDOW_INDEX_W = 3,
-    parameter int QUEUE_PTR_W    = 3
+    parameter int WINDOW_INDEX_W = 2,
+    parameter int QUEUE_PAIRS    = 3
 ) (
     input  logic               clk,
     input  logic               rst_n,
@@ -29,6 +29,7 @@ module tfp_group_stream
 
     // doublet loads
     output logic               load_request,
+    output logic               load_wait,
     output logic [4:0]         load_bin,
     output logic               load_bank,
     output logic [4:0]         load_l2_count,
@@ -37,13 +38,13 @@ module tfp_group_stream
     input  logic               load_anchor_done,
     input  logic               load_done,
 
-    // outer-hit reads, data ordered {L4 B1, L4 B0, L1 B1, L1 B0}
+    // outer-hit reads, data ordered {L4 word, L1 word}
     output logic               fetch_request,
     output logic               fetch_layer,
     output logic               fetch_bank,
     output logic [7:0]         fetch_address,
     input  logic               fetch_grant,
-    input  logic [511:0]       outer_rdata,
+    input  logic [4*HIT_W-1:0] outer_rdata,
 
     // frame end seen by the scheduler
     output logic               end_sent,
@@ -59,7 +60,8 @@ module tfp_group_stream
     output logic [HIT_W-1:0]   iss_hit
 );
 
-    localparam int QUEUE_HITS   = 1 << QUEUE_PTR_W;
+    localparam int QUEUE_DEPTH  = 2 * QUEUE_PAIRS;
+    localparam int QUEUE_PTR_W  = $clog2(QUEUE_DEPTH);
 
     // --------------------------------------------------------------------
     // Bin helpers
@@ -119,18 +121,47 @@ module tfp_group_stream
     logic       load_skip;
     logic       release_anchor;
 
-    always_ff @(posedge clk) begin
-        if (desc_write) begin
-            anchor_bin[write_pointer[0]]        <= desc_bin;
-            anchor_bank[write_pointer[0]]       <= desc_bank;
-            anchor_end_before[write_pointer[0]] <= desc_end_before;
-            anchor_end_only[write_pointer[0]]   <= desc_end_only;
-            anchor_rounds[write_pointer[0]]     <= desc_rounds;
-            anchor_l1[write_pointer[0]]         <= desc_l1_counts;
-            anchor_l2[write_pointer[0]]         <= desc_l2_count;
-            anchor_l3[write_pointer[0]]         <= desc_l3_counts;
-            anchor_l4[write_pointer[0]]         <= desc_l4_counts;
+    for (genvar a = 0; a < 2; a++) begin : g_anchor
+        logic anchor_clk;
+
+        tfp_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (desc_write && write_pointer[0] == 1'(a)),
+            .test_enable (scan_en),
+            .gated_clk   (anchor_clk)
+        );
+
+        logic [4:0]  bin;
+        logic        bank;
+        logic        end_before;
+        logic        end_only;
+        logic [7:0]  rounds;
+        logic [14:0] l1;
+        logic [4:0]  l2;
+        logic [14:0] l3;
+        logic [14:0] l4;
+
+        always_ff @(posedge anchor_clk) begin
+            bin        <= desc_bin;
+            bank       <= desc_bank;
+            end_before <= desc_end_before;
+            end_only   <= desc_end_only;
+            rounds     <= desc_rounds;
+            l1         <= desc_l1_counts;
+            l2         <= desc_l2_count;
+            l3         <= desc_l3_counts;
+            l4         <= desc_l4_counts;
         end
+
+        assign anchor_bin[a]        = bin;
+        assign anchor_bank[a]       = bank;
+        assign anchor_end_before[a] = end_before;
+        assign anchor_end_only[a]   = end_only;
+        assign anchor_rounds[a]     = rounds;
+        assign anchor_l1[a]         = l1;
+        assign anchor_l2[a]         = l2;
+        assign anchor_l3[a]         = l3;
+        assign anchor_l4[a]         = l4;
     end
 
     // A claim is asked for once every queued anchor has been loaded, so a
@@ -174,7 +205,11 @@ module tfp_group_stream
     logic emit_hit;
     logic emit_first;
 
-    assign load_request   = (second_free || (swap_marker && !hold)) && load_has && !anchor_end_only[load_pointer[0]];
+    // A request that rests on the swap marker stands only while hold is low.
+    // The generator applies that after its arbiter, to keep hold off the
+    // grant's data path.
+    assign load_request   = (second_free || swap_marker) && load_has && !anchor_end_only[load_pointer[0]];
+    assign load_wait      = !second_free && hold;
     assign load_bin       = anchor_bin[load_pointer[0]];
     assign load_bank      = anchor_bank[load_pointer[0]];
     assign load_l2_count  = anchor_l2[load_pointer[0]];
@@ -205,8 +240,11 @@ module tfp_group_stream
     end
 
     // --------------------------------------------------------------------
-    // Fetch position
+    // Window walk
     // --------------------------------------------------------------------
+
+    // The walk prepares the next word of the window in the fetch command
+    // register, so the port arbiters see only registered requests.
 
     logic        fetch_restart;
     logic        fetch_end_done;
@@ -237,11 +275,9 @@ module tfp_group_stream
     logic        end_only;
     logic        end_fetch;
     logic        two_hits;
-    logic [QUEUE_PTR_W:0] reserved;
-    logic        credit_ok;
-    logic        fetch_ready;
-    logic        fetch_go;
     logic [4:0]  absolute_bin;
+    logic        walk_go;
+    logic        fetch_go;
 
     assign fetch_entry  = fetch_pointer[0];
     assign fetch_has    = fetch_pointer != write_pointer;
@@ -273,21 +309,13 @@ module tfp_group_stream
     assign end_fetch = end_only || (anchor_end_before[fetch_entry] && !fetch_end_done);
     assign two_hits  = !end_fetch && !single;
 
-    assign credit_ok     = (QUEUE_PTR_W + 2)'(reserved) + (two_hits ? (QUEUE_PTR_W + 2)'(2) : (QUEUE_PTR_W + 2)'(1)) <= (QUEUE_PTR_W + 2)'(QUEUE_HITS);
-    assign fetch_ready   = fetch_has && !hold && credit_ok;
-    assign fetch_request = fetch_ready && !end_fetch && from_sram;
-    assign fetch_layer   = phase;
-    assign fetch_bank    = anchor_bank[fetch_entry];
-    assign fetch_address = {absolute_bin, word};
-    assign fetch_go      = fetch_ready && (end_fetch || !from_sram || fetch_grant);
-
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             fetch_pointer  <= '0;
             fetch_restart  <= 1'b1;
             fetch_end_done <= 1'b0;
             fetch_round    <= '0;
-        end else if (fetch_go) begin
+        end else if (walk_go) begin
             if (end_fetch && end_only) begin
                 fetch_pointer  <= fetch_pointer + 2'd1;
                 fetch_end_done <= 1'b0;
@@ -309,7 +337,7 @@ module tfp_group_stream
 
     // next word of the round
     always_ff @(posedge clk) begin
-        if (fetch_go && !end_fetch && !round_done) begin
+        if (walk_go && !end_fetch && !round_done) begin
             if (!last_word_of_bin) begin
                 fetch_phase_q <= phase;
                 fetch_bin_q   <= bin;
@@ -328,6 +356,63 @@ module tfp_group_stream
             end
         end
     end
+
+    // --------------------------------------------------------------------
+    // Fetch command
+    // --------------------------------------------------------------------
+
+    logic                      command_valid;
+    logic                      command_end;
+    logic                      command_release;
+    logic                      command_sram;
+    logic                      command_layer;
+    logic                      command_bank;
+    logic [7:0]                command_address;
+    logic [WINDOW_INDEX_W-1:0] command_index;
+    logic                      command_two;
+    logic                      command_first;
+    logic                      command_last;
+    logic                      command_keep;
+    logic [QUEUE_PTR_W:0]      reserved;
+    logic                      queue_pop;
+    logic                      credit_ok;
+    logic                      fetch_ready;
+
+    assign walk_go = fetch_has && (!command_valid || fetch_go);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            command_valid <= 1'b0;
+        end else if (walk_go || fetch_go) begin
+            command_valid <= walk_go;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (walk_go) begin
+            command_end     <= end_fetch;
+            command_release <= end_fetch ? end_only : anchor_done;
+            command_sram    <= !end_fetch && from_sram;
+            command_layer   <= phase;
+            command_bank    <= (end_fetch && !end_only) ? !anchor_bank[fetch_entry] : anchor_bank[fetch_entry];
+            command_address <= {absolute_bin, word};
+            command_index   <= index[WINDOW_INDEX_W-1:0];
+            command_two     <= two_hits;
+            command_first   <= !end_fetch && fetch_restart;
+            command_last    <= !end_fetch && round_done;
+            command_keep    <= !end_fetch && keep_word;
+        end
+    end
+
+    // A hit leaving the queue in this cycle frees its entry for this fetch,
+    // because the word lands three edges later at the earliest.
+    assign credit_ok     = (QUEUE_PTR_W + 2)'(reserved) + (command_two ? (QUEUE_PTR_W + 2)'(2) : (QUEUE_PTR_W + 2)'(1)) <= (QUEUE_PTR_W + 2)'(QUEUE_DEPTH) + (QUEUE_PTR_W + 2)'(queue_pop);
+    assign fetch_ready   = command_valid && !hold && credit_ok;
+    assign fetch_request = fetch_ready && command_sram;
+    assign fetch_layer   = command_layer;
+    assign fetch_bank    = command_bank;
+    assign fetch_address = command_address;
+    assign fetch_go      = fetch_ready && (!command_sram || fetch_grant);
 
     // --------------------------------------------------------------------
     // Read stages
@@ -359,16 +444,16 @@ module tfp_group_stream
 
     always_ff @(posedge clk) begin
         if (fetch_go) begin
-            read_end[0]     <= end_fetch;
-            read_release[0] <= end_fetch ? end_only : anchor_done;
-            read_sram[0]    <= from_sram;
-            read_layer[0]   <= phase;
-            read_bank[0]    <= (end_fetch && !end_only) ? !anchor_bank[fetch_entry] : anchor_bank[fetch_entry];
-            read_index[0]   <= index[WINDOW_INDEX_W-1:0];
-            read_two[0]     <= two_hits;
-            read_first[0]   <= !end_fetch && fetch_restart;
-            read_last[0]    <= !end_fetch && round_done;
-            read_keep[0]    <= !end_fetch && keep_word;
+            read_end[0]     <= command_end;
+            read_release[0] <= command_release;
+            read_sram[0]    <= command_sram;
+            read_layer[0]   <= command_layer;
+            read_bank[0]    <= command_bank;
+            read_index[0]   <= command_index;
+            read_two[0]     <= command_two;
+            read_first[0]   <= command_first;
+            read_last[0]    <= command_last;
+            read_keep[0]    <= command_keep;
         end
         if (read_valid[0]) begin
             read_end[1]     <= read_end[0];
@@ -384,13 +469,11 @@ module tfp_group_stream
         end
     end
 
-    logic [1:0]            sram_select;
     logic [2*HIT_W-1:0]    sram_word;
     logic [2*HIT_W-1:0]    kept_word;
     logic [2*HIT_W-1:0]    fetched_word;
 
-    assign sram_select  = {read_layer[1], read_bank[1]};
-    assign sram_word    = {outer_rdata[sram_select*128 + 64 +: HIT_W], outer_rdata[sram_select*128 +: HIT_W]};
+    assign sram_word    = read_layer[1] ? outer_rdata[2*HIT_W +: 2*HIT_W] : outer_rdata[0 +: 2*HIT_W];
     assign fetched_word = read_sram[1] ? sram_word : kept_word;
 
     tfp_window_buffer #(
@@ -415,20 +498,27 @@ module tfp_group_stream
     // entry: {release, bank, frame end, last, first, kind, hit}
     localparam int ENTRY_W = HIT_W + 6;
 
-    logic [ENTRY_W-1:0]     queue_entry [QUEUE_HITS];
+    logic [ENTRY_W-1:0]     queue_entry [1 << QUEUE_PTR_W];
     logic [QUEUE_PTR_W-1:0] queue_write;
     logic [QUEUE_PTR_W-1:0] queue_read;
     logic [QUEUE_PTR_W:0]   queue_count;
-    logic                   queue_pop;
     logic [QUEUE_PTR_W-1:0] queue_second;
     logic [ENTRY_W-1:0]     low_entry;
     logic [ENTRY_W-1:0]     high_entry;
 
-    assign queue_second = queue_write + 1'b1;
+    assign queue_second = (queue_write == QUEUE_PTR_W'(QUEUE_DEPTH - 1)) ? '0 : queue_write + 1'b1;
     assign low_entry    = {read_release[1] && !read_two[1], read_bank[1], read_end[1], read_last[1] && !read_two[1], read_first[1], read_layer[1], fetched_word[0 +: HIT_W]};
     assign high_entry   = {read_release[1], read_bank[1], 1'b0, read_last[1], 1'b0, read_layer[1], fetched_word[HIT_W +: HIT_W]};
 
-    for (genvar e = 0; e < QUEUE_HITS; e++) begin : g_entry
+    // The depth is even, so the low and high hits of a word always go to
+    // entries of opposite parity, and each parity has one write bus.
+    logic [ENTRY_W-1:0] even_entry;
+    logic [ENTRY_W-1:0] odd_entry;
+
+    assign even_entry = queue_write[0] ? high_entry : low_entry;
+    assign odd_entry  = queue_write[0] ? low_entry : high_entry;
+
+    for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
         logic               entry_clk;
         logic               write_low;
         logic               write_high;
@@ -445,10 +535,14 @@ module tfp_group_stream
         );
 
         always_ff @(posedge entry_clk) begin
-            entry <= write_high ? high_entry : low_entry;
+            entry <= (e % 2 == 1) ? odd_entry : even_entry;
         end
 
         assign queue_entry[e] = entry;
+    end
+
+    for (genvar e = QUEUE_DEPTH; e < (1 << QUEUE_PTR_W); e++) begin : g_unused_entry
+        assign queue_entry[e] = '0;
     end
 
     logic [ENTRY_W-1:0] head;
@@ -467,9 +561,18 @@ module tfp_group_stream
     logic [QUEUE_PTR_W:0] queue_out;
     logic [QUEUE_PTR_W:0] reserve_in;
 
+    logic [QUEUE_PTR_W:0]   queue_write_sum;
+    logic [QUEUE_PTR_W-1:0] queue_write_next;
+    logic [QUEUE_PTR_W-1:0] queue_read_next;
+
+    // pointers wrap at the queue depth
+    assign queue_write_sum  = (QUEUE_PTR_W + 1)'(queue_write) + queue_in;
+    assign queue_write_next = (queue_write_sum >= (QUEUE_PTR_W + 1)'(QUEUE_DEPTH)) ? QUEUE_PTR_W'(queue_write_sum - (QUEUE_PTR_W + 1)'(QUEUE_DEPTH)) : QUEUE_PTR_W'(queue_write_sum);
+    assign queue_read_next  = !queue_pop ? queue_read : (queue_read == QUEUE_PTR_W'(QUEUE_DEPTH - 1)) ? '0 : queue_read + 1'b1;
+
     assign queue_in   = read_valid[1] ? (read_two[1] ? (QUEUE_PTR_W + 1)'(2) : (QUEUE_PTR_W + 1)'(1)) : '0;
     assign queue_out  = queue_pop ? (QUEUE_PTR_W + 1)'(1) : '0;
-    assign reserve_in = fetch_go ? (two_hits ? (QUEUE_PTR_W + 1)'(2) : (QUEUE_PTR_W + 1)'(1)) : '0;
+    assign reserve_in = fetch_go ? (command_two ? (QUEUE_PTR_W + 1)'(2) : (QUEUE_PTR_W + 1)'(1)) : '0;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -478,8 +581,8 @@ module tfp_group_stream
             queue_count <= '0;
             reserved    <= '0;
         end else begin
-            queue_write <= queue_write + queue_in[QUEUE_PTR_W-1:0];
-            queue_read  <= queue_read + queue_out[QUEUE_PTR_W-1:0];
+            queue_write <= queue_write_next;
+            queue_read  <= queue_read_next;
             queue_count <= queue_count + queue_in - queue_out;
             reserved    <= reserved + reserve_in - queue_out;
         end
@@ -510,7 +613,6 @@ module tfp_group_stream
             iss_kind      <= 1'b0;
             iss_bank      <= 1'b0;
             end_sent      <= 1'b0;
-            end_bank      <= 1'b0;
         end else begin
             end_sent <= emit_end;
             if (!hold) begin
@@ -522,10 +624,12 @@ module tfp_group_stream
             if (queue_pop) begin
                 iss_kind <= head_kind;
                 iss_bank <= head_bank;
-                end_bank <= head_bank;
             end
         end
     end
+
+    // the frame-end slot's bank is the issue register's
+    assign end_bank = iss_bank;
 
     logic hit_clk;
 

@@ -21,7 +21,10 @@ module tfp_issue_pipe
     input  logic [N_GROUPS*HIT_W-1:0] iss_hit,
     input  logic [DOUBLET_W-1:0]      dbl_a_data,
     input  logic [N_TILES-1:0]        dbl_a_load,
+    // bus B's layer-2 half is taken from bus A
+    // verilator lint_off UNUSEDSIGNAL
     input  logic [DOUBLET_W-1:0]      dbl_b_data,
+    // verilator lint_on UNUSEDSIGNAL
     input  logic [N_TILES-1:0]        dbl_b_load,
     input  logic                      cfg_valid,
     input  logic                      cfg_bank,
@@ -147,9 +150,14 @@ module tfp_issue_pipe
         tile_dbl_a_data <= dbl_a_data;
     end
 
+    // bus B's layer-2 half always equals bus A's when a B strobe is sent
+    logic [HIT_W-1:0] pair_hit3;
+
     always_ff @(posedge load_b_clk) begin
-        tile_dbl_b_data <= dbl_b_data;
+        pair_hit3 <= dbl_b_data[DOUBLET_W-1:HIT_W];
     end
+
+    assign tile_dbl_b_data = {pair_hit3, tile_dbl_a_data[HIT_W-1:0]};
 
     always_ff @(posedge cfg_clk) begin
         tile_cfg_bank <= cfg_bank;
