@@ -4,6 +4,7 @@
     "rtl/tfp_pkg.sv",
     "rtl/tfp_clock_gate.sv",
     "rtl/tfp_sync.sv",
+    "rtl/tfp_reset_select.sv",
     "rtl/tfp_delay_line.sv",
     "rtl/tfp_rsqrt_seed.sv",
     "rtl/tfp_rsqrt.sv",

@@ -134,6 +134,7 @@ Both hit buffers full               Between frames ``hit_ready`` stays low until
                                     buffer is already claimed.
 Write queue of a layer full         ``hit_ready`` falls once the two-word input buffer can
                                     fill, and rises when the queue drains. No hit is lost.
+                                    Both hits of a word in one layer take two cycles there.
 Full bin                            The 17th and later hits of a bin in one frame are dropped
                                     and counted in ``hit_drops``. Their indexes stay used.
 Pairing-buffer overflow             Passing results beyond the four entries of a doublet are
@@ -144,9 +145,11 @@ Pairing-buffer overflow             Passing results beyond the four entries of a
                                     buffer, and ``hit_ready`` falls at the next frame
                                     boundary. No track, result or hit is lost, and the
                                     archive bus and the AXI4-Lite slave keep working.
-Start word inside an open frame     The open frame ends and gets one ``malformed`` count. The
-                                    start word and the words up to the next start word are
-                                    dropped and charged to the next frame.
+Start word inside an open frame     The word is accepted. The open frame ends before it and
+                                    gets one ``malformed`` count. ``hit_ready`` stays low until
+                                    the next frame's buffer is free, and the word then starts
+                                    that frame, which takes the set committed on or before
+                                    the edge at which the buffer is claimed.
 Word outside a frame                Dropped and charged to the next frame's ``malformed``
                                     count, an end word included.
 ``rst_n`` during a hit transfer     ``hit_ready`` is low from the second ``clk`` edge after

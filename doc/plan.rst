@@ -45,7 +45,10 @@ for ``axi_clk``. Each is asserted asynchronously at its pin, passes a
 two-stage reset synchronizer (``tfp_sync``) and is used synchronously inside.
 ``test_mode`` selects the raw pin in place of the synchronizer output. Every
 ready and every outgoing valid of a port is masked by its domain's
-synchronized reset.
+synchronized reset. ``rst_n`` has three such synchronizers: one beside the hit
+port for the hit writer, one beside the track port for the linker, and one for
+the rest of the ``clk`` domain. They are alike and sample the same pin, so they
+assert and release on the same edges.
 
 The table below gives what each reset alone does.
 
@@ -121,23 +124,24 @@ Frames are numbered in the order of their start words from 0 after
 ``rst_n``, and the frame field of a word is that number modulo 256. A bin
 takes at most 16 hits a frame, in the order of their indexes.
 
-Framing faults are handled as listed below. Each dropped word adds one to
-the ``malformed`` count of a frame, which saturates at 255. Dropped words
-store no hit and do not count as hit drops.
+Framing faults are handled as listed below. Each fault adds one to the
+``malformed`` count of a frame, which saturates at 255. Dropped words store
+no hit and do not count as hit drops.
 
 =================================== ============================================ =================================
 Word accepted                       Outcome                                      Charged to
 =================================== ============================================ =================================
-start word while a frame is open    the open frame ends after its previous word; the ended frame, one count, and
-                                    the start word is dropped                    the next frame, one count
+start word while a frame is open    the open frame ends after its previous word, the ended frame, one count
+                                    and the start word starts the next frame
 any other word while no frame is    dropped                                      the next frame
 open, an end word included
 =================================== ============================================ =================================
 
-A start word inside an open frame cannot open the next frame, because that
-frame's buffer and snapshot may still be in use (section 5.3). The words
-up to the next start word are therefore dropped as well, and a frame is
-lost without a trailer.
+A start word inside an open frame is taken at the port like any other word,
+but the next frame's buffer and snapshot may still be in use (section 5.3).
+The hit writer therefore ends the open frame without consuming the word,
+holds ``hit_ready`` low until that buffer is free, and then starts the frame
+with the word exactly as after an end word.
 The count does not wrap, so in a frame of more than 2048 words every hit from
 word 2048 on is dropped. The hits of a bin keep their arrival order, slot 0 of
 a word before slot 1, and this order is the slot order of section 5.3.
@@ -198,7 +202,7 @@ numbered in the order of their start words, from 0 after ``rst_n`` and modulo
 Fault                       Handling
 =========================== ================================================================
 start word in an open frame the open frame ends before this word and is charged one malformed
-                            count, then the word starts the next frame
+                            count, then the word starts the next frame once its buffer is free
 word outside a frame        the word is dropped and one malformed count is charged to the
                             next frame that starts, whatever its ``hit_eof``
 =========================== ================================================================
@@ -450,13 +454,20 @@ while its buffer is free, that is, unused since ``rst_n`` or returned by the
 enumerator. Between frames ``hit_ready`` therefore stays low until the
 enumerator has returned the buffer of frame ``n-2``, which frame ``n`` needs.
 Inside a frame ``hit_ready`` falls only when the hit writer's input buffer of
-two words can fill, which happens while a layer's write queue (four entries)
-lacks room or the previous frame's queues are still draining.
+two words can fill, which happens while a layer's write queue (two entries)
+lacks room or the previous frame's queues are still draining. A layer's queue
+takes at most one hit a cycle out to its SRAM, so a word whose two hits go to
+one layer can lower ``hit_ready``.
 
-On the ``clk`` edge after the start word is accepted, the buffer's snapshot
-register is loaded from the committed registers. A frame therefore uses every
-COMMIT applied on or before the edge that accepts its start word, and a COMMIT
-is applied on the ``axi_clk`` edge at which ``s_axi_bvalid`` rises for it.
+The claim of a buffer is made on the edge that accepts the start word. A
+start word inside an open frame is accepted whatever the state of its buffer,
+so its claim is made on the first edge after acceptance at which the buffer is
+free, and ``hit_ready`` stays low until then. On the ``clk`` edge after the
+claim, the buffer's snapshot register is loaded from the committed registers.
+A frame therefore uses every COMMIT applied on or before the edge that claims
+its buffer, and a COMMIT is applied on the ``axi_clk`` edge at which
+``s_axi_bvalid`` rises for it. ``FRAMES`` counts a claim one edge after the
+snapshot is loaded.
 
 A hit is written by read-modify-write when it goes into the upper half of a
 word, because the macro has no write mask. The first hit of a word writes the
@@ -520,11 +531,11 @@ Module                Instances Function
 ===================== ========= ===========================================================
 ``tfp_frame_sched``   1         frame start, bank load, anchor claims, buffer release
 ``tfp_doublet_gen``   1         doublets of a round onto the load buses, layer-2 and -3 reads
-``tfp_group_stream``  G         anchor queue, outer-hit reads, window buffer, hit queue,
-                                issue register, swap marker
+``tfp_group_stream``  G         anchor queue, window walk, fetch command, outer-hit reads,
+                                window buffer, hit queue, issue register, swap marker
 ``tfp_window_buffer`` G         first words of the group's layer-1 and layer-4 windows
-``tfp_outer_port``    4         read port of the layer-1 and layer-4 SRAM of each buffer
-``tfp_round_robin``   6         grant among the groups (claims, loads, outer ports)
+``tfp_outer_port``    2         read port of the two layer-1 or the two layer-4 SRAMs
+``tfp_round_robin``   4         grant among the groups (claims, loads, outer ports)
 ===================== ========= ===========================================================
 
 A group holds up to two anchors in its queue, the one it issues and the next.
@@ -533,12 +544,16 @@ loaded, which is one round before the last round is issued. The scheduler
 answers three cycles later with the anchor's bin counts and round count
 (``ceil(doublets / 4)``). A group that finds its frame exhausted gets a
 frame-end entry, merged into its next anchor when the next frame is already
-open.
+open. The scheduler selects the bin counts of one buffer a cycle. The anchor
+mask of a new frame and the counts of a claim share that selection, so no
+claim is granted in the cycle before the mask is taken. A claim's window
+counts are found by shifting the buffer's bin counts by the anchor bin, one
+stage for each bit of the bin.
 
 Three engines work on the queue at their own pace. The doublet generator
 loads round ``r + 1`` into the tiles' second registers while round ``r`` is
 issued. The fetch walks the outer-hit words of the window in issue order and
-runs ahead of the issue by up to eight hits. The emitter moves one hit a
+runs ahead of the issue by up to six hits. The emitter moves one hit a
 cycle from the hit queue to the issue register and holds a round's first hit
 until the round's doublets are loaded.
 
@@ -552,19 +567,29 @@ when both layer-3 hits of the word belong to the round, or one on bus A
 otherwise. A round of four doublets therefore takes two to four cycles, and
 the next group starts in the cycle after. The first strobe enters the output
 register four cycles after the load is granted. At the design occupancy the
-generator is busy 43% of the time.
+generator is busy 43% of the time. A group may ask for the next round's load
+in the cycle before its tiles swap, on the strength of its swap marker. Such a
+request is cancelled after arbitration when the group's ``hold`` is high, and
+the generator then starts no load in that cycle, which keeps ``hold`` off the
+path from the grant to the generator's cursor.
 
 Outer-hit reads and window buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In the first round of an anchor the group reads its layer-1 and layer-4
-windows from the SRAM and keeps the first eight words of each in its window
+windows from the SRAM and keeps the first four words of each in its window
 buffer. Later rounds read the kept words from flops and reread from the SRAM
-only the words beyond the eighth. A read is granted by the port's round-robin
-arbiter in the cycle it is asked for, the address is registered, and the word
-enters the hit queue three cycles after the grant. The read stages never stall.
-The fetch asks for a word only when the queue has room for the word's hits
-together with every hit in flight, and not while the group's ``hold`` is high.
+only the words beyond the fourth. The window walk prepares the next word in
+the group's fetch command register, so the port arbiters see registered
+requests only. The command leaves when its word can be taken. Each layer has
+one read port shared by both buffers and all groups, which serves one read a
+cycle from either buffer. A read is granted by the port's round-robin arbiter
+in the cycle it is asked for, the address and buffer are registered, and the
+word enters the hit queue three cycles after the grant. Every group selects
+its word from the two layers' read data by layer alone. The read stages never
+stall. The fetch asks for a word only when the queue has room for the word's
+hits together with every hit in flight, counting the hit that leaves the
+queue in the same cycle, and not while the group's ``hold`` is high.
 
 A window buffer word holds two hits (120 bits), because bins start on word
 boundaries. At a Poisson mean of 3 a layer's window fills 5.25 words on
@@ -579,23 +604,33 @@ Buffer words Windows that do not fit          Words reread per later round (mean
 8            2.4%                             0.03
 ============ ================================ ===================================
 
-The buffer holds eight words per layer. The design occupancy needs only four
-(see the rates below), and eight keep the SRAM ports nearly idle after round 0
-up to a mean of 5. The storage of the enumerator is listed below.
+The buffer holds four words per layer. The rest of a larger window is reread
+in every later round, which the hit queue absorbs at the design occupancy
+(see the rates below). Hits are stored at 60 bits wherever they are kept. The
+storage of the enumerator is listed below.
 
-========================= ========================= =========
-Storage                   Size                      Flops
-========================= ========================= =========
-Window buffers            3 x 2 layers x 8 x 120    5,760
-Hit queues                3 x 8 x 66                1,584
-Anchor queues             3 x 2 x 66                396
-Issue registers           3 x 66                    198
-Load bus registers        2 x 120 + 2 x 12 strobes  264
-========================= ========================= =========
+========================= ============================ =========
+Storage                   Size                         Flops
+========================= ============================ =========
+Window buffers            3 x 2 layers x 4 x 120       2,880
+Hit queues                3 x 6 x 66                   1,188
+Anchor queues             3 x 2 x 66                   396
+Fetch commands            3 x 20                       60
+Issue registers           3 x 66                       198
+Load bus registers        120 + 60 + 2 x 12 strobes    204
+========================= ============================ =========
 
-The hit queue needs eight entries because a read takes three cycles from the
-fetch decision to the queue and a word carries up to two hits. With four
-entries a group issues on only about 80% of the cycles.
+Bus B is loaded only together with bus A and always carries the same layer-2
+hit, so it registers only its layer-3 hit and takes the layer-2 half from
+bus A, in the enumerator and in ``tfp_issue_pipe`` alike. A queue entry holds
+one hit and six flags. The queue has an even depth, so the two hits of a word
+always go to entries of opposite parity and each parity has one write bus.
+
+A word takes three cycles from the grant to the queue and carries up to two
+hits, and the credit counts the hit that leaves in the same cycle, so four
+entries would sustain one hit a cycle without port conflicts. The queue also
+covers the wait for a port shared by three groups. At the design occupancy the
+rate is 11.28 with four entries and 11.50 with six, so the queue holds six.
 
 Bubbles
 ~~~~~~~
@@ -620,95 +655,127 @@ Window overflow      none while the hit queue covers the wait for the SRAM port
 
 The issue rate was measured with the enumerator, the issue pipeline and
 behavioural tiles, SRAMs, hit writer and linker, over 300 frames written back
-to back with Poisson occupancy and no hold. It is given below in fitted
-triplets a cycle (G fits/s at 1.0 GHz), against the ideal of the same frames
-with no bubbles and no port conflicts.
+to back with Poisson occupancy and no hold, for three seeds. The mean of the
+three is given below in fitted triplets a cycle (G fits/s at 1.0 GHz), against
+the ideal of the same frames with no bubbles and no port conflicts.
 
-================ ================ =============== =====================
-Occupancy (mean) 8-word buffer    4-word buffer   Ideal, same frames
-================ ================ =============== =====================
-1.5              9.2              --              10.5
-3 (design)       11.52            11.51           11.55
-5                11.83            11.78           11.84
-================ ================ =============== =====================
+================ ===================== =====================
+Occupancy (mean) Measured              Ideal, same frames
+================ ===================== =====================
+1.5              9.15                  10.48
+3 (design)       11.50                 11.56
+5                11.72                 11.84
+================ ===================== =====================
 
 Below the design occupancy most rounds are shorter than seven outer hits, and
-the time from a swap to the next round's loads sets the rate.
+the time from a swap to the next round's loads sets the rate. Above it more
+windows overflow the buffer, and the rereads meet at the single port of each
+layer.
 
 5.6 Linker
 ----------
 
 The linker (``tfp_linker``) contains one link lane (``tfp_link_lane``) per
-tile, placed beside its tile in the central spine, a merge beside each
-group's lanes, and the frame merge, trailer and track FIFO in the north band.
-A tile's result strobes enter its lane directly from the tile's output
-register. The linker adds ``scan_en`` to the ports of section 7 for the test
-enable of its clock gates.
+tile, placed beside its tile in the central spine, a merge, the frame counts
+and a near register beside each group's lanes, and the group FIFOs, frame
+merge, trailer and track FIFO in the north band. A tile's result strobes
+enter its lane directly from the tile's output register. The linker adds
+``scan_en`` to the ports of section 7 for the test enable of its clock gates.
 
 A lane applies the pairing rule of section 5.4 as results arrive. It counts
 the passing results of each kind in the round and clears both counts on
 ``res_last``. A passing kind-0 result is queued with its slot while fewer than
 four are stored. A passing kind-1 result among the first four is queued with
-the number of stored entries when there is at least one, and is otherwise
-discarded, because it cannot pair. Every other passing result is counted in
-``pair_drops``, and failing results are only counted. A frame-end marker is
-queued with the lane's counts of the frame and clears them.
+its last slot, the number of stored entries less one, when there is at least
+one stored entry, and is otherwise discarded, because it cannot pair. Every
+other passing result is dropped and strobes the lane's drop signal, and
+failing results are only counted. A frame-end marker is queued like a result.
 
 The lane assumes the phase order of section 5.2, in which every kind-0 result
 of a round precedes its kind-1 results. It stores kind-0 results and compares
 kind-1 results only. A kind-0 result that followed a kind-1 result in the same
 round would pair with later kind-1 results only.
 
+A queue entry holds the marker, kind, bank, slot and doublet tag bits and a
+46-bit payload, the outer index, ``kappa`` and ``chi2`` of the result. The
+doublet indices are kept once a round in one of two doublet registers, which
+the lane loads in turn with the first kind-1 result that it queues in a round.
+The entry's tag names the register. Between the kind-1 entries of two rounds
+lies at least one kind-0 entry of the later round, so a queue of three holds
+kind-1 entries of at most two rounds and no register is reloaded while an
+entry still names it. The queue is a ring with a one-hot read pointer.
+
 The queue head is processed as follows. A kind-0 entry is written into its
 slot of the pairing buffer in one cycle. A kind-1 entry stays at the head
-while it is compared with the stored entries in slot order, one a cycle, and
-each match leaves as a track in the same cycle, with the fields of section
-4.6. A lane therefore spends at most 16 cycles a round on comparison, which is
-less than a round lasts at the design occupancy (18 outer hits). The
-comparison stops while the lane's output register is full. A frame-end marker
-leaves once the output register is free.
+while it is compared with the stored entries in slot order, one a cycle. A
+match is offered to the group merge, and the comparison waits on that entry
+until the merge takes the track. A kind-1 entry therefore takes one cycle for
+each stored entry and one more for each track, at most 16 cycles a round on
+comparison, which is less than a round lasts at the design occupancy (18 outer
+hits). A frame-end marker is offered in the same way and leaves when the
+merge takes it.
 
-The queue holds six entries. A lane raises its backlog when it holds four or
-more, and ``hold[g]`` is registered from the OR of the backlogs of group
-``g``. Let the push that reaches the threshold happen at edge ``E0``. The hold
-register is high from ``E1``, and the tiles' output registers stop at ``E2``,
-so the results that the tiles loaded at ``E0`` and ``E1`` are still pushed, at
-``E1`` and ``E2``. At most one result or marker arrives a cycle, so the round
-trip is two entries and the queue needs the threshold plus two.
+The queue holds three entries and the hold threshold is two. Each lane forms
+its backlog for the next edge, from its entry count, the push of the current
+cycle and the pop of a kind-0 head, which never waits. Other pops are not
+counted, so the backlog never counts fewer entries than the queue will hold.
+``hold[g]`` is registered from the OR of the backlogs of group ``g``. Let the
+push that reaches the threshold happen at edge ``E0``. The hold register is
+high from ``E0``, and the tiles' output registers stop at ``E1``, so only the
+result that the tiles loaded at ``E0`` is still pushed, at ``E1``. At most one
+result or marker arrives a cycle, so the round trip is one entry and the queue
+needs the threshold plus one. A threshold of two keeps single results and
+isolated tracks from holding a group, and a threshold of one would cost about
+1.5% of the fit rate at the design occupancy.
 
-Each group's merge sends the tracks of its lanes in round-robin order. When
-every one of its lanes offers a frame-end marker, it sends one marker with the
-summed counts and takes all four. Two FIFOs of two entries, one at each end of
-the spine, carry a group's words north, so the wires along the spine run
-between registers. The frame merge treats the three groups the same way. A track
-takes the frame number from the frame information of its bank. A marker
-becomes the frame's trailer (section 3.4) with the frame's track count and
-the bank's frame information, and ``bank_free`` for its bank pulses in the
-next cycle. Nothing in the linker reads the bank after that pulse. The
-track FIFO holds four words, and its first entry drives ``trk_data``.
-``trk_valid`` is the FIFO's valid bit masked by ``rst_n``.
+The frame counts are kept for each group, because the four tiles of a group
+share one issue stream and their lanes receive each frame-end marker in the
+same cycle, which carries no result. Each cycle the group sums the four lanes'
+``res_valid`` strobes, passing results and drop strobes into a register and
+adds them to its counts in the next cycle. On a frame-end marker the counts
+with that last sum added go into the lanes' markers, 16 bits to a lane: lane
+``j`` of the group carries bits ``16 j`` to ``16 j + 15`` of ``{pair_drops,
+passed, fitted}``. The counts then clear.
 
-A merge waits only for frame-end markers. The four tiles of a group share one
-issue stream and one hold, so their lanes receive each marker in the same
-cycle. A lane that has not yet received the marker of the oldest open frame
-holds only that frame's entries, which every merge stage accepts, so its queue
-drains and its group's hold falls. A lane that holds the marker needs nothing
-more from its group. A backlog of a later frame can therefore hold only a
-group that has already delivered the markers that the merges wait for, and
-the merge cannot deadlock.
+Each group's merge offers the tracks of its lanes in round-robin order. When
+every one of its lanes offers a frame-end marker, it sends one marker with
+the group's counts and takes all four. The merge forms the track's curvature
+and chi-square (section 4.6) from the stored and compared results of the lane
+that it takes. A near register beside the lanes and a FIFO of one entry in
+the north band carry a group's words along the spine, so its wires run between
+registers. The near register is ready when it is empty or the FIFO is ready,
+and the FIFO's ready is a register, so a group passes one word every second
+cycle. The workload at the design occupancy makes about one track in 80
+cycles, and two groups together fill the track port.
+
+The frame merge treats the three groups the same way and sums their counts.
+A track takes the frame number from the frame information of its bank. A
+marker becomes the frame's trailer (section 3.4) with the frame's track count
+and the bank's frame information, and ``bank_free`` for its bank pulses in the
+next cycle. Nothing in the linker reads the bank after that pulse. The track
+FIFO holds two words, and its first entry drives ``trk_data``. ``trk_valid`` is
+the FIFO's valid bit masked by ``rst_n``.
+
+A merge waits only for frame-end markers. A lane that has not yet received the
+marker of the oldest open frame holds only that frame's entries, which every
+merge stage accepts, so its queue drains and its group's hold falls. A lane
+that holds the marker needs nothing more from its group. A backlog of a later
+frame can therefore hold only a group that has already delivered the markers
+that the merges wait for, and the merge cannot deadlock.
 
 The sizes and rules of the linker are given below.
 
 =================== ==================================================================
 Item                Value
 =================== ==================================================================
-Lane queue          6 entries of 75 bits
-Hold threshold      4 entries
-Hold round trip     2 entries
-Pairing buffer      4 entries a lane
-Comparison          one stored entry a cycle, a match leaves as a track in that cycle
-Group FIFOs         two of 2 entries for each group
-Track FIFO          4 entries
+Lane queue          3 entries of 52 bits, in a ring
+Hold threshold      2 entries, counted one edge ahead
+Hold round trip     1 entry
+Pairing buffer      4 entries of 46 bits a lane
+Doublet registers   2 of 24 bits a lane
+Comparison          one stored entry a cycle, and one more cycle for each track
+Group path          near register and a FIFO of 1 entry, one word every second cycle
+Track FIFO          2 entries
 Merge order         round robin among the lanes of a group and among the groups,
                     frames in order
 =================== ==================================================================
@@ -718,10 +785,10 @@ The trailer counts are formed as follows.
 =========== ======================================== ======================================
 Field       Counted                                  Width
 =========== ======================================== ======================================
-fitted      ``res_valid`` strobes, in each lane      24 bits, summed by the merges
-passed      passing results, in each lane            24 bits, summed by the merges
-pair_drops  passing results dropped by the rule      16 bits, saturating in each lane and
-                                                     in each sum
+fitted      ``res_valid`` strobes, in each group     24 bits, summed by the frame merge
+passed      passing results, in each group           24 bits, summed by the frame merge
+pair_drops  passing results dropped by the rule,     16 bits, saturating in each group and
+            in each group                            in the sum
 tracks      tracks entering the track FIFO           16 bits, saturating
 =========== ======================================== ======================================
 
@@ -963,6 +1030,10 @@ tile add up to the period less the setup uncertainty.
 9.3 Vt plan
 -----------
 
+After the Vt recovery every tile and the top must hold at most 35% SLVT and
+at least 30% RVT cells. The shares count the logic cells of each partition,
+so taps, fill and macros are left out.
+
 Synthesis offers the RVT, LVT and SLVT cells at the slow corner together and
 weighs leakage against area, with 100 ps of setup uncertainty added to the
 30 ps of the constraints. Placement repairs every path to at least 100 ps of
@@ -979,6 +1050,9 @@ RVT / LVT / SLVT           48 / 33 / 19% 78 / 14 / 8%
 ========================== ============= ===========
 
 The tile's mix already lies within the mix required after the Vt recovery.
+A trial swap of the placed tile to RVT, cell by cell in order of slack,
+reached 81% RVT and 10% SLVT with the worst slack held at +100 ps, and 92%
+RVT at 0 ps.
 The top was repaired to 0 ps only. Its failing paths lie in the link lanes
 and in the reset masking of the port handshakes, and the top holds no
 reserve yet. The top's figures rest on the tile's views from its placed

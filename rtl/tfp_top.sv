@@ -61,25 +61,42 @@ module tfp_top
     // Reset synchronizers
     // ========================================================================
 
-    logic core_sync_n;
-    logic axi_sync_n;
+    // The hit and track ports each have their own synchronizer of rst_n,
+    // placed beside the port. It masks that port's handshake and resets the
+    // unit behind it, so no reset wire crosses the die into a port's output
+    // path. All three copies see the pin on the same edges.
     logic core_rst_n;
+    logic hit_rst_n;
+    logic track_rst_n;
     logic axi_core_rst_n;
 
-    tfp_sync u_core_reset_sync (
-        .clk (clk),
-        .d   (rst_n),
-        .q   (core_sync_n)
+    tfp_reset_select u_core_reset (
+        .clk       (clk),
+        .test_mode (test_mode),
+        .pin_n     (rst_n),
+        .rst_n     (core_rst_n)
     );
 
-    tfp_sync u_axi_reset_sync (
-        .clk (axi_clk),
-        .d   (axi_rst_n),
-        .q   (axi_sync_n)
+    tfp_reset_select u_hit_reset (
+        .clk       (clk),
+        .test_mode (test_mode),
+        .pin_n     (rst_n),
+        .rst_n     (hit_rst_n)
     );
 
-    assign core_rst_n     = test_mode ? rst_n : core_sync_n;
-    assign axi_core_rst_n = test_mode ? axi_rst_n : axi_sync_n;
+    tfp_reset_select u_track_reset (
+        .clk       (clk),
+        .test_mode (test_mode),
+        .pin_n     (rst_n),
+        .rst_n     (track_rst_n)
+    );
+
+    tfp_reset_select u_axi_reset (
+        .clk       (axi_clk),
+        .test_mode (test_mode),
+        .pin_n     (axi_rst_n),
+        .rst_n     (axi_core_rst_n)
+    );
 
     // ========================================================================
     // Hit writer and configuration
@@ -108,7 +125,7 @@ module tfp_top
 
     tfp_hit_writer u_hit_writer (
         .clk             (clk),
-        .rst_n           (core_rst_n),
+        .rst_n           (hit_rst_n),
         .scan_en         (scan_en),
         .hit_valid       (hit_valid),
         .hit_ready       (hit_ready),
@@ -397,7 +414,7 @@ module tfp_top
 
     tfp_linker u_linker (
         .clk             (clk),
-        .rst_n           (core_rst_n),
+        .rst_n           (track_rst_n),
         .scan_en         (scan_en),
         .res_valid       (res_valid),
         .res_pass        (res_pass),
