@@ -88,7 +88,14 @@ if {[info exists env(SYNTH_RESERVE_PS)]} {
 # Build and write
 # ------------------------------------------------------------------------------
 
-synthesize -effort $env(SYNTH_EFFORT)
+# Inner stages guide the equivalence proof of the multipliers and do not
+# change the netlist.
+set stage_options {}
+if {[info exists env(SYNTH_STAGES)] && $env(SYNTH_STAGES) ne ""} {
+    file delete -force $env(SYNTH_STAGES)
+    set stage_options [list -stages $env(SYNTH_STAGES)]
+}
+synthesize -effort $env(SYNTH_EFFORT) {*}$stage_options
 
 report_results                   > $reports/results.rpt
 report_cell_usage -flat          > $reports/cells.rpt

@@ -16,10 +16,15 @@ THREADS ?= 4
 CPUS    ?= 0-3
 PINNED  := taskset -c $(CPUS)
 
+# An undecided proof fails like a difference. The tile's proof takes about
+# ten seconds with the synthesis stages as hints.
+EQUIVALENCE_BUDGET_S ?= 1200
+
 # ------------------------------------------------------------------------------
 # Invocation lines: each takes a script and writes its log to standard output
 # ------------------------------------------------------------------------------
 
-SYNTHESIZE := $(PINNED) $(GATESYN) tools/synth.tcl
-LAYOUT     := $(PINNED) $(LAYPNR) -no_splash -threads $(THREADS) -exit
-PICTURE    := QT_QPA_PLATFORM=offscreen $(PINNED) $(OPENROAD) -no_splash -threads $(THREADS) -exit
+SYNTHESIZE  := $(PINNED) $(GATESYN) tools/synth.tcl
+EQUIVALENCE := $(PINNED) python3 tools/eqcheck.py --threads $(THREADS) --budget $(EQUIVALENCE_BUDGET_S)
+LAYOUT      := $(PINNED) $(LAYPNR) -no_splash -threads $(THREADS) -exit
+PICTURE     := QT_QPA_PLATFORM=offscreen $(PINNED) $(OPENROAD) -no_splash -threads $(THREADS) -exit
