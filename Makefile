@@ -10,7 +10,8 @@ STAGE := scripts/run_stage.sh
 
 .PHONY: all synth-tile floorplan-tile scan-tile pdn-tile place-tile views-tile \
         synth-top floorplan-top scan-top pdn-top place-top \
-        early early-tile early-top ci-flow check-floorplan pictures
+        early early-tile early-top ci ci-flow equivalence-tile vt-trial-tile \
+        check-floorplan pictures
 
 all: place-tile place-top
 
@@ -19,7 +20,7 @@ all: place-tile place-top
 # reads that level's settings
 # ------------------------------------------------------------------------------
 
-synth-tile floorplan-tile scan-tile pdn-tile place-tile views-tile early-tile:
+synth-tile floorplan-tile scan-tile pdn-tile place-tile views-tile early-tile vt-trial-tile:
 	@$(MAKE) --no-print-directory LEVEL=tfp_tile stage-$(subst -tile,,$@)
 
 # The top reads the views of the placed tile.
@@ -28,11 +29,39 @@ synth-top floorplan-top scan-top pdn-top place-top early-top: views-tile
 
 early: early-tile early-top
 
-# The flow through placement of the tile, held to its checks and to the
-# floorplan targets.
+# The flow through placement of the tile, held to its checks.
 ci-flow:
 	@$(MAKE) --no-print-directory LEVEL=tfp_tile stage-place STRICT=1
-	@$(MAKE) --no-print-directory LEVEL=tfp_tile stage-check
+
+# The last netlist of that flow against the RTL.
+equivalence-tile:
+	@$(MAKE) --no-print-directory LEVEL=tfp_tile stage-equivalence
+
+# ------------------------------------------------------------------------------
+# Continuous integration: every step in turn, stopping at the first failure
+# ------------------------------------------------------------------------------
+
+CI      := build/ci
+CI_STEP := scripts/ci_step.sh $(CI)
+CHECK   := $(PINNED) $(SIGNOFF) run -j $(THREADS)
+
+ci:
+	@rm -rf $(CI)
+	@mkdir -p $(CI)
+	@date +%s > $(CI)/start
+	@$(CI_STEP) model            python3 -m pytest -q tests/test_model.py
+	@$(CI_STEP) tile-bench       $(CHECK) signoff/tfp_tile.toml --only lock,design,bench,mutants --out $(CI)/tile
+	@$(CI_STEP) top-bench        $(CHECK) signoff/tfp_top.toml --only lock,design,bench --out $(CI)/top
+	@$(CI_STEP) tile-flow        $(MAKE) --no-print-directory ci-flow
+	@$(CI_STEP) tile-equivalence $(MAKE) --no-print-directory equivalence-tile
+	@$(CI_STEP) tile-early       $(CHECK) signoff/tfp_tile.toml --early build/tfp_tile/results/4_place.def \
+	    --out $(CI)/tile_early
+	@$(CI_STEP) top-synth        $(MAKE) --no-print-directory synth-top
+	@$(CI_STEP) top-early        $(CHECK) signoff/tfp_top.toml --early build/tfp_top/synth.v --out $(CI)/top_early
+	@$(CI_STEP) tile-floorplan   $(MAKE) --no-print-directory LEVEL=tfp_tile stage-check
+	@echo "---- summary"
+	@cat $(CI)/summary.txt
+	@echo "ci: passed in $$(( $$(date +%s) - $$(cat $(CI)/start) )) s"
 
 check-floorplan:
 	@$(MAKE) --no-print-directory LEVEL=tfp_tile stage-check
@@ -72,7 +101,7 @@ PLACE_VALUES     := $(call values,SDC_FILE MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX
                       SCAN_SYNC_STAGES)
 
 .PHONY: stage-synth stage-floorplan stage-scan stage-pdn stage-place stage-views \
-        stage-early stage-check stage-picture
+        stage-early stage-equivalence stage-vt-trial stage-check stage-picture
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -82,7 +111,7 @@ stage-synth:
 	@$(STAGE) $(BUILD)/synth.stamp $(BUILD)/synth.v $(LOGS)/synth.log \
 	    "$(RTL_FILES) $(SDC_FILES) /opt/signoff/sdc.tcl tools/synth.tcl $(MACRO_FILES) $(SETTINGS)" "$(SYNTH_VALUES)" \
 	    SYNTH_TOP=$(DESIGN_NAME) SYNTH_FILES=\"$(RTL_FILES)\" SYNTH_SDC=$(SDC_FILE) \
-	    SYNTH_NETLIST=$(BUILD)/synth.v SYNTH_REPORTS=$(REPORTS)/synth \
+	    SYNTH_NETLIST=$(BUILD)/synth.v SYNTH_REPORTS=$(REPORTS)/synth SYNTH_STAGES=$(BUILD)/stages \
 	    SYNTH_MACRO_LIBS=\"$(MACRO_LIBS_SS)\" SYNTH_MACRO_LEFS=\"$(MACRO_LEFS)\" \
 	    SYNTH_BLACKBOX=\"$(SYNTH_BLACKBOX)\" THREADS=$(THREADS) \
 	    $(SYNTHESIZE)
@@ -118,11 +147,23 @@ stage-place: stage-pdn
 	    INPUT_DB=$(RESULTS)/4_place.odb STAGE=place REPORTS=$(REPORTS) CHECK_PLACEMENT=1 STRICT=0 \
 	    $(LAYOUT) flow/report.tcl
 	@cat $(REPORTS)/place_summary.txt
+	@python3 scripts/vt_shares.py $(RESULTS)/4_place.def | tee $(REPORTS)/place_vt.txt
 	@if [ "$(STRICT)" = 1 ]; then \
 	    INPUT_DB=$(RESULTS)/4_place.odb STAGE=place REPORTS=$(REPORTS) CHECK_PLACEMENT=1 STRICT=1 \
 	    $(LAYOUT) flow/report.tcl > $(LOGS)/4_checks.log 2>&1 || \
 	    { grep -A20 "^FAILED" $(LOGS)/4_checks.log; echo "ci-flow: checks failed"; exit 1; }; \
 	fi
+
+# ------------------------------------------------------------------------------
+# Trial swap to RVT on the placed database, kept apart from the flow
+# ------------------------------------------------------------------------------
+
+stage-vt-trial: stage-place
+	@$(STAGE) $(BUILD)/vt_trial.stamp $(RESULTS)/5_vt_trial.def $(LOGS)/5_vt_trial.log \
+	    "$(RESULTS)/4_place.odb flow/vt_trial.tcl $(SDC_FILES) $(SETTINGS)" "$(call values,VT_TRIAL_FLOORS)" \
+	    INPUT_DB=$(RESULTS)/4_place.odb RESULTS=$(RESULTS) REPORTS=$(REPORTS) $(LAYOUT) flow/vt_trial.tcl
+	@cat $(REPORTS)/vt_trial.txt
+	@python3 scripts/vt_shares.py $(RESULTS)/5_vt_trial.def | tee $(REPORTS)/vt_trial_shares.txt
 
 # ------------------------------------------------------------------------------
 # Abstract and timing views of the placed tile, one corner a session
@@ -143,6 +184,15 @@ stage-views: stage-place
 
 stage-early: stage-place
 	$(PINNED) $(SIGNOFF) run signoff/$(LEVEL).toml --early $(RESULTS)/4_place.def
+
+# Scan outputs are left out of the proof and scan_en is held low, since the
+# chains exist only in the layout.
+EQUIVALENCE_NETLIST ?= $(RESULTS)/4_place.v
+
+stage-equivalence: stage-place
+	$(EQUIVALENCE) --top $(DESIGN_NAME) --netlist $(EQUIVALENCE_NETLIST) --stages $(BUILD)/stages \
+	    --work $(BUILD)/equivalence --clocks "$(EQUIVALENCE_CLOCKS)" --hold "$(EQUIVALENCE_HOLD)" \
+	    --remove "$(EQUIVALENCE_REMOVED)" --libs "$(MACRO_LIBS_SS)" $(RTL_FILES)
 
 stage-check:
 	python3 scripts/check_floorplan.py --level $(LEVEL) --def $(RESULTS)/4_place.def \

@@ -926,7 +926,9 @@ is 24.084 um (446 sites). The five channels between tile rows are 11.88 um
 and 180 M6 tracks in a channel. Its west and east register stages are fenced
 into the margin strips, over the extent of their pins and 12 um beyond, so
 the bus crosses the die between the two stages, which have the whole cycle
-for it.
+for it. The reset synchronizers of the hit and track ports are fenced in
+the same way beside their pins, so that the reset masks of the handshakes
+stay short.
 
 8.3 SRAM placement
 ------------------
@@ -1044,16 +1046,18 @@ are to be RVT. The placed tile, with ideal clocks, shows the figures below.
 ========================== ============= ===========
 Figure                     Tile          Top
 ========================== ============= ===========
-Placed cells               30,068        112,692
-Setup WNS at SS            +129.3 ps     -54.5 ps
-RVT / LVT / SLVT           48 / 33 / 19% 78 / 14 / 8%
+Placed cells               30,068        60,715
+Setup WNS at SS            +129.3 ps     +50.5 ps
+RVT / LVT / SLVT           48 / 33 / 19% 79 / 11 / 10%
 ========================== ============= ===========
 
 The tile's mix already lies within the mix required after the Vt recovery.
 A trial swap of the placed tile to RVT, cell by cell in order of slack,
 reached 81% RVT and 10% SLVT with the worst slack held at +100 ps, and 92%
 RVT at 0 ps.
-The top was repaired to 0 ps only. Its failing paths lie in the link lanes
-and in the reset masking of the port handshakes, and the top holds no
-reserve yet. The top's figures rest on the tile's views from its placed
-database and on the SRAM's single typical view, so they are estimates.
+
+The top was repaired to 0 ps only and meets setup, but 78 endpoints hold
+less than the 100 ps reserve. The latest paths run from ``trk_ready`` into
+the track output queue and through the link lanes' merge. The top's
+figures rest on the tile's views from its placed database and on the SRAM's
+single typical view, so they are estimates.

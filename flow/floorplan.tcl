@@ -228,7 +228,7 @@ if {[info exists ::env(MARGIN_FENCES)] && $::env(MARGIN_FENCES) ne ""} {
             set left  [expr {[$die xMax] - [ord::microns_to_dbu $::env(EAST_MARGIN)] + $halo}]
             set right [$core xMax]
         }
-        set region [odb::dbRegion_create $block "fence_$side"]
+        set region [odb::dbRegion_create $block "fence_[llength [$block getRegions]]_$side"]
         $region setRegionType INCLUSIVE
         odb::dbBox_create $region $left [expr {max([$core yMin], $low - $reach)}] \
             $right [expr {min([$core yMax], $high + $reach)}]

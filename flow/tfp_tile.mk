@@ -60,3 +60,18 @@ PLACE_DENSITY       = 0.66
 CELL_PAD            = 0
 PLACE_REPAIR_TIMING = 1
 SETUP_MARGIN        = 100
+
+# ------------------------------------------------------------------------------
+# Equivalence of the placed netlist
+# ------------------------------------------------------------------------------
+
+EQUIVALENCE_CLOCKS  = clk
+EQUIVALENCE_HOLD    = scan_en=0
+EQUIVALENCE_REMOVED = scan_out
+
+# ------------------------------------------------------------------------------
+# Trial Vt swap
+# ------------------------------------------------------------------------------
+
+# Worst setup slack in ps that each pass of the swap keeps, in order.
+VT_TRIAL_FLOORS = 100 75 50 25 0

@@ -55,7 +55,10 @@ BAND_GAP        = 5.940
 
 # Archive bus stages, fenced into the margin strips beside their pins. The
 # bus crosses the die between the two stages, which have the whole cycle.
-MARGIN_FENCES = u_archive_west.* arc_in_* u_archive_east.* arc_out_*
+# The hit and track ports' reset synchronizers stand beside their ports too,
+# so that the reset masks of their handshakes stay short.
+MARGIN_FENCES = u_archive_west.* arc_in_* u_archive_east.* arc_out_* \
+                u_hit_reset.* hit_* u_track_reset.* trk_*
 FENCE_REACH   = 12
 
 PIN_LAYERS_HORIZONTAL = M4 M6

@@ -4,3 +4,6 @@ tile_place_02,tfp_tile,placement,129.3,0.0,20.4,,,4509.2,30068
 top_place_01,tfp_top,placement,-223.9,-38511.6,19.2,,,19593.1,111399
 top_place_02,tfp_top,placement,22.3,0.0,25.6,,,19785.7,113391
 top_place_03,tfp_top,placement,-54.5,-309.1,25.3,,,19688.3,112692
+tile_vt_trial_01,tfp_tile,placement (Vt trial),0.0,0.0,20.4,,,4509.2,30068
+top_place_04,tfp_top,placement,52.3,0.0,26.4,,,10815.7,61359
+top_place_04_fenced,tfp_top,placement,50.5,0.0,25.8,,,10797.6,60715

@@ -3,9 +3,9 @@
 .. Top placement with fenced archive stages
 .. ============================================================================
 
-==============================================
+===============================================
 top_place_02: fenced archive stages, scan ports
-==============================================
+===============================================
 
 The top was placed again with the archive bus stages fenced into the west
 and east margins (521 cells each) and with the functional mode's setup check
