@@ -50,8 +50,8 @@ ci:
 	@mkdir -p $(CI)
 	@date +%s > $(CI)/start
 	@$(CI_STEP) model            python3 -m pytest -q tests/test_model.py
-	@$(CI_STEP) tile-bench       $(CHECK) signoff/tfp_tile.toml --only lock,design,bench,mutants --out $(CI)/tile
-	@$(CI_STEP) top-bench        $(CHECK) signoff/tfp_top.toml --only lock,design,bench --out $(CI)/top
+	@$(CI_STEP) tile-bench       $(CHECK) signoff/tfp_tile.toml --only lock,design,bench,coverage,mutants --out $(CI)/tile
+	@$(CI_STEP) top-bench        $(CHECK) signoff/tfp_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/top
 	@$(CI_STEP) tile-flow        $(MAKE) --no-print-directory ci-flow
 	@$(CI_STEP) tile-equivalence $(MAKE) --no-print-directory equivalence-tile
 	@$(CI_STEP) tile-early       $(CHECK) signoff/tfp_tile.toml --early build/tfp_tile/results/4_place.def \

@@ -32,7 +32,7 @@ runs of ``tfp_top_tb`` with ``+test=NAME`` and ``tile:NAME`` runs of
      - high
      - Groups of four tiles with their own anchor, stream and hold. Groups
        cross frame boundaries. The design occupancy is a Poisson mean of 3.
-     - REVIEW_1
+     - top:workload (sustained rate), top:low_occupancy
    * - 2
      - The frame-start shadow copy reaches the tiles while triplets of the
        previous frame are still in flight. A frame start between two AXI
@@ -40,56 +40,56 @@ runs of ``tfp_top_tb`` with ``+test=NAME`` and ``tile:NAME`` runs of
      - high
      - Staging registers and a commit register. Two banks in the tiles and
        the linker, a bank bit on every triplet and result.
-     - REVIEW_2
+     - top:config, top:reset_min, top:reset_axi
    * - 3
      - A held tile output register is captured on every frozen edge, and a
        running middle register loads a frozen enumerator output twice.
      - high
      - Hold freezes a group's stream, issue registers and tiles on one edge.
        A result is a one-cycle strobe after its output register loads.
-     - REVIEW_3
+     - tile:hold, tile:reset (each result exactly once under hold)
    * - 4
      - The platform's SRAM model ORs each write into the old word, so reused
        buffers read back merged hits.
      - high
      - The project's own overwrite model, read-modify-write with a write
        queue per layer.
-     - REVIEW_4
+     - top:random (cases buffer_reuse and same_layer) with the overwriting SRAM model
    * - 5
      - With cut and window at their maxima, one 2-3-4 result makes four
        tracks, so lane headroom counted in results overflows.
      - high
      - Passing results are queued ahead of pairing and expanded into tracks
        one a cycle. The threshold covers the hold round trip in results.
-     - REVIEW_5
+     - top:limits, top:random (maximum cut and window, long ``trk_ready``-low spans)
    * - 6
      - A read issued two cycles before hold is lost, and the next word is
        issued twice after release.
      - high
      - Read data are captured in the cycle after every read. Hold only
        withholds new reads.
-     - REVIEW_6
+     - top:random, top:limits (holds from track backpressure, every hit index checked)
    * - 7
      - A ready flop stays high at the edge at which the synchronized reset
        clears the logic behind it, so a transfer is accepted and lost.
      - medium
      - Every ready and outgoing valid is masked by its domain's synchronized
        reset.
-     - REVIEW_7
+     - top:reset_core, top:reset_axi, top:reset_min (reset masks checked every cycle)
    * - 8
      - A 12 um central channel has about 500 usable vertical tracks against
        about 1,000 needed by the issue buses, results and configuration.
      - high
      - A central spine of about 24 um holds the link lanes beside their
        tiles. Plain channels between rows stay at most 12 um.
-     - REVIEW_8
+     - run top_place_04 and the floorplan check (channels of 11.88 um). Global route of the top is not run yet.
    * - 9
      - The tile needs 37,000 to 45,000 cells in a mapping that meets timing,
        against an estimate of 27,000.
      - medium
      - The reciprocal unit and the tile are synthesized first, and the tile,
        spine and die are sized from those counts.
-     - REVIEW_9
+     - runs tile_place_01 and top_place_04 (synthesis counts), section 8 of the specification
    * - 10
      - 30% RVT cells in a 775 ps stage cost 70 to 140 ps, against a 60 ps
        reserve.
@@ -97,13 +97,13 @@ runs of ``tfp_top_tb`` with ``+test=NAME`` and ``tile:NAME`` runs of
      - Every tile stage holds at least 100 ps of slack at SS before the Vt
        recovery. Hold buffers, clock-tree cells and non-critical flops are
        RVT from the start.
-     - REVIEW_10
+     - runs tile_place_02 (+129 ps at SS) and tile_vt_trial_01
    * - 11
      - An M8 and M9 mesh fed at point bumps drops 2.7% against a 2.0% share
        for the top.
      - medium
      - The drop is split 0.5% tile and 2.5% top, with pad-sized feeds.
-     - REVIEW_11
+     - not run yet: the sign-off ir check needs the routed levels
 
 2 Cases from the second review
 ==============================
@@ -128,7 +128,7 @@ Each held for the plan, and each is fixed in the specification.
      - Load buses, strobes, second doublet registers and configuration banks
        ignore hold. A tile's second register is reloaded only after its swap
        has passed the tile input, tracked per group with the hold applied.
-     - REVIEW_12
+     - tile:hold (a run fails unless holds met loads and swaps), top:random
    * - 13
      - With five passing 1-2-3 results and one 2-3-4 result on a doublet,
        the tracks depend on which phase comes first.
@@ -136,7 +136,7 @@ Each held for the plan, and each is fixed in the specification.
      - The first four passing results of each kind are accepted in stream
        order, the rest dropped and counted. The layer-1 phase always comes
        first.
-     - REVIEW_13
+     - tile:hold (random phase order), top:random and top:limits (random ``trk_ready``)
    * - 14
      - With ``trk_ready`` low, a single shadow copy is overwritten by a later
        commit before the waiting frame's bank is loaded, so the frame is
@@ -144,25 +144,25 @@ Each held for the plan, and each is fixed in the specification.
      - high
      - One snapshot per SRAM buffer, taken when the frame's start word is
        accepted.
-     - REVIEW_14
+     - top:config (frames 2 and 3 committed apart while frame 2 waits for its bank)
    * - 15
      - Three groups streaming outer hits share the layer-1 and layer-4 ports,
        which limits the rate to about 10.5 G fits/s.
      - high
      - Each group buffers its outer-hit window in flops during the first
        round of an anchor and reuses it for the later rounds.
-     - REVIEW_15
+     - top:workload (``fit_rate_gfps`` against 11.4)
    * - 16
      - A core reset clears the archive valid flops, so words on a bus
        without ready are lost.
      - medium
      - The archive valid flops have no reset and ``arc_out_valid`` is never
        masked.
-     - REVIEW_16
+     - top:reset_core, top:reset_min (archive bus checked every cycle through ``rst_n``)
    * - 17
      - A frame with an odd number of hits has no defined filler, and a zero
        tag reads as a hit of layer 1, bin 0.
      - medium
      - Layer code 0 marks an empty slot, which is neither stored nor counted
        and advances the index.
-     - REVIEW_17
+     - top:limits (odd hit counts and empty frames)
