@@ -1,0 +1,100 @@
+# Bujum-TFP triplet fit processor
+
+The triplet fit processor (TFP) fits hit triplets of one tracker sector with a
+multiple-scattering helix model and links them into four-hit tracks, for the
+online filter ASIC of a thin-silicon tracker. Hits of a frame are binned into
+eight 256x128 SRAMs, an enumerator issues every triplet of the search window
+exactly once to twelve identical fit tiles, and a linker joins layer 1-2-3
+and 2-3-4 triplets that share two hits and agree in curvature. The block is
+implemented in ASAP7 at 1.0 GHz as two levels: the tile `tfp_tile`, hardened
+once and placed twelve times, and the top `tfp_top`.
+
+![Placed top level: twelve tiles in two mirrored columns around the spine, SRAMs in the south band](doc/images/tfp_top_placed.png)
+
+## Targets and results
+
+The table gives each target of the specification against its latest measured
+value. Figures come from the RTL of commit 4a9cb52 with the flow of commit
+902e547. Placement figures are at SS (0.63 V, 100 C) with scan flops, clock
+gates, 5% OCV derates and 30 ps setup uncertainty, ideal clocks and placement
+parasitics, so they are estimates until the levels are routed.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, setup at SS, tile | met, 100 ps kept before the Vt recovery | +129.3 ps WNS, 0 TNS | runs/tile_place_02 |
+| Core clock, setup at SS, top | met | +50.5 ps WNS, 0 TNS | runs/top_place_04 (fenced) |
+| Hold at SS, tile and top | met | +20.4 ps and +25.8 ps | tile_place_02, top_place_04 |
+| Hold at FF | met | not run yet (no clock tree) | |
+| Throughput at the design occupancy | at least 11.4 G fits/s | 11.534 G fits/s | top bench, test=workload |
+| Tile latency | at most 36 cycles | 21 cycles | tile bench, test=latency |
+| Tile utilization | 58% | 58% sizing, 59.6% placed | tile_place_02 |
+| Plain channels between tile rows | at most 12 um | 11.88 um | floorplan check, top_place_04 |
+| Cells, tile (synthesized / placed) | 54,000 planned | 29,306 / 30,068 | tile_place_02 |
+| Cells, top (synthesized / placed) | 34,000 planned, 51,000 at most | 42,431 / 60,715 | top_place_04 |
+| Vt mix, placed tile | at most 35% SLVT, at least 30% RVT after the recovery | 18.8% SLVT, 48.1% RVT | tile_place_02 |
+| Vt mix, placed top | same | 9.7% SLVT, 79.2% RVT | top_place_04 |
+| Trial Vt swap, tile, 100 ps kept | | 9.8% SLVT, 80.9% RVT | runs/tile_vt_trial_01 |
+| Coverage, tile / top | 90% lines and branches | 98.3% / 98.9% lines, 98.8% / 98.8% branches | sign-off coverage |
+| Mutants, tile / top | 26 of 30 and 14 of 20 | 29 and 20 / 26 and 19 | sign-off mutants |
+| Static IR drop | 0.5% tile, 2.5% top | not run yet | |
+| DRC, LVS, routing | clean | not run yet | |
+
+The tile outline is 123.66 x 63.18 um and the top die 299.484 x 575.640 um
+(doc/plan.rst, section 8). With twelve tiles the block places about 421,000
+cells (12 x 30,068 + 60,715), against the 341,000 of the requirements'
+estimate. Twelve tiles are the nearer of the two allowed counts (sixteen
+would give about 542,000).
+
+## Status
+
+Closed:
+
+- Specification (doc/plan.rst), interface (doc/interface.rst), design review
+  table (doc/design_review.rst) and test plan (doc/verification.rst).
+- Fixed-point model (model/) with its self-checks, and the generated test
+  cases (tests/cases/, from tests/gen_cases.py).
+- Full-size RTL of every unit (rtl/), bit-exact to the model on every
+  committed case.
+- Tile and top testbenches, passing every run in Verilator and in a
+  four-state simulator. Sign-off's lock, design, bench, coverage and mutant
+  checks pass on both levels.
+- Constraints by level and mode, and the flow through synthesis, scan flop
+  swap, floorplan, power grid, placement and scan stitching at both levels.
+  The tile's placed netlist is proved equal to its RTL.
+
+Open:
+
+- Clock trees, routing, GDS, hand-off views from routed databases, and the
+  whole sign-off at each level. No level is signed off.
+- Hold at FF, static IR drop, DRC and LVS have not been run.
+- The top holds less than 100 ps of setup reserve on 78 endpoints at
+  placement.
+- Surviving mutants are listed with their reasons in doc/verification.rst,
+  section 5.
+
+## Building and testing
+
+The test command, which CI runs through `.ci/run`, is:
+
+    make ci
+
+It runs the model's self-checks, sign-off's lock, design, bench, coverage and
+mutant checks on both levels, the tile through placement with strict checks
+on constraints, macros and supplies, the tile's equivalence proof, early
+sign-off on both levels and the floorplan check (about ten minutes on 4
+cores). Other targets:
+
+| Target | What it builds |
+|---|---|
+| `make place-tile`, `make place-top` | each level through placement, stage by stage |
+| `make views-tile` | the tile's abstract and timing views for the top |
+| `make vt-trial-tile` | the trial Vt swap on the placed tile |
+| `make check-floorplan` | the floorplan and scan checks on both placed levels |
+| `make pictures` | layout pictures of the placed levels |
+
+Build products go to `build/`. The project needs the installed ASAP7 platform
+of OpenROAD-flow-scripts, OpenROAD, KLayout, Verilator, Python 3 with pytest,
+and the `signoff` command, which is the project's sign-off: only its
+SIGNOFF PASS counts as signed off. Synthesis, placement and routing,
+simulation and equivalence run on the tools named in tools/README.rst, which
+also says which tool runs each step.
