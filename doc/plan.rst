@@ -23,6 +23,16 @@ The block has two levels. ``tfp_tile`` is hardened once and placed
 enumerator, the issue pipeline, the linker, the configuration registers and
 the archive bus pipeline. ``N_TILES`` is 12 (three groups of four tiles).
 
+``N_TILES`` was set from the first syntheses of each level at SS. The tile
+gave 29,306 cells and places at 30,068. The top without its tiles gave
+42,431 cells and places at 60,715, most of the growth being placement
+buffers on the broadcast buses and hold buffers. The block's placed count
+is therefore about 421,000 cells with 12 tiles and about 542,000 with 16,
+so 12 is the count nearer the 341,000 of the owner's estimate. The tile and
+top sizes of the estimate (27,000 and 17,000 cells) are replaced by these
+counts, and the rate with 12 tiles stays above the 11.4 G fits/s target
+(section 6).
+
 2 Clocks, resets and modes
 ==========================
 

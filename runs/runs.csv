@@ -7,3 +7,4 @@ top_place_03,tfp_top,placement,-54.5,-309.1,25.3,,,19688.3,112692
 tile_vt_trial_01,tfp_tile,placement (Vt trial),0.0,0.0,20.4,,,4509.2,30068
 top_place_04,tfp_top,placement,52.3,0.0,26.4,,,10815.7,61359
 top_place_04_fenced,tfp_top,placement,50.5,0.0,25.8,,,10797.6,60715
+sizing_01,block,synthesis and placement,,,,,,,421531
