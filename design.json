@@ -76,7 +76,9 @@
       "+test=axi +seed=7",
       "+test=reset_core +seed=8",
       "+test=reset_axi +seed=9",
-      "+test=reset_min +seed=10"
+      "+test=reset_min +seed=10",
+      "+test=open_cut +seed=11",
+      "+test=pair_drops +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

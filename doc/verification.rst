@@ -216,7 +216,7 @@ trailer is missing or fewer than three frames are played.
 3.3 Runs
 --------
 
-The top runs are listed below. Together they take about 20 s in Verilator.
+The top runs are listed below. Together they take about 21 s in Verilator.
 
 ======================= =================================================================== =======
 Run                     Covers                                                              Seconds
@@ -249,6 +249,21 @@ test=reset_axi          ``axi_rst_n`` alone three times in mid-traffic for 8 to 
 test=reset_min          Minimum lengths (4 ns and 8 ns), ``rst_n``, ``axi_rst_n`` and both      1
                         together, asserted 1 to 9 ``clk`` cycles after a COMMIT request
                         starts
+test=open_cut           Case ``open_cut``: cut and window at their maxima, at most four         1
+                        outer hits of a kind in any window, weights of a kind adding up
+                        to at most 511. Every fitted triplet passes and pairs with every
+                        result of the other kind, so each result's ``kappa`` and ``chi2``
+                        reach the port in one to four tracks (12,003 tracks in ten frames).
+                        Hits lie 1,024 to 5,800 counts from one point a frame, and a
+                        fifth of them 64 to 46,000 counts, which gives chords below the
+                        reciprocal's saturation, turns beyond 30 degrees and saturated
+                        ``phi16``, ``theta16`` and ``kappa``. 90% valid and ready,
+                        commits at random cycles of the previous frame.
+test=pair_drops         Case ``pair_drops``: full bins, cut at its maximum, window 0.           3
+                        Three anchors of 22,528 drops, one for each group, whose sum
+                        saturates ``pair_drops`` and falls below the limit if any group
+                        loses 4,096. Then one anchor of 67,584 drops, which saturates
+                        its group's count.
 ======================= =================================================================== =======
 
 4 Coverage of the design review
@@ -267,7 +282,8 @@ Finding or case                                     Covered by
 4 Platform SRAM model ORs writes                    random (buffer_reuse, same_layer), with
                                                     the project's overwriting macro model
 5 Lane queue headroom                               limits, random (maximum cut and window,
-                                                    long ``trk_ready``-low spans)
+                                                    long ``trk_ready``-low spans), open_cut
+                                                    (up to 16 tracks a doublet)
 6 SRAM read in flight lost at hold                  random, limits (holds from track
                                                     backpressure, every hit index checked)
 7 Handshake on the edge that applies reset          reset masks in reset_core, reset_axi,
@@ -284,6 +300,9 @@ Rounding ties and saturation limits of the fit      tile crafted cases (section 
 Configuration load order and void addresses         tile runs (random order, ``cfg_addr`` 5
                                                     to 7)
 Marker slot fields at the tile's result ports       tile runs
+Fit results of every tile at the track port         open_cut
+``pair_drops`` beyond 4,096, saturated in a group   pair_drops
+and in the frame's sum
 =================================================== ==========================================
 
 The phase order of a round in the top is fixed by the specification, section
@@ -297,26 +316,41 @@ or repeated outer hit would show as a wrong count or track.
 
 Coverage and mutants were measured with the sign-off command on RTL, one
 level at a time (checks lock, design, bench, coverage and mutants, four
-threads). The results are given below, before and after the tile bench
-gained the crafted cases, the random configuration order, the void
-configuration loads and the marker check. The top bench changed only in
-its rate figures, and the top's RTL was being reworked during the top run.
+threads). The results are given below. The tile columns are taken before and
+after the tile bench gained the crafted cases, the random configuration
+order, the void configuration loads and the marker check. The top columns
+are taken before and after the runs ``open_cut`` and ``pair_drops`` were
+added, with the same draw of mutants.
 
-=========================== =============== =============== ===============
-Measure                     Tile before     Tile after      Top
-=========================== =============== =============== ===============
-Lines                       97.9% (467/477) 98.3% (469/477) 98.2% (1341/1365)
-Branches                    98.5% (323/328) 98.8% (324/328) 97.8% (718/734)
-Mutants, all (bar 26 of 30) 26              29              23
-Mutants, control (14 of 20) 19              20              19
-Bench time, all runs        0.6 s           1.1 s           17.3 s
-=========================== =============== =============== ===============
+=========================== =============== =============== ================= =================
+Measure                     Tile before     Tile after      Top before        Top after
+=========================== =============== =============== ================= =================
+Lines                       97.9% (467/477) 98.3% (469/477) 98.9% (1366/1381) 99.4% (1373/1381)
+Branches                    98.5% (323/328) 98.8% (324/328) 98.8% (719/728)   99.3% (723/728)
+Mutants, all (bar 26 of 30) 26              29              26                29
+Mutants, control (14 of 20) 19              20              19                19
+Bench time, all runs        0.6 s           1.1 s           18.0 s            20.5 s
+=========================== =============== =============== ================= =================
 
 A second draw of the tile's mutants (``--seed 2``) was caught 30 of 30 and
 20 of 20. The tile lines that no run reaches are the saturations of ``p1``
 and ``phi`` in ``tfp_curvature``. With 16-bit coordinates ``|p1|`` stays
 below the length of chord 2 (at most 92,682 counts) and ``|phi|`` near
-``2**20``, so neither limit can be met.
+``2**20``, so neither limit can be met. The top misses the same lines and
+the saturation of ``hit_drops``, a long counter that needs a frame of about
+34,000 words.
+
+Before the two runs were added, three top mutants survived because no case
+carried their tile's result to the track port or dropped enough results in
+one group. They are caught as listed below.
+
+========================================================= ===============
+Mutant                                                    Caught by
+========================================================= ===============
+``u_tile[2]`` ``phi16`` upper limit 32,735 for 32,767     open_cut
+``u_tile[6]`` bit 6 of the chord 2 reciprocal's seed high open_cut
+group 0 pair-drop count, bit 12 held low                  pair_drops
+========================================================= ===============
 
 The survivors are listed below with the reason that no test of this bench
 kills them.
@@ -328,39 +362,24 @@ tile  ``tfp_chi2_cut`` bit 7 of ``rounded``      Equivalent. The saturation comp
       forced high in ``rounded > 65535``         22 to 16, so no input changes an output. The
                                                  prover stopped at eight cycles, short of the
                                                  21-stage pipeline.
-top   ``u_tile[8]`` stage 2 advance forced high  A clock gate enable for power. The stage then
-                                                 loads while empty, which changes the tile's
-                                                 result fields only while no strobe is high, and
-                                                 the linker never reads them then.
-top   ``u_tile[2]`` ``frame_end[12]`` dropped    The data stages skip a frame-end marker, so its
-      from the stage enables                     outer index reaches the lane stale. The lane does
-                                                 not use it. The tile bench catches the same
-                                                 change through its marker check.
-top   clock gate test enable held low            Shows only with ``scan_en`` high, which the
-                                                 functional bench holds low as sign-off's
-                                                 ``[[inserted]]`` table does.
-top   ``tfp_frame_sched`` reset of ``anchors``   Redundant reset. ``anchors`` of a buffer is
-      lost                                       written on the edge that opens the buffer and
-                                                 read only while it is open.
-top   ``tfp_linker`` saturation of the frame's   A long counter. It needs a frame with 65,519
-      track count at 65,519                      tracks, which no case holds.
-top   lane 1 queue slot 1, ``chi2`` bit 14 low   Needs a track whose 1-2-3 result with ``chi2``
-                                                 bit 14 set waits in the second queue slot of lane
-                                                 1 and whose sum does not saturate. No case gives
-                                                 one, also with the pairing frames replayed 16
-                                                 times at random port timing.
-top   ``u_tile[2]`` ``phi16`` upper limit        Needs a passing, linked triplet of tile 2 with
-      changed from 32,767 to 32,735              ``phi16`` saturated and ``chi2`` below saturation.
-                                                 The tile bench kills the same change.
-top   ``u_tile[6]`` seed bit 6 of one            Two Newton-Raphson steps absorb the seed error,
-      reciprocal square root forced high         and only about 0.3% of chord lengths change
-                                                 ``r``. None of them reaches a track in the cases.
+top   ``u_sram[1]`` chip enable held high        The macro then reads in every cycle without an
+                                                 access. Its write enable rises only with an
+                                                 access, so no word changes. Read data are taken
+                                                 only in the cycle after a read that the hit
+                                                 writer or the enumerator issued (specification,
+                                                 section 5.2), and an extra read replaces them only
+                                                 after that cycle. No port can show it. Sign-off
+                                                 sets such a change aside by rule, but its analysis
+                                                 does not finish on the top.
+top   track merge among the groups, round-robin  The merge then prefers group 0, then 1, then 2.
+      pointer never advanced                     This changes only the order and timing of a
+                                                 frame's tracks at the port, and the order is free
+                                                 (specification, section 5.4). A group cannot wait
+                                                 past its frame's trailer, because the other groups
+                                                 stop at their frame-end markers, which are not
+                                                 offered as tracks. No track is lost and no group
+                                                 is held for good.
 ===== ========================================== ===================================================
 
 The top's survivors were not tried for equivalence, because the prover
-cannot model the memories of the design. The top misses the bar for all
-mutants by three. Five of its eight survivors are either unobservable at the
-ports or a long counter. The other three need data that only new model
-cases can give, namely tracks from chosen tiles with saturated ``phi16`` or
-large ``chi2``.
-
+cannot model the memories of the design. Both are invisible at the ports.

@@ -1595,6 +1595,21 @@ module tfp_top_tb;
                 config_pause = 1'b0;
                 play_and_check(300_000);
             end
+            "open_cut": begin
+                hit_valid_percent = 90;
+                trk_ready_percent = 90;
+                config_policy = 1;
+                add_whole_case("open_cut");
+                start_play();
+                config_pause = 1'b0;
+                play_and_check(100_000);
+            end
+            "pair_drops": begin
+                add_whole_case("pair_drops");
+                start_play();
+                config_pause = 1'b0;
+                play_and_check(100_000);
+            end
             "config": begin
                 hit_valid_percent = 95;
                 trk_ready_percent = 95;

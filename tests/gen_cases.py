@@ -494,6 +494,90 @@ def limits_case(rng):
     return words, configs
 
 
+def sparse_counts(rng, most, window_limit):
+    """Bin counts of one layer, 0 to most a bin, 1 to window_limit in every window."""
+    while True:
+        counts = []
+        for _ in range(model.N_BINS):
+            choices = [count for count in range(most + 1) if sum(counts[-2:]) + count <= window_limit]
+            counts.append(rng.choice(choices))
+        if all(sum(counts[w] for w in model.window(b)) >= 1 for b in range(model.N_BINS)):
+            return counts
+
+
+def scattered_hit(rng, centre, layer, number):
+    """A hit at 2**10 to 2**12.5 counts from the centre, or anywhere up to 2**15.5."""
+    def clip(value):
+        return max(-32768, min(32767, round(value)))
+    if rng.random() < 0.8:
+        distance = 2 ** rng.uniform(10, 12.5)
+    else:
+        distance = 2 ** rng.uniform(6, 15.5)
+    angle = rng.uniform(-math.pi, math.pi)
+    z = centre[2] + rng.choice((-1, 1)) * 2 ** rng.uniform(4, 15)
+    return (clip(centre[0] + distance * math.cos(angle)), clip(centre[1] + distance * math.sin(angle)),
+            clip(z), layer, number)
+
+
+def open_cut_case(rng, frames):
+    words = []
+    configs = []
+    for _ in range(frames):
+
+        # at most four outer hits of a kind in any window, so no result is dropped
+        counts = {1: sparse_counts(rng, 2, 4),
+                  2: [rng.choice((0, 1, 1, 2)) for _ in range(model.N_BINS)],
+                  3: [rng.randint(1, 2) for _ in range(model.N_BINS)],
+                  4: sparse_counts(rng, 2, 4)}
+        centre = (rng.randint(-28000, 28000), rng.randint(-28000, 28000), rng.randint(-16000, 16000))
+        hits = [scattered_hit(rng, centre, layer, number)
+                for layer in range(1, model.N_LAYERS + 1)
+                for number in range(model.N_BINS)
+                for _ in range(counts[layer][number])]
+        rng.shuffle(hits)
+        words += frame_words(pair_words(hits))
+
+        # weights of a kind add up to at most 511, so no chi-square sum saturates
+        w_phi = [rng.randint(16, 400) for _ in range(2)]
+        w_theta = [rng.randint(1, 511 - weight) for weight in w_phi]
+        configs.append(Config(w_phi[0], w_theta[0], w_phi[1], w_theta[1], 0xFFFF, 0x3FFFF))
+    return words, configs
+
+
+def full_anchor_hits(rng, anchor_bin, layer3_bins):
+    """Full bins: layer 2 in the anchor bin, layer 3 in layer3_bins, layers 1 and 4 in the window."""
+    hits = []
+    for layer, bins in ((1, model.window(anchor_bin)), (2, [anchor_bin]), (3, layer3_bins),
+                        (4, model.window(anchor_bin))):
+        for number in bins:
+            for _ in range(model.BIN_SLOTS):
+                hits.append((rng.randint(-32768, 32767), rng.randint(-32768, 32767),
+                             rng.randint(-32768, 32767), layer, number))
+    return hits
+
+
+def pair_drop_case(rng):
+    words = []
+    configs = []
+
+    # three anchors of 256 doublets, one for each group, 22,528 drops each
+    hits = []
+    for anchor_bin in (5, 15, 25):
+        hits += full_anchor_hits(rng, anchor_bin, [anchor_bin])
+    rng.shuffle(hits)
+    words += frame_words(pair_words(hits))
+    configs.append(Config(rng.randint(0, 0xFFFF), rng.randint(0, 0xFFFF), rng.randint(0, 0xFFFF),
+                          rng.randint(0, 0xFFFF), 0xFFFF, 0))
+
+    # one anchor of 768 doublets, 67,584 drops in one group
+    hits = full_anchor_hits(rng, 16, model.window(16))
+    rng.shuffle(hits)
+    words += frame_words(pair_words(hits))
+    configs.append(Config(rng.randint(0, 0xFFFF), rng.randint(0, 0xFFFF), rng.randint(0, 0xFFFF),
+                          rng.randint(0, 0xFFFF), 0xFFFF, 0))
+    return words, configs
+
+
 # ============================================================================
 # Main
 # ============================================================================
@@ -507,6 +591,11 @@ TOP_NOTES = {
               " maximum cut and window, frame number wrap.",
     "buffer_reuse": "Full bins of real tracks in bins 4, 15 and 26 of every layer in every frame.",
     "same_layer": "Design occupancy with both hits of every word in one layer.",
+    "open_cut": "Cut and window at their maxima, at most four outer hits of a kind in a window and"
+                " light weights, so that every fitted triplet reaches a track. Hits scattered"
+                " around one point a frame, for short and long chords and large turns.",
+    "pair_drops": "Full bins and the cut at its maximum. Three anchors of 22,528 pairing drops"
+                  " each, whose sum saturates, then one anchor whose group count saturates.",
 }
 
 
@@ -530,6 +619,8 @@ def generate(directory):
         "limits": lambda: limits_case(random.Random(204)),
         "buffer_reuse": lambda: buffer_reuse_case(random.Random(205), 6),
         "same_layer": lambda: same_layer_case(random.Random(206), 4),
+        "open_cut": lambda: open_cut_case(random.Random(207), 10),
+        "pair_drops": lambda: pair_drop_case(random.Random(208)),
     }
     for name, build in cases.items():
         words, configs = build()

@@ -492,3 +492,51 @@ def test_case_files_are_consistent():
                            Hit.from_stored(value >> 120 & model.MASK60),
                            value >> 180 & 1, banks[value >> 181 & 1])
         assert result.tile_word() == int(line_out, 16)
+
+
+def committed_case(name):
+    def lines(suffix):
+        with open(os.path.join(HERE, "cases", f"{name}.{suffix}")) as handle:
+            return [int(line, 16) for line in handle if not line.startswith("//")]
+    words = [(value >> 129 & 1, value >> 128 & 1, value & ((1 << 128) - 1)) for value in lines("hits.hex")]
+    configs = [Config.from_snapshot(value) for value in lines("cfg.hex")]
+    frames, _ = model.write_hits(words)
+    return frames, configs
+
+
+def test_open_cut_links_every_result():
+    frames, configs = committed_case("open_cut")
+    linked = 0
+    tracks = 0
+    for frame, config in zip(frames, configs):
+        assert config.chi2_cut == 0xFFFF and config.curv_window == 0x3FFFF
+        result = model.run_frame(frame, config)
+        assert result.pair_drops == 0
+        assert result.passed == result.fitted
+
+        # every result pairs with every result of the other kind
+        for anchor in model.anchors(frame):
+            kinds = [kind for _, kind in anchor.outers]
+            assert 1 <= kinds.count(0) <= 4 and 1 <= kinds.count(1) <= 4
+            linked += len(anchor.doublets) * kinds.count(0) * kinds.count(1)
+        assert all(word >> 66 & 0xFFFF < 0xFFFF for word in result.tracks)
+        tracks += len(result.tracks)
+    assert tracks == linked
+
+
+def test_pair_drops_saturate():
+    frames, configs = committed_case("pair_drops")
+    first = list(model.anchors(frames[0]))
+    second = list(model.anchors(frames[1]))
+    assert len(first) == 3 and len(second) == 1
+
+    # one anchor's drops alone stay below the limit, all three exceed it by
+    # less than 4096, and the last anchor alone exceeds it
+    def drops(anchor):
+        kinds = [kind for _, kind in anchor.outers]
+        return len(anchor.doublets) * (max(kinds.count(0) - 4, 0) + max(kinds.count(1) - 4, 0))
+    assert all(4096 <= drops(anchor) < 0xFFFF for anchor in first)
+    assert 0xFFFF < sum(map(drops, first)) < 0xFFFF + 4096
+    assert drops(second[0]) > 0xFFFF
+    for frame, config in zip(frames, configs):
+        assert model.run_frame(frame, config).trailer >> 64 & 0xFFFF == 0xFFFF
