@@ -1,0 +1,191 @@
+.. ============================================================================
+.. integration.rst
+.. Clocks, resets, pins and views for chip integration
+.. ============================================================================
+
+=====================================================
+Bujum-TFP triplet fit processor: integration notes
+=====================================================
+
+1 Design
+========
+
+``tfp_top`` is a hard block of 299.484 x 575.640 um in ASAP7 that contains
+twelve hardened ``tfp_tile`` instances and eight ``fakeram_256x128`` SRAMs.
+It runs on a 1.0 GHz core clock and a 500 MHz configuration clock, routes
+signals up to M7 and leaves M8 and M9 to its supply mesh. Its ports and
+registers are specified in the interface document, and its clocking and
+floorplan in the specification, sections 2 and 8. These notes give what the
+chip must provide at the block's boundary.
+
+2 Clocks
+========
+
+The block takes two clocks at its south edge. The chip's clock unit divides
+``clk`` by two to make ``axi_clk``, and every rising edge of ``axi_clk`` must
+arrive at the pins together with a rising edge of ``clk``. The constraints
+define both clocks from time 0 (``axi_clk`` with the waveform 0 to 1000 ps
+in 2000 ps) and time every transfer between them as a synchronous path.
+There is no synchronizer between the domains.
+
+============ ============ ============ ===========================================
+Clock        Function     Shift        Relation at the pins
+============ ============ ============ ===========================================
+clk          1.0 ns       10 ns        reference
+axi_clk      2.0 ns       10 ns        ``clk`` divided by two, rising edges aligned
+============ ============ ============ ===========================================
+
+The skew allowed between the two clocks at the pins is set by the paths
+between the domains, which end in the configuration unit or start from it.
+The frame counter is read over AXI4-Lite (``clk`` to ``axi_clk``), and the
+committed configuration is copied into a frame's snapshot (``axi_clk`` to
+``clk``). A late ``axi_clk`` takes slack from the hold of the first group and
+from the setup of the second. An early ``axi_clk`` takes it from the setup of
+the first and from the hold of the second. The worst slacks of the placed
+top are given below, with 30 ps of setup and 8 ps of hold uncertainty, 5%
+derates, ideal clocks and placement parasitics.
+
+=========================== ======= ========== ========== =================
+Paths                       Check   SS         FF         Reduced by
+=========================== ======= ========== ========== =================
+``clk`` to ``axi_clk``      setup   +701.4 ps  +848.6 ps  early ``axi_clk``
+``clk`` to ``axi_clk``      hold    +126.7 ps  +56.1 ps   late ``axi_clk``
+``axi_clk`` to ``clk``      setup   +773.0 ps  +878.6 ps  late ``axi_clk``
+``axi_clk`` to ``clk``      hold    +78.0 ps   +37.1 ps   early ``axi_clk``
+=========================== ======= ========== ========== =================
+
+``axi_clk`` may therefore arrive at its pin at most 37 ps before and at most
+56 ps after ``clk``, both bounds set by hold at FF. These are estimates, since
+the top has no clock tree yet. The two domains' trees inside the block will
+move them, and they are derived again from the routed top.
+
+In shift mode both clocks run at 100 MHz from their pins. Chain 31 holds the
+configuration registers and shifts on ``axi_clk``, every other chain on
+``clk``, and no chain crosses between them.
+
+3 Resets
+========
+
+Each domain has an active-low reset pin. It may be asserted at any time, and
+it is synchronized inside by two flops of its own clock, so its release need
+not meet any timing at the pin. The pins are timed to their synchronizers
+with a maximum delay of 1 ns in functional mode. The lengths below are the
+minimum that clears every pipeline and handshake.
+
+============ ============ ============ ================================================
+Pin          Clock        Minimum low  Effect
+============ ============ ============ ================================================
+rst_n        clk          4 ns         core logic, tiles, linker, track FIFO
+axi_rst_n    axi_clk      8 ns         AXI4-Lite slave and configuration registers
+============ ============ ============ ================================================
+
+The handshakes of each domain are masked from the second rising edge after
+the pin falls, and registers take their reset values on the third. Release
+follows the same two-edge delay. What each reset alone clears and keeps is
+given in the specification, section 2, and the archive bus is not reset.
+``test_mode`` bypasses both synchronizers and must be low in functional
+operation. It is high, together with ``scan_en``, only while scan shifts.
+
+4 Pins
+======
+
+The pins below are read from the placed top. Positions are along the edge in
+um from its south or west end. Ports stand in the order listed, those of
+``s_axi_*`` in alphabetical order of name, and the bits of a bus rise from
+bit 0 at the lower end. Pins stand two tracks apart on their layer (0.096 um
+on M4 and M5, 0.128 um on M6).
+
+============================================ ====== ======= ================== =========== ========
+Ports, from the lower end                    Edge   Layer   Position (um)      Clock       Budget
+============================================ ====== ======= ================== =========== ========
+``hit_data[127:0]``, ``hit_eof``,            west   M6      47.760 to 64.528   clk         400 ps
+``hit_ready``, ``hit_sof``, ``hit_valid``
+``arc_in_data[511:0]``, ``arc_in_valid``     west   M4      299.340 to 348.492 clk         550 ps
+``arc_out_data[511:0]``, ``arc_out_valid``   east   M4      227.148 to 276.300 clk         550 ps
+``trk_data[127:0]``, ``trk_eof``,            east   M4      324.300 to 336.780 clk         450 ps
+``trk_ready``, ``trk_valid``
+``s_axi_*`` (98 pins, ``araddr`` first,      south  M5      170.316 to 179.628 axi_clk     900 ps
+``wvalid`` last)
+``clk``, ``axi_clk``, ``rst_n``,             south  M5      185.772 to 186.252
+``axi_rst_n``, ``test_mode``, ``scan_en``
+``scan_in[31:0]``                            south  M5      186.348 to 189.324 clk         550 ps
+``scan_out[31:0]``                           south  M5      189.420 to 192.396 clk         550 ps
+============================================ ====== ======= ================== =========== ========
+
+``scan_in[31]`` and ``scan_out[31]`` are timed on ``axi_clk`` with 900 ps.
+A budget is the time that the chip takes outside the block, counted from the
+mean clock arrival at the block's registers, and every input is timed as
+driven by a ``BUFx4_ASAP7_75t_R`` and every output into 10 fF. Minimum delays
+are 0.
+
+5 Archive bus
+=============
+
+The 512-bit archive bus and its valid bit cross the block from the west edge
+to the east edge in exactly two ``clk`` cycles. A word on ``arc_in_*`` at
+edge N is captured at edge N by a register stage near the west pins and at
+edge N + 1 by a stage near the east pins, and the next block captures it
+from ``arc_out_*`` at edge N + 2. The chip takes 550 ps at each end, which
+leaves 420 ps inside the block from the west pins to the first stage and
+from the second stage to the east pins, after the 30 ps setup uncertainty.
+Each stage is fenced into the 14.04 um margin strip beside its pins, and the
+wires between the stages have the whole cycle. The data stages are
+clock-gated by the valid bit, so ``arc_out_data`` holds its last word while
+``arc_out_valid`` is low. Words pass through a core reset unchanged.
+
+6 Scan
+======
+
+The block has 32 scan chains, which shift at 100 MHz with ``scan_en`` and
+``test_mode`` high. ASAP7's scan flops have only an inverting output, so a
+chain inverts its data when its flops and the inverters that placement
+repair put on it add up to an odd number. The chains of the placed netlists,
+as the scan shift simulation measured them, are given below. A chain of
+length L returns at ``scan_out`` the bit shifted in L edges earlier.
+
+========================= ================================================= ======== =========
+Chains                    Contents                                          Length   Output
+========================= ================================================= ======== =========
+0 to 23, j mod 4 < 3      chain j mod 4 of tile 2(j / 4), then of the next  2,282    true
+0 to 23, j mod 4 = 3      as above                                          2,278    true
+24 to 30                  the top's own ``clk`` flops                       2,288    true
+31                        configuration flops on ``axi_clk``                265      inverted
+========================= ================================================= ======== =========
+
+7 Supply
+========
+
+The block has one supply and one ground net. Its pins are the straps of a
+mesh on M8 and M9, 1.6 um wide at a pitch of 25 um with the two nets 1 um
+apart, over the whole core. The mesh feeds M7 straps at 10.8 um,
+which reach every tile's M6 supply pins and the SRAMs' straps below. The
+specification's 3% static drop per rail is shared as 2.5% in the top and
+0.5% in each tile, so the chip's bumps and package come on top of the 3%.
+
+The mesh is planned to be fed from bumps on the M9 straps, each rail's bumps
+50 um apart, modelled as pad-sized feed regions. The bump positions are not
+fixed yet, and the sign-off configuration of the top gives no feed points,
+so the top's static drop has not been analysed. The chip must place bumps of
+each net on the block's M9 straps at that spacing, and the drop is derived
+again once their positions are known.
+
+8 Views
+=======
+
+The tile's views exist and the top's do not yet. The state of each is given
+below.
+
+============================ ============================================ =========================================
+View                         Tile                                         Top
+============================ ============================================ =========================================
+GDS                          from the ECO database, not signed off        open: no clock tree or routing
+LEF                          abstract of the routed tile                  open
+Liberty (SS, TT, FF)         timing views of the routed tile              open
+Netlist                      routed netlist with scan chains              placed netlist only (``4_place.v``)
+SPEF                         extracted from the routed tile               open
+SDC                          ``func`` and ``shift`` constraints, and the  ``func`` and ``shift`` constraints exist
+                             SDC that the views were written from
+============================ ============================================ =========================================
+
+The top is placed with the tile's views, and its figures are estimates until
+it is routed. No level is signed off.
