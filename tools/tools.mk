@@ -6,6 +6,7 @@
 GATESYN  ?= gatesyn
 LAYPNR   ?= laypnr
 OPENROAD ?= openroad
+KLAYOUT  ?= klayout
 SIGNOFF  ?= signoff
 
 # ------------------------------------------------------------------------------
@@ -28,3 +29,12 @@ SYNTHESIZE  := $(PINNED) $(GATESYN) tools/synth.tcl
 EQUIVALENCE := $(PINNED) python3 tools/eqcheck.py --threads $(THREADS) --budget $(EQUIVALENCE_BUDGET_S)
 LAYOUT      := $(PINNED) $(LAYPNR) -no_splash -threads $(THREADS) -exit
 PICTURE     := QT_QPA_PLATFORM=offscreen $(PINNED) $(OPENROAD) -no_splash -threads $(THREADS) -exit
+STREAM      := $(PINNED) $(KLAYOUT) -zz
+
+# ------------------------------------------------------------------------------
+# Options of the layout tool's own, beyond OpenROAD's
+# ------------------------------------------------------------------------------
+
+# Its tree builder spends skew on timing unless -max_skew bounds it, and
+# copies clock gates unless told not to.
+CTS_OPTIONS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW) -no_gate_clones
