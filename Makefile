@@ -1,6 +1,6 @@
 # ==============================================================================
 # Makefile
-# Bujum-TFP build: synthesis, floorplan, power grid and placement
+# Bujum-TFP build: synthesis through routing, GDS and views
 # ==============================================================================
 
 include tools/tools.mk
@@ -8,7 +8,8 @@ include tools/tools.mk
 SHELL := /bin/bash
 STAGE := scripts/run_stage.sh
 
-.PHONY: all synth-tile floorplan-tile scan-tile pdn-tile place-tile views-tile \
+.PHONY: all synth-tile floorplan-tile scan-tile pdn-tile place-tile cts-tile route-tile \
+        eco-tile gds-tile views-tile \
         synth-top floorplan-top scan-top pdn-top place-top \
         early early-tile early-top ci ci-flow equivalence-tile vt-trial-tile \
         check-floorplan pictures
@@ -20,10 +21,11 @@ all: place-tile place-top
 # reads that level's settings
 # ------------------------------------------------------------------------------
 
-synth-tile floorplan-tile scan-tile pdn-tile place-tile views-tile early-tile vt-trial-tile:
+synth-tile floorplan-tile scan-tile pdn-tile place-tile cts-tile route-tile eco-tile gds-tile \
+views-tile early-tile vt-trial-tile:
 	@$(MAKE) --no-print-directory LEVEL=tfp_tile stage-$(subst -tile,,$@)
 
-# The top reads the views of the placed tile.
+# The top reads the views of the routed tile.
 synth-top floorplan-top scan-top pdn-top place-top early-top: views-tile
 	@$(MAKE) --no-print-directory LEVEL=tfp_top stage-$(subst -top,,$@)
 
@@ -62,6 +64,7 @@ ci:
 	@echo "---- summary"
 	@cat $(CI)/summary.txt
 	@echo "ci: passed in $$(( $$(date +%s) - $$(cat $(CI)/start) )) s"
+	@echo "ci: $$(grep -c "^PASS" $(CI)/summary.txt) passed, 0 failed"
 
 check-floorplan:
 	@$(MAKE) --no-print-directory LEVEL=tfp_tile stage-check
@@ -99,8 +102,17 @@ PDN_VALUES       := $(call values,PDN_STYLE PDN_M5_PITCH PDN_M6_PITCH PDN_M7_PIT
 PLACE_VALUES     := $(call values,SDC_FILE MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER \
                       PLACE_DENSITY CELL_PAD PLACE_REPAIR_TIMING SETUP_MARGIN SCAN_CHAINS SCAN_BAND \
                       SCAN_SYNC_STAGES)
+CTS_VALUES       := $(call values,SDC_FILE MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER \
+                      CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_MAX_SLEW \
+                      PORT_BUFFER SETUP_MARGIN HOLD_MARGIN)
+ROUTE_VALUES     := $(call values,SDC_FILE MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER \
+                      ROUTE_ADJUSTMENT FILL_CELLS SETUP_MARGIN HOLD_MARGIN)
+ECO_VALUES       := $(call values,SDC_FILE MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER \
+                      FILL_CELLS ECO_SETUP_MARGIN ECO_HOLD_MARGIN)
+REPAIR_SCRIPTS   := flow/read_corners.tcl flow/stage_procs.tcl
 
-.PHONY: stage-synth stage-floorplan stage-scan stage-pdn stage-place stage-views \
+.PHONY: stage-synth stage-floorplan stage-scan stage-pdn stage-place stage-cts stage-route \
+        stage-eco stage-gds stage-views \
         stage-early stage-equivalence stage-vt-trial stage-check stage-picture
 
 # ------------------------------------------------------------------------------
@@ -155,6 +167,35 @@ stage-place: stage-pdn
 	fi
 
 # ------------------------------------------------------------------------------
+# Clock tree, routing and ECO, repaired at the slow and fast corners together
+# ------------------------------------------------------------------------------
+
+stage-cts: stage-place
+	@$(STAGE) $(BUILD)/cts.stamp $(RESULTS)/5_cts.odb $(LOGS)/5_cts.log \
+	    "$(RESULTS)/4_place.odb flow/cts.tcl $(REPAIR_SCRIPTS) $(SDC_FILES) $(SETTINGS)" "$(CTS_VALUES)" \
+	    INPUT_DB=$(RESULTS)/4_place.odb RESULTS=$(RESULTS) REPORTS=$(REPORTS) $(LAYOUT) flow/cts.tcl
+	@cat $(REPORTS)/cts_summary.txt
+
+stage-route: stage-cts
+	@$(STAGE) $(BUILD)/route.stamp $(RESULTS)/6_route.odb $(LOGS)/6_route.log \
+	    "$(RESULTS)/5_cts.odb flow/route.tcl $(REPAIR_SCRIPTS) $(SDC_FILES) $(SETTINGS)" "$(ROUTE_VALUES)" \
+	    INPUT_DB=$(RESULTS)/5_cts.odb RESULTS=$(RESULTS) REPORTS=$(REPORTS) $(LAYOUT) flow/route.tcl
+	@cat $(REPORTS)/route_summary.txt
+
+stage-eco: stage-route
+	@$(STAGE) $(BUILD)/eco.stamp $(RESULTS)/7_eco.odb $(LOGS)/7_eco.log \
+	    "$(RESULTS)/6_route.odb flow/eco.tcl $(REPAIR_SCRIPTS) $(SDC_FILES) $(SETTINGS)" "$(ECO_VALUES)" \
+	    INPUT_DB=$(RESULTS)/6_route.odb RESULTS=$(RESULTS) REPORTS=$(REPORTS) $(LAYOUT) flow/eco.tcl
+	@grep -h "^eco:" $(LOGS)/7_eco.log
+
+stage-gds: stage-eco
+	@$(STAGE) $(BUILD)/gds.stamp $(BUILD)/final.gds $(LOGS)/8_gds.log \
+	    "$(RESULTS)/7_eco.def flow/stream_gds.py $(SETTINGS)" "" \
+	    $(STREAM) -rd def_file=$(RESULTS)/7_eco.def -rd gds_file=$(BUILD)/final.gds \
+	    -rd top_name=$(DESIGN_NAME) -r flow/stream_gds.py
+	@grep -h "^stream_gds:" $(LOGS)/8_gds.log
+
+# ------------------------------------------------------------------------------
 # Trial swap to RVT on the placed database, kept apart from the flow
 # ------------------------------------------------------------------------------
 
@@ -166,15 +207,15 @@ stage-vt-trial: stage-place
 	@python3 scripts/vt_shares.py $(RESULTS)/5_vt_trial.def | tee $(REPORTS)/vt_trial_shares.txt
 
 # ------------------------------------------------------------------------------
-# Abstract and timing views of the placed tile, one corner a session
+# Abstract, timing and netlist views of the routed tile, one corner a session
 # ------------------------------------------------------------------------------
 
-stage-views: stage-place
+stage-views: stage-gds
 	@for corner in SS TT FF; do \
 	    $(STAGE) $(BUILD)/views_$$corner.stamp $(BUILD)/views/$(DESIGN_NAME)_$$corner.lib \
-	        $(LOGS)/5_views_$$corner.log \
-	        "$(RESULTS)/4_place.odb flow/write_views.tcl $(SDC_FILES) $(SETTINGS)" "" \
-	        INPUT_DB=$(RESULTS)/4_place.odb CORNER=$$corner VIEWS=$(BUILD)/views \
+	        $(LOGS)/9_views_$$corner.log \
+	        "$(RESULTS)/7_eco.odb flow/write_views.tcl flow/stage_procs.tcl $(SDC_FILES) $(SETTINGS)" "" \
+	        INPUT_DB=$(RESULTS)/7_eco.odb CORNER=$$corner VIEWS=$(BUILD)/views \
 	        $(LAYOUT) flow/write_views.tcl || exit 1; \
 	done
 
@@ -202,5 +243,11 @@ stage-picture:
 	@mkdir -p doc/images
 	DEF=$(RESULTS)/4_place.def IMAGE=doc/images/$(LEVEL)_placed.png $(PICTURE) flow/picture.tcl \
 	    > $(LOGS)/picture.log 2>&1
+	if [ -f $(RESULTS)/7_eco.def ]; then \
+	    DEF=$(RESULTS)/7_eco.def IMAGE=doc/images/$(LEVEL)_routed.png IMAGE_WIDTH=320 \
+	        $(PICTURE) flow/picture.tcl \
+	        > $(LOGS)/picture_routed.log 2>&1; \
+	fi
 
 endif
+include flow/checks.mk

@@ -991,8 +991,35 @@ on the M9 straps, with the bumps of each rail 50 um apart.
 The specification's 3% static drop per rail is shared as 0.5% inside the
 tile and 2.5% in the top. A tile fed over its M6 pins drops about 0.2%,
 while the top's M9 mesh carries the current of the whole block and drops
-1.3% with pad-sized feeds at the tiles' power density. Neither grid has
-been analysed for drop yet.
+1.3% with pad-sized feeds at the tiles' power density. The routed tile
+drops 0.30% (2.1 mV) at its workload power of 13.6 mW in the sign-off's
+static analysis. The top's grid has not been analysed for drop yet.
+
+8.6 Clock tree and routing
+--------------------------
+
+The tile's clock tree is built from RVT buffers, ``BUFx12f`` at the root and
+``BUFx4`` to ``BUFx12f`` below, bounded to 20 ps of skew and a 60 ps slew at
+the registers at SS. Clock wires are estimated with the resistance of M5, on
+which the trunk runs. The tree of the routed tile has 397 buffers, and its
+mean insertion delay at the registers is given below.
+
+========== ============
+Corner     Insertion
+========== ============
+SS         213 ps
+TT         149 ps
+FF         114 ps
+========== ============
+
+The registers lie within 12 ps of each other, and those at the ports within
+5 ps of their mean. The clock gates receive the clock about 100 ps ahead of
+their registers. ``scan_en`` has one buffer at its port, which drives its
+own buffer tree.
+
+The tile routes signals on M2 to M6 and its clock on M4 to M6. Global routing
+holds back 25% of every layer, and the routed tile uses 22% of the tracks,
+with 117,500 um of wire and no router violation.
 
 9 Timing budgets and Vt plan
 ============================
@@ -1051,7 +1078,7 @@ weighs leakage against area, with 100 ps of setup uncertainty added to the
 30 ps of the constraints. Placement repairs every path to at least 100 ps of
 setup slack at the slow corner, so that every stage carries the reserve that
 the Vt recovery will spend on RVT cells. Hold buffers and clock-tree buffers
-are to be RVT. The placed tile, with ideal clocks, shows the figures below.
+are RVT. The placed tile, with ideal clocks, shows the figures below.
 
 ========================== ============= ===========
 Figure                     Tile          Top
@@ -1065,6 +1092,23 @@ The tile's mix already lies within the mix required after the Vt recovery.
 A trial swap of the placed tile to RVT, cell by cell in order of slack,
 reached 81% RVT and 10% SLVT with the worst slack held at +100 ps, and 92%
 RVT at 0 ps.
+
+After the clock tree and routing the tile shows the figures below, as the
+sign-off measured them with extracted wires.
+
+========================== =============
+Figure                     Routed tile
+========================== =============
+Cells                      31,871
+Setup WNS at SS            +73.7 ps
+Hold WNS at FF             +7.8 ps
+RVT / LVT / SLVT           51 / 31 / 18%
+========================== =============
+
+The clock gates' early clock takes about 100 ps from the paths of the issue
+ports, so the paths from ``iss_first`` to the first stage's clock gate and
+from ``iss_kind`` into the input registers hold +74 to +100 ps. Every other
+path keeps the 100 ps reserve.
 
 The top was repaired to 0 ps only and meets setup, but 78 endpoints hold
 less than the 100 ps reserve. The latest paths run from ``trk_ready`` into

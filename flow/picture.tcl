@@ -1,6 +1,6 @@
 # ==============================================================================
 # picture.tcl
-# Layout picture of a placed level
+# Layout picture of a placed or routed level
 # ==============================================================================
 
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -14,4 +14,4 @@ foreach lef [expr {[info exists ::env(MACRO_LEFS)] ? $::env(MACRO_LEFS) : {}}] {
 }
 read_def $::env(DEF)
 
-save_image -width 480 $::env(IMAGE)
+save_image -width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 480}] $::env(IMAGE)

@@ -75,3 +75,30 @@ EQUIVALENCE_REMOVED = scan_out
 
 # Worst setup slack in ps that each pass of the swap keeps, in order.
 VT_TRIAL_FLOORS = 100 75 50 25 0
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+CTS_WIRE_LAYER  = M5
+CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_R
+CTS_BUFFERS     = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+CTS_MAX_SKEW    = 20
+CTS_MAX_SLEW    = 60
+PORT_BUFFER     = BUFx4_ASAP7_75t_R
+HOLD_MARGIN     = 10
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+ROUTE_ADJUSTMENT = 0.25
+FILL_CELLS       = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+                   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+
+# ------------------------------------------------------------------------------
+# ECO on the routed tile
+# ------------------------------------------------------------------------------
+
+ECO_SETUP_MARGIN = 0
+ECO_HOLD_MARGIN  = 5

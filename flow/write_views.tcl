@@ -1,6 +1,6 @@
 # ==============================================================================
 # write_views.tcl
-# Abstract and timing views of the placed tile
+# Abstract, timing and netlist views of the routed tile
 # ==============================================================================
 
 # A driving cell on the clock port would be counted into every arc of the
@@ -29,8 +29,13 @@ close $channel
 set ::env(SDC_FILE) $view_constraints
 
 source flow/read_design.tcl
+source flow/stage_procs.tcl
 
-estimate_parasitics -placement
+# Port budgets count from the tree's mean arrival, which needs the extracted
+# clock wires, so the constraints are read again after extraction.
+extract_for_timing $platform/rcx_patterns.rules $views/$::env(DESIGN_NAME).spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
 
 # ------------------------------------------------------------------------------
 # Views
@@ -41,4 +46,6 @@ write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(D
 
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
+    write_verilog $views/$::env(DESIGN_NAME).v
+    write_sdc     $views/$::env(DESIGN_NAME).sdc
 }

@@ -8,3 +8,6 @@ tile_vt_trial_01,tfp_tile,placement (Vt trial),0.0,0.0,20.4,,,4509.2,30068
 top_place_04,tfp_top,placement,52.3,0.0,26.4,,,10815.7,61359
 top_place_04_fenced,tfp_top,placement,50.5,0.0,25.8,,,10797.6,60715
 sizing_01,block,synthesis and placement,,,,,,,421531
+tile_cts_01,tfp_tile,clock tree,48.2,0.0,10.0,,,4684.8,31422
+tile_route_01,tfp_tile,routing,73.1,0.0,7.8,0,0,4731.0,31871
+tile_signoff_01,tfp_tile,sign-off,73.7,0.0,7.8,0,0,4731.0,31871

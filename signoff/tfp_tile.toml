@@ -12,7 +12,7 @@ design  = "designs/tfp_tile.json"
 
 [files]
 synth = "build/tfp_tile/synth.v"
-def   = "build/tfp_tile/results/4_place.def"
+def   = "build/tfp_tile/results/7_eco.def"
 gds   = "build/tfp_tile/final.gds"
 
 # ------------------------------------------------------------------------------

@@ -1,0 +1,115 @@
+# ==============================================================================
+# eco.tcl
+# Last setup, hold and limit repair on the routed tile
+# ==============================================================================
+
+source flow/read_corners.tcl
+source flow/stage_procs.tcl
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+                   -clock  $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+set rules $platform/rcx_patterns.rules
+extract_for_timing $rules $::env(RESULTS)/7_eco_start.spef
+
+# ------------------------------------------------------------------------------
+# Misses on extracted wires
+# ------------------------------------------------------------------------------
+
+proc worst {side} {
+    set slack 1e30
+    foreach scene [sta::scenes] {
+        set slack [expr {min($slack, [sta::time_sta_ui [sta::worst_slack_scene $scene $side]])}]
+    }
+    return $slack
+}
+
+proc limit_misses {} {
+    with_output_to_variable text {
+        report_check_types -max_slew -max_capacitance -violators
+    }
+    regexp -all {VIOLATED} $text
+}
+
+set setup_before  [worst max]
+set hold_before   [worst min]
+set limits_before [limit_misses]
+puts [format "eco: before, setup %.1f ps, hold %.1f ps, %d limit violations" \
+          $setup_before $hold_before $limits_before]
+
+# ------------------------------------------------------------------------------
+# Repair round
+# ------------------------------------------------------------------------------
+
+if {$setup_before < $::env(ECO_SETUP_MARGIN) || $hold_before < $::env(ECO_HOLD_MARGIN) ||
+    $limits_before > 0} {
+
+    # Cells as they stand, so that the wires of every net at a new, resized
+    # or moved cell can be taken out for the router.
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+
+    remove_fillers
+    global_route -start_incremental
+
+    # Each repair runs only for its own kind of miss, so that a clean side
+    # of the design is not sized again.
+    if {$limits_before > 0} {
+        repair_design
+    }
+    if {$setup_before < $::env(ECO_SETUP_MARGIN)} {
+        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+    }
+
+    if {[worst min] < $::env(ECO_HOLD_MARGIN)} {
+        repair_hold_rvt $::env(ECO_HOLD_MARGIN)
+    }
+
+    detailed_placement
+    check_placement -verbose
+
+    set touched {}
+    set changed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] [$inst getLocation]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+        incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $touched] {
+        odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: $changed cells new, resized or moved, [dict size $touched] nets to route again"
+
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt \
+        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+}
+
+# ------------------------------------------------------------------------------
+# Final database
+# ------------------------------------------------------------------------------
+
+write_db      $::env(RESULTS)/7_eco.odb
+write_def     $::env(RESULTS)/7_eco.def
+write_verilog $::env(RESULTS)/7_eco.v
+
+extract_for_timing $rules $::env(RESULTS)/7_eco.spef
+puts [format "eco: after, setup %.1f ps, hold %.1f ps, %d limit violations" \
+          [worst max] [worst min] [limit_misses]]
+write_summary eco

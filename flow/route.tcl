@@ -1,0 +1,75 @@
+# ==============================================================================
+# route.tcl
+# Global route, repair, detailed route and fill
+# ==============================================================================
+
+source flow/read_corners.tcl
+source flow/stage_procs.tcl
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+                   -clock  $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    $::env(ROUTE_ADJUSTMENT)
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+# Overflow stops the stage here, with the congestion report left for reading.
+global_route -congestion_report_file $::env(REPORTS)/congestion.rpt -verbose
+estimate_parasitics -global_routing
+write_summary groute
+
+# ------------------------------------------------------------------------------
+# Repair on global routes
+# ------------------------------------------------------------------------------
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
+repair_hold_rvt $::env(HOLD_MARGIN)
+
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_repair.rpt
+estimate_parasitics -global_routing
+write_summary grepair
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+
+# The kit's technology LEF carries no antenna rules, so nothing is found
+# today, and the kit has no diode for a repair to use.
+if {[check_antennas -report_file $::env(REPORTS)/antenna_groute.rpt] > 0} {
+    repair_antennas
+}
+
+# ------------------------------------------------------------------------------
+# Detailed route and fill
+# ------------------------------------------------------------------------------
+
+detailed_route -output_drc $::env(REPORTS)/route_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# The extraction below drops the router's patches, so the database is
+# written first.
+write_db      $::env(RESULTS)/6_route.odb
+write_def     $::env(RESULTS)/6_route.def
+write_verilog $::env(RESULTS)/6_route.v
+
+# ------------------------------------------------------------------------------
+# Figures on extracted wires
+# ------------------------------------------------------------------------------
+
+extract_for_timing $platform/rcx_patterns.rules $::env(RESULTS)/6_route.spef
+write_summary route
+puts "route: [check_antennas -report_file $::env(REPORTS)/antenna_route.rpt] antenna violations"
