@@ -11,3 +11,4 @@ sizing_01,block,synthesis and placement,,,,,,,421531
 tile_cts_01,tfp_tile,clock tree,48.2,0.0,10.0,,,4684.8,31422
 tile_route_01,tfp_tile,routing,73.1,0.0,7.8,0,0,4731.0,31871
 tile_signoff_01,tfp_tile,sign-off,73.7,0.0,7.8,0,0,4731.0,31871
+tile_signoff_02,tfp_tile,sign-off (PASS),73.7,0.0,7.8,0,0,4731.0,31871
