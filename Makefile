@@ -10,7 +10,7 @@ STAGE := scripts/run_stage.sh
 
 .PHONY: all synth-tile floorplan-tile scan-tile pdn-tile place-tile cts-tile route-tile \
         eco-tile gds-tile views-tile \
-        synth-top floorplan-top scan-top pdn-top place-top \
+        synth-top floorplan-top scan-top pdn-top place-top cts-top route-top eco-top gds-top \
         early early-tile early-top ci ci-flow equivalence-tile vt-trial-tile \
         check-floorplan pictures
 
@@ -26,7 +26,8 @@ views-tile early-tile vt-trial-tile:
 	@$(MAKE) --no-print-directory LEVEL=tfp_tile stage-$(subst -tile,,$@)
 
 # The top reads the views of the routed tile.
-synth-top floorplan-top scan-top pdn-top place-top early-top: views-tile
+synth-top floorplan-top scan-top pdn-top place-top cts-top route-top eco-top gds-top \
+early-top: views-tile
 	@$(MAKE) --no-print-directory LEVEL=tfp_top stage-$(subst -top,,$@)
 
 early: early-tile early-top
@@ -46,14 +47,16 @@ equivalence-tile:
 CI      := build/ci
 CI_STEP := scripts/ci_step.sh $(CI)
 CHECK   := $(PINNED) $(SIGNOFF) run -j $(THREADS)
+# Simulation checks in CI take eight cores: their results do not depend on it.
+CHECK_SIM := taskset -c 0-7 $(SIGNOFF) run -j 8
 
 ci:
 	@rm -rf $(CI)
 	@mkdir -p $(CI)
 	@date +%s > $(CI)/start
 	@$(CI_STEP) model            python3 -m pytest -q tests/test_model.py
-	@$(CI_STEP) tile-bench       $(CHECK) signoff/tfp_tile.toml --only lock,design,bench,coverage,mutants --out $(CI)/tile
-	@$(CI_STEP) top-bench        $(CHECK) signoff/tfp_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/top
+	@$(CI_STEP) tile-bench       $(CHECK_SIM) signoff/tfp_tile.toml --only lock,design,bench,coverage,mutants --out $(CI)/tile
+	@$(CI_STEP) top-bench        $(CHECK_SIM) signoff/tfp_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/top
 	@$(CI_STEP) tile-flow        $(MAKE) --no-print-directory ci-flow
 	@$(CI_STEP) tile-equivalence $(MAKE) --no-print-directory equivalence-tile
 	@$(CI_STEP) tile-early       $(CHECK) signoff/tfp_tile.toml --early build/tfp_tile/results/4_place.def \
@@ -104,7 +107,7 @@ PLACE_VALUES     := $(call values,SDC_FILE MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX
                       SCAN_SYNC_STAGES)
 CTS_VALUES       := $(call values,SDC_FILE MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER \
                       CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_MAX_SLEW \
-                      PORT_BUFFER SETUP_MARGIN HOLD_MARGIN)
+                      CTS_REGISTER_TREE_PINS CTS_BLOCK_CLOCK_PINS PORT_BUFFER SETUP_MARGIN HOLD_MARGIN)
 ROUTE_VALUES     := $(call values,SDC_FILE MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER \
                       ROUTE_ADJUSTMENT FILL_CELLS SETUP_MARGIN HOLD_MARGIN)
 ECO_VALUES       := $(call values,SDC_FILE MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER \
@@ -190,9 +193,10 @@ stage-eco: stage-route
 
 stage-gds: stage-eco
 	@$(STAGE) $(BUILD)/gds.stamp $(BUILD)/final.gds $(LOGS)/8_gds.log \
-	    "$(RESULTS)/7_eco.def flow/stream_gds.py $(SETTINGS)" "" \
+	    "$(RESULTS)/7_eco.def flow/stream_gds.py $(MACRO_LEFS) $(GDS_MACROS) $(SETTINGS)" "" \
 	    $(STREAM) -rd def_file=$(RESULTS)/7_eco.def -rd gds_file=$(BUILD)/final.gds \
-	    -rd top_name=$(DESIGN_NAME) -r flow/stream_gds.py
+	    -rd top_name=$(DESIGN_NAME) -rd macro_lefs=\"$(MACRO_LEFS)\" -rd macro_gds=\"$(GDS_MACROS)\" \
+	    -rd allow_empty=\"$(GDS_ALLOW_EMPTY)\" -r flow/stream_gds.py
 	@grep -h "^stream_gds:" $(LOGS)/8_gds.log
 
 # ------------------------------------------------------------------------------
