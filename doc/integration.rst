@@ -41,23 +41,23 @@ The frame counter is read over AXI4-Lite (``clk`` to ``axi_clk``), and the
 committed configuration is copied into a frame's snapshot (``axi_clk`` to
 ``clk``). A late ``axi_clk`` takes slack from the hold of the first group and
 from the setup of the second. An early ``axi_clk`` takes it from the setup of
-the first and from the hold of the second. The worst slacks of the placed
-top are given below, with 30 ps of setup and 8 ps of hold uncertainty, 5%
-derates, ideal clocks and placement parasitics.
+the first and from the hold of the second. The worst slacks of the routed top
+are given below, with 30 ps of setup and 8 ps of hold uncertainty, 5%
+derates, both clock trees and extracted wires.
 
 =========================== ======= ========== ========== =================
 Paths                       Check   SS         FF         Reduced by
 =========================== ======= ========== ========== =================
-``clk`` to ``axi_clk``      setup   +701.4 ps  +848.6 ps  early ``axi_clk``
-``clk`` to ``axi_clk``      hold    +126.7 ps  +56.1 ps   late ``axi_clk``
-``axi_clk`` to ``clk``      setup   +773.0 ps  +878.6 ps  late ``axi_clk``
-``axi_clk`` to ``clk``      hold    +78.0 ps   +37.1 ps   early ``axi_clk``
+``clk`` to ``axi_clk``      setup   +165.9 ps  +525.2 ps  early ``axi_clk``
+``clk`` to ``axi_clk``      hold    +478.4 ps  +264.9 ps  late ``axi_clk``
+``axi_clk`` to ``clk``      setup   +198.6 ps  +664.7 ps  late ``axi_clk``
+``axi_clk`` to ``clk``      hold    +157.1 ps  +59.0 ps   early ``axi_clk``
 =========================== ======= ========== ========== =================
 
-``axi_clk`` may therefore arrive at its pin at most 37 ps before and at most
-56 ps after ``clk``, both bounds set by hold at FF. These are estimates, since
-the top has no clock tree yet. The two domains' trees inside the block will
-move them, and they are derived again from the routed top.
+``axi_clk`` may therefore arrive at its pin at most 59 ps before ``clk``, a
+bound set by hold at FF, and at most 198 ps after it, a bound set by setup
+at SS. Inside the block the tree of ``axi_clk`` reaches its registers about
+410 ps (SS) before that of ``clk``, and the hold repair has allowed for it.
 
 In shift mode both clocks run at 100 MHz from their pins. Chain 31 holds the
 configuration registers and shifts on ``axi_clk``, every other chain on
@@ -89,27 +89,27 @@ operation. It is high, together with ``scan_en``, only while scan shifts.
 4 Pins
 ======
 
-The pins below are read from the placed top. Positions are along the edge in
+The pins below are read from the routed top. Positions are along the edge in
 um from its south or west end. Ports stand in the order listed, those of
 ``s_axi_*`` in alphabetical order of name, and the bits of a bus rise from
-bit 0 at the lower end. Pins stand two tracks apart on their layer (0.096 um
-on M4 and M5, 0.128 um on M6).
+bit 0 at the lower end. Pins stand eight tracks apart on their layer
+(0.384 um on M4 and M5).
 
 ============================================ ====== ======= ================== =========== ========
 Ports, from the lower end                    Edge   Layer   Position (um)      Clock       Budget
 ============================================ ====== ======= ================== =========== ========
-``hit_data[127:0]``, ``hit_eof``,            west   M6      47.760 to 64.528   clk         400 ps
+``hit_data[127:0]``, ``hit_eof``,            west   M4      39.276 to 89.580   clk         400 ps
 ``hit_ready``, ``hit_sof``, ``hit_valid``
-``arc_in_data[511:0]``, ``arc_in_valid``     west   M4      299.340 to 348.492 clk         550 ps
-``arc_out_data[511:0]``, ``arc_out_valid``   east   M4      227.148 to 276.300 clk         550 ps
-``trk_data[127:0]``, ``trk_eof``,            east   M4      324.300 to 336.780 clk         450 ps
+``arc_in_data[511:0]``, ``arc_in_valid``     west   M4      299.628 to 496.236 clk         550 ps
+``arc_out_data[511:0]``, ``arc_out_valid``   east   M4      79.596 to 276.204  clk         550 ps
+``trk_data[127:0]``, ``trk_eof``,            east   M4      307.308 to 357.228 clk         450 ps
 ``trk_ready``, ``trk_valid``
-``s_axi_*`` (98 pins, ``araddr`` first,      south  M5      170.316 to 179.628 axi_clk     900 ps
+``s_axi_*`` (98 pins, ``araddr`` first,      south  M5      142.188 to 179.436 axi_clk     900 ps
 ``wvalid`` last)
-``clk``, ``axi_clk``, ``rst_n``,             south  M5      185.772 to 186.252
+``clk``, ``axi_clk``, ``rst_n``,             south  M5      185.964 to 187.884
 ``axi_rst_n``, ``test_mode``, ``scan_en``
-``scan_in[31:0]``                            south  M5      186.348 to 189.324 clk         550 ps
-``scan_out[31:0]``                           south  M5      189.420 to 192.396 clk         550 ps
+``scan_in[31:0]``                            south  M5      188.268 to 200.172 clk         550 ps
+``scan_out[31:0]``                           south  M5      200.556 to 212.460 clk         550 ps
 ============================================ ====== ======= ================== =========== ========
 
 ``scan_in[31]`` and ``scan_out[31]`` are timed on ``axi_clk`` with 900 ps.
@@ -162,30 +162,37 @@ which reach every tile's M6 supply pins and the SRAMs' straps below. The
 specification's 3% static drop per rail is shared as 2.5% in the top and
 0.5% in each tile, so the chip's bumps and package come on top of the 3%.
 
-The mesh is planned to be fed from bumps on the M9 straps, each rail's bumps
-50 um apart, modelled as pad-sized feed regions. The bump positions are not
-fixed yet, and the sign-off configuration of the top gives no feed points,
-so the top's static drop has not been analysed. The chip must place bumps of
-each net on the block's M9 straps at that spacing, and the drop is derived
-again once their positions are known.
+The mesh is fed from bumps on the M9 straps. The bumps of each net form a
+square array of 50 um pitch, with the VSS array offset from the VDD array by
+half a pitch in both directions, as listed below in um from the block's
+south-west corner. The chip must place a bump of the right net at each of
+these positions, on a pad of about 16 um, which the static drop analysis
+models as five feed points along the strap.
+
+===== ======================= ======================== =======
+Net   Strap (x)               Bump centre (y)          Bumps
+===== ======================= ======================== =======
+VDD   32.68 + 50 i, i = 0..5  37.5 + 50 j, j = 0..10   66
+VSS   5.08 + 50 i, i = 0..5   12.5 + 50 j, j = 0..11   72
+===== ======================= ======================== =======
 
 8 Views
 =======
 
-The tile's views exist and the top's do not yet. The state of each is given
-below.
+Both levels are routed. The state of each view is given below.
 
 ============================ ============================================ =========================================
 View                         Tile                                         Top
 ============================ ============================================ =========================================
-GDS                          from the ECO database, not signed off        open: no clock tree or routing
+GDS                          from the ECO database, not signed off        from the ECO database, with the tile's
+                                                                          GDS and an empty SRAM cell
 LEF                          abstract of the routed tile                  open
 Liberty (SS, TT, FF)         timing views of the routed tile              open
-Netlist                      routed netlist with scan chains              placed netlist only (``4_place.v``)
-SPEF                         extracted from the routed tile               open
-SDC                          ``func`` and ``shift`` constraints, and the  ``func`` and ``shift`` constraints exist
+Netlist                      routed netlist with scan chains              routed netlist (``7_eco.v``)
+SPEF                         extracted from the routed tile               extracted by the flow (``7_eco.spef``)
+SDC                          ``func`` and ``shift`` constraints, and the  ``func`` and ``shift`` constraints
                              SDC that the views were written from
 ============================ ============================================ =========================================
 
-The top is placed with the tile's views, and its figures are estimates until
-it is routed. No level is signed off.
+The top is routed with the tile's views, and the SRAM has only a typical
+view, so its figures are estimates. No level is signed off.

@@ -931,7 +931,9 @@ Die                 299.484 x
 The spine carries about 650 vertical wires beside the second row. At about 30
 usable tracks per um on M3, M5 and M7 together these need 22 um, so the spine
 is 24.084 um (446 sites). The five channels between tile rows are 11.88 um
-(44 rows), within the specification's 12 um. The archive bus needs about
+(44 rows), within the specification's 12 um. Each tile is then moved by at
+most 0.024 um onto the top's M4 tracks, on which its pins lie, so the
+channels measure 11.84 to 11.89 um. The archive bus needs about
 100 of its 512 wires in each channel and band, against about 240 M4 tracks
 and 180 M6 tracks in a channel. Its west and east register stages are fenced
 into the margin strips, over the extent of their pins and 12 um beyond, so
@@ -972,7 +974,10 @@ clocks, resets, ``test_mode``, ``scan_*``           south    0.62 to 0.95
 =================================================== ======== ==============
 
 Pins on the west and east edges use M4 and M6, and those on the south edge
-M5.
+M5. Pins stand eight tracks apart (0.384 um), so that the 513 pins of each
+archive edge take 197 um and the archive fences beside them are as long.
+Packed two tracks apart, they took 49 um, and the bus overflowed global
+routing beside its fences.
 
 8.5 Power grid
 --------------
@@ -987,6 +992,19 @@ macro. Via arrays between M6 and M7 use a cut pitch of 0.078 um and between
 M8 and M9 one of 0.114 um, as the technology's spacing rules need. The mesh
 is fed at the bump positions, which are modelled as pad-sized feed regions
 on the M9 straps, with the bumps of each rail 50 um apart.
+
+The bumps of each net form a square array of 50 um pitch on that net's M9
+straps, and the VSS array is offset from the VDD array by half a pitch in
+both directions. Each bump feeds its strap over 16 um, as five points 4 um
+apart centred on the bump. The arrays are given below, in um from the die's
+south-west corner.
+
+===== ======================= ======================== =======
+Net   Columns (strap centre)  Rows (bump centre)       Bumps
+===== ======================= ======================== =======
+VDD   32.68 + 50 i, i = 0..5  37.5 + 50 j, j = 0..10   66
+VSS   5.08 + 50 i, i = 0..5   12.5 + 50 j, j = 0..11   72
+===== ======================= ======================== =======
 
 The specification's 3% static drop per rail is shared as 0.5% inside the
 tile and 2.5% in the top. A tile fed over its M6 pins drops about 0.2%,
@@ -1020,6 +1038,33 @@ own buffer tree.
 The tile routes signals on M2 to M6 and its clock on M4 to M6. Global routing
 holds back 25% of every layer, and the routed tile uses 22% of the tracks,
 with 117,500 um of wire and no router violation.
+
+The top's tree is built over its own registers from the same RVT buffers,
+with its trunk from the clock pin up the spine. The tiles and the SRAMs
+are kept off the tree builder, which would put them on one macro tree.
+Each tile's clock pin is joined afterwards to the tree net of ``clk``
+whose arrival is closest to the registers' mean less the insertion delay
+of the tile's slow view (208 ps at a 40 ps slew), within 80 um of the pin.
+Each SRAM's clock pin is joined to the leaf net of the nearest register on
+its own clock net. The routed top's arrivals are given below, at SS.
+
+================================ =================
+Pins                             Arrival
+================================ =================
+``clk`` port registers, mean     672 ps
+``axi_clk`` port registers       251 to 271 ps
+Tiles, target                    464 ps
+Tiles                            436 to 596 ps
+SRAMs                            531 to 673 ps
+================================ =================
+
+The top routes signals on M2 to M7 and its clock on M4 to M7. The tiles
+block M2 to M6 and M7 runs vertically, so horizontal wires cross the array
+only in the channels and bands. Global routing holds back 10% of every
+layer, and the archive stages' cells are placed with 64 free sites on each
+side, so that each stage spreads along its fence and its wires over the
+channels beside it. The routed top uses 14% of the tracks, with no router
+violation.
 
 9 Timing budgets and Vt plan
 ============================

@@ -109,13 +109,22 @@ if {$::env(FLOORPLAN_STYLE) eq "array"} {
     }
 
     # Tile t goes to row t/2, so a group of four fills two neighbouring rows.
+    # The tile's pins lie on its own tracks, so each tile stands on a whole
+    # number of track pitches of its pin layer, or the router reaches none.
     set array_y [expr {[setting SOUTH_BAND] + [setting BAND_GAP]}]
+    foreach mterm [$tile_master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL"} {
+            set pin_box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+            set pin_pitch [um [[$pin_box getTechLayer] getPitch]]
+            break
+        }
+    }
     set position 0
     foreach tile $tiles {
         set row      [expr {$position / 2}]
         set column   [expr {$position % 2}]
         set x [expr {[setting WEST_MARGIN] + $column * ($tile_width + $spine)}]
-        set y [expr {$array_y + $row * ($tile_height + $channel)}]
+        set y [snap [expr {$array_y + $row * ($tile_height + $channel)}] $pin_pitch]
         set orientation [expr {$column ? "MY" : "R0"}]
         place_macro -macro_name [$tile getName] -location [list $x $y] -orientation $orientation -exact
         incr position
@@ -192,8 +201,11 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# Wide buses get their pins spread apart, so that their wires and the
+# registers fenced beside them are not packed into a short stretch of edge.
+set pin_distance [expr {[info exists ::env(PIN_MIN_DISTANCE)] && $::env(PIN_MIN_DISTANCE) ne "" ? $::env(PIN_MIN_DISTANCE) : 2}]
 place_pins -hor_layers $::env(PIN_LAYERS_HORIZONTAL) -ver_layers $::env(PIN_LAYERS_VERTICAL) \
-    -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+    -corner_avoidance 2 -min_distance $pin_distance -min_distance_in_tracks
 
 # ------------------------------------------------------------------------------
 # Fences

@@ -12,6 +12,13 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # Global placement
 # ------------------------------------------------------------------------------
 
+# Cells named in PLACE_PADDED keep PLACE_PADDING free sites on each side, so
+# that they spread along their fence and not into its end.
+if {[info exists ::env(PLACE_PADDED)] && $::env(PLACE_PADDED) ne ""} {
+    set_placement_padding -instances [get_cells $::env(PLACE_PADDED)] \
+        -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
+}
+
 # Pins are fixed by the floorplan.
 global_placement -skip_io -timing_driven -density $::env(PLACE_DENSITY) \
     -pad_left $::env(CELL_PAD) -pad_right $::env(CELL_PAD)

@@ -25,6 +25,16 @@ foreach each $corners {
     }
 }
 
+# Macros: without their views every path into a tile or an SRAM goes untimed
+# in repair.
+foreach each $corners {
+    if {[info exists ::env(MACRO_LIBS_$each)]} {
+        foreach library $::env(MACRO_LIBS_$each) {
+            read_liberty -corner $each $library
+        }
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Design
 # ------------------------------------------------------------------------------

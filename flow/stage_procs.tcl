@@ -83,3 +83,59 @@ proc write_summary {stage} {
     close $channel
     puts [join $lines "\n"]
 }
+
+# Clock arrival at the registers on port paths: late arrivals come from the
+# slow corner and early ones from the fast corner in a two-corner session.
+proc write_port_skew {stage exclude} {
+    set block [ord::get_db_block]
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+    }
+    set registers {}
+    foreach port [concat [all_inputs] [all_outputs]] {
+        set name [get_full_name $port]
+        if {$name in $clock_ports} continue
+        set skip 0
+        foreach pattern $exclude { if {[string match $pattern $name]} { set skip 1 } }
+        if {$skip} continue
+        if {[get_property $port direction] eq "input"} {
+            set pins [get_fanout -from $port -endpoints_only]
+        } else {
+            set pins [get_fanin -to $port -startpoints_only]
+        }
+        foreach pin $pins {
+            if {[get_property $pin is_port]} continue
+            set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+            if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+            if {[string match ICG* [[$inst getMaster] getName]]} continue
+            dict set registers [$inst getName] 1
+        }
+    }
+    # by clock, since each clock has its own tree
+    set late  [dict create]
+    set early [dict create]
+    foreach name [dict keys $registers] {
+        set clock_pin [get_pins -quiet -of_objects [get_cells $name] -filter "is_register_clock==1"]
+        if {![llength $clock_pin]} continue
+        set clock [get_property [lindex [get_property $clock_pin clocks] 0] name]
+        dict lappend late  $clock [get_property $clock_pin arrival_max_rise]
+        dict lappend early $clock [get_property $clock_pin arrival_min_rise]
+    }
+    set lines {}
+    foreach clock [lsort [dict keys $late]] {
+        lappend lines [format "%-30s %d" port_registers_$clock [llength [dict get $late $clock]]]
+        foreach side {late early} {
+            set values [dict get [set $side] $clock]
+            set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+            set low  [tcl::mathfunc::min {*}$values]
+            set high [tcl::mathfunc::max {*}$values]
+            lappend lines [format "%-30s %.1f / %.1f / %.1f" port_arrival_${side}_${clock}_ps $low $mean $high]
+            lappend lines [format "%-30s %.1f" port_skew_${side}_${clock}_ps [expr {max($high - $mean, $mean - $low)}]]
+        }
+    }
+    set channel [open $::env(REPORTS)/${stage}_port_skew.txt w]
+    puts $channel [join $lines "\n"]
+    close $channel
+    puts [join $lines "\n"]
+}

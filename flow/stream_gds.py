@@ -24,6 +24,7 @@ options = technology.load_layout_options
 options.lefdef_config.lef_files = [
     os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")
 ] + [os.path.join(platform, "lef", f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in flavours]
+options.lefdef_config.lef_files += [os.path.abspath(path) for path in macro_lefs.split()]
 
 # ------------------------------------------------------------------------------
 # DEF with the cells' drawn layout
@@ -43,6 +44,13 @@ for cell in layout.each_cell():
 for flavour in flavours:
     layout.read(os.path.join(platform, "gds", f"asap7sc7p5t_28_{flavour}_220121a.gds"))
 
+# A hardened block's GDS brings its own copies of the cells, which replace
+# the ones above shape for shape.
+macro_options = pya.LoadLayoutOptions()
+macro_options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
+for path in macro_gds.split():
+    layout.read(os.path.abspath(path), macro_options)
+
 merged = pya.Layout()
 merged.dbu = layout.dbu
 merged.create_cell(top_name).copy_tree(top)
@@ -53,7 +61,7 @@ merged.create_cell(top_name).copy_tree(top)
 
 errors = 0
 for cell in merged.each_cell():
-    if cell.is_empty():
+    if cell.is_empty() and cell.name not in allow_empty.split():
         print(f"stream_gds: cell {cell.name} has no drawn layout")
         errors += 1
     elif cell.name != top_name and cell.parent_cells() == 0:

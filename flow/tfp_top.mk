@@ -64,6 +64,11 @@ FENCE_REACH   = 12
 PIN_LAYERS_HORIZONTAL = M4 M6
 PIN_LAYERS_VERTICAL   = M5
 
+# Pins stand eight tracks apart. Packed at two, the 513 archive pins of an
+# edge took 49 um, and global routing overflowed in the archive fences
+# beside them.
+PIN_MIN_DISTANCE      = 8
+
 # Regions are given as shares of the edge, turned into um by the floorplan.
 PIN_GROUPS = \
     left:0.02-0.48   {hit_*} \
@@ -99,5 +104,60 @@ MIN_CLOCK_LAYER     = M4
 MAX_ROUTING_LAYER   = M7
 PLACE_DENSITY       = 0.60
 CELL_PAD            = 0
+
+# Unpadded, each archive stage packed into the end of its fence nearest the
+# other stage, and its 512 wires all took the one channel there, which
+# overflowed global routing. Padded to about 8 um a cell, a stage fills
+# its fence along the pins and its wires spread over the channels beside it.
+PLACE_PADDED        = u_archive_west.* u_archive_east.*
+PLACE_PADDING       = 64
 PLACE_REPAIR_TIMING = 1
 SETUP_MARGIN        = 0
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The tree is built over the top's registers alone. Each tile's clock pin is
+# then tapped from it earlier than the registers by the insertion delay of
+# the tile's slow view, and each SRAM's beside its nearest register.
+CTS_WIRE_LAYER         = M5
+CTS_ROOT_BUFFER        = BUFx12f_ASAP7_75t_R
+CTS_BUFFERS            = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+CTS_MAX_SKEW           = 20
+CTS_MAX_SLEW           = 60
+CTS_REGISTER_TREE_PINS = fakeram_256x128/clk
+CTS_BLOCK_CLOCK_PINS   = tfp_tile/clk
+PORT_BUFFER            = BUFx4_ASAP7_75t_R
+HOLD_MARGIN            = 10
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Horizontal wires cross the array only in the 11.88 um channels and the
+# bands, since the tiles block M2 to M6 and M7 runs vertically. The archive
+# bus crowds the channel mouths beside its fences, so the top holds back 10%
+# of each layer, not the tile's 25%.
+ROUTE_ADJUSTMENT = 0.10
+FILL_CELLS       = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+                   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+
+# ------------------------------------------------------------------------------
+# ECO and GDS
+# ------------------------------------------------------------------------------
+
+ECO_SETUP_MARGIN = 0
+ECO_HOLD_MARGIN  = 5
+
+# The kit has no drawn layout of the SRAM, so its cell stays empty.
+GDS_MACROS      = build/tfp_tile/final.gds
+GDS_ALLOW_EMPTY = fakeram_256x128
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+
+# The top is twice as tall as it is wide, so its routed picture is drawn
+# narrower than the tile's to stay small.
+ROUTED_PICTURE_WIDTH = 240

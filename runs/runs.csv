@@ -12,3 +12,7 @@ tile_cts_01,tfp_tile,clock tree,48.2,0.0,10.0,,,4684.8,31422
 tile_route_01,tfp_tile,routing,73.1,0.0,7.8,0,0,4731.0,31871
 tile_signoff_01,tfp_tile,sign-off,73.7,0.0,7.8,0,0,4731.0,31871
 tile_signoff_02,tfp_tile,sign-off (PASS),73.7,0.0,7.8,0,0,4731.0,31871
+top_cts_01,tfp_top,clock tree,9.5,0.0,8.8,,,10991.1,66579
+top_route_01,tfp_top,routing,29.6,0.0,7.1,0,0,11479.8,72130
+top_route_02,tfp_top,global route (failed),-13.2,-13.2,9.9,7509,,12304.2,77744
+top_signoff_01,tfp_top,sign-off (FAIL; partial),-528.6,-404300.0,-48.3,0,0,11479.8,72130
