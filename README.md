@@ -15,16 +15,17 @@ once and placed twelve times, and the top `tfp_top`.
 
 The table gives each target of the specification against its latest measured
 value, with the run that gave it (records in runs/). The tile figures come
-from its whole sign-off at commit 6dee28e, which gave SIGNOFF PASS. The top
-figures come from the RTL of commit 4a9cb52 and the flow of commit 902e547,
-at placement: SS (0.63 V, 100 C) with scan flops, clock gates, 5% OCV derates
-and 30 ps setup uncertainty, ideal clocks and placement parasitics, so they
-are estimates until the top is signed off.
+from its whole sign-off at commit 6dee28e, which gave SIGNOFF PASS. The top's
+placement figures come from the RTL of commit 4a9cb52 and the flow of commit
+902e547: SS (0.63 V, 100 C) with scan flops, clock gates, 5% OCV derates and
+30 ps setup uncertainty, ideal clocks and placement parasitics. Its routed
+database was signed off once at commit af37fdc and failed (top_signoff_01).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Setup at SS, tile | met | +73.7 ps WNS, 0 TNS | tile_signoff_02 |
-| Setup at SS, top | met | +50.5 ps WNS, 0 TNS (placed) | top_place_04 |
+| Setup at SS, top | met | +50.5 ps placed; -528.6 ps in sign-off, into the tiles' inputs | top_place_04, top_signoff_01 |
+| Hold at FF, top | met | -48.3 ps in sign-off, into the SRAMs' write data | top_signoff_01 |
 | Hold at FF, tile | met | +7.8 ps | tile_signoff_02 |
 | Hold at SS, top | met | +25.8 ps (placed) | top_place_04 |
 | Reserve before the Vt recovery, tile | 100 ps at SS | +129.3 ps placed, +73.7 ps routed (open) | tile_place_02, tile_signoff_02 |
@@ -72,8 +73,13 @@ Closed:
 
 Open:
 
-- The top is not signed off. Its clock tree, routing and sign-off are the
-  next work, and the top's static IR drop needs its bump feed points.
+- The top is not signed off. It was routed once without violations, but the
+  repair stages had read no tile or SRAM timing view, so sign-off found
+  setup 528.6 ps short and 1,050 tile input pins over their slew limit.
+  With the views read, repair buffers 25,637 nets into and over the tiles
+  and global route overflows: bounding that repair is the next work. The
+  failing items stand in signoff/pending, and the top's IR drop, port skew
+  and power had not been reported when the run was stopped.
 - The tile holds +73.7 ps of setup after routing on the path from
   `iss_first` to the input stage's clock gate, under the 100 ps that the
   specification keeps before the Vt recovery. The Vt recovery ECO has not
