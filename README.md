@@ -99,7 +99,8 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the model's self-checks, sign-off's lock, design, bench, coverage and
 mutant checks on both levels, the tile through placement with strict checks
 on constraints, macros and supplies, the tile's equivalence proof, early
-sign-off on both levels and the floorplan check, in about twenty minutes.
+sign-off on both levels and the floorplan check, in about fourteen minutes
+(805 s in a clean clone at commit af37fdc).
 Other targets are listed below.
 
 | Target | What it builds |
