@@ -80,6 +80,9 @@ the frames in the hit writer, the buffers and the pipeline, and frame numbers
 restart at 0. An AXI4-Lite transfer in progress when ``axi_rst_n`` is
 asserted is dropped without a response. A frame whose start word is accepted
 while the committed registers hold their reset values takes those values.
+From power-up until a domain's synchronized reset is first asserted, its
+registers hold arbitrary values, so the valid and ready outputs of its ports
+are undefined and must be ignored.
 
 The minimum reset length is four cycles of the reset's own clock: two cycles
 to pass the synchronizer and two cycles of internal reset, which clear every

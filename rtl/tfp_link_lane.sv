@@ -206,8 +206,10 @@ module tfp_link_lane
                       | (push & (count_kept == LEVEL_W'(HOLD_THRESHOLD - 1)));
 
     // The hold round trip is counted into the depth, so a push into a full
-    // queue means that the count is wrong
-    assert property (@(posedge clk) disable iff (!rst_n) !(push & !pop & (count == LEVEL_W'(QUEUE_DEPTH))));
+    // queue means that the count is wrong. The checks wait for a known high
+    // reset, since the synchronized reset is unknown for two edges after
+    // power-up.
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push & !pop & (count == LEVEL_W'(QUEUE_DEPTH))));
 
     // A doublet register is written only when no queued kind-1 entry names
     // it, except a head that leaves on that edge
@@ -226,7 +228,7 @@ module tfp_link_lane
         end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) !(first_second & tag_in_use));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(first_second & tag_in_use));
 
     // ========================================================================
     // Pairing buffer

@@ -410,6 +410,11 @@ module tfp_top_tb;
         return axi_edges >= 2 && axi_pin_before === 1'b0;
     endfunction
 
+    // Port checks of a domain start once its synchronized reset has been
+    // asserted, because its registers hold arbitrary values until then.
+    bit     core_reset_seen = '0;
+    bit     axi_reset_seen = '0;
+
     function automatic logic [127:0] patch_frame(logic [128:0] word, int number);
         logic [127:0] data;
         data = word[127:0];
@@ -473,12 +478,13 @@ module tfp_top_tb;
     task automatic sample_hit_port();
         int           f;
         logic [129:0] word;
-        if (cycle > 3 && rst_n === 1'b1 && !core_in_reset() && $isunknown(hit_ready)) fail("hit_ready unknown");
+        if (!core_reset_seen) return;
+        if (rst_n === 1'b1 && !core_in_reset() && $isunknown(hit_ready)) fail("hit_ready unknown");
         if (core_in_reset()) begin
             if (hit_ready !== 1'b0) fail("hit_ready high while the core logic is in reset");
             return;
         end
-        if (cycle > 3 && hit_ready !== hit_ready_before) fail("hit_ready changed with hit_valid inside a cycle");
+        if (hit_ready !== hit_ready_before) fail("hit_ready changed with hit_valid inside a cycle");
         if (!(hit_presenting && hit_ready === 1'b1)) return;
         f = play_frame[send_index];
         word = hit_word[send_word];
@@ -545,12 +551,13 @@ module tfp_top_tb;
     task automatic sample_track_port();
         logic [127:0] expected;
         int           f;
+        if (!core_reset_seen) return;
         if (core_in_reset()) begin
             if (trk_valid !== 1'b0) fail("trk_valid high while the core logic is in reset");
             trk_hold_pending = 1'b0;
             return;
         end
-        if (cycle > 3 && rst_n === 1'b1 && $isunknown(trk_valid)) fail("trk_valid unknown");
+        if (rst_n === 1'b1 && $isunknown(trk_valid)) fail("trk_valid unknown");
 
         // valid and data stay until taken
         if (trk_hold_pending && rst_n === 1'b1) begin
@@ -821,6 +828,7 @@ module tfp_top_tb;
         bit aw_before;
         bit w_before;
         bit ar_before;
+        if (!axi_reset_seen) return;
         if (axi_in_reset()) begin
             if ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b0) begin
                 fail($sformatf("AXI handshake open while its logic is in reset (awready %b wready %b arready %b bvalid %b rvalid %b)",
@@ -831,7 +839,7 @@ module tfp_top_tb;
             return;
         end
         if (axi_rst_n !== 1'b1) return;
-        if (axi_edges > 3 && $isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid})) begin
+        if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid})) begin
             fail("AXI ready or valid unknown");
             return;
         end
@@ -907,6 +915,8 @@ module tfp_top_tb;
             drive_archive();
             if (axi_phase) drive_axi();
             #(SAMPLE_SKEW);
+            if (core_in_reset()) core_reset_seen = 1'b1;
+            if (axi_in_reset()) axi_reset_seen = 1'b1;
             sample_hit_port();
             sample_track_port();
             sample_archive();
@@ -1556,6 +1566,8 @@ module tfp_top_tb;
         axi_pin_before = 1'b0;
         core_edges = 0;
         axi_edges = 0;
+        core_reset_seen = 1'b0;
+        axi_reset_seen = 1'b0;
         power_on_reset();
 
         case (test_name)
