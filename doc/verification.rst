@@ -197,6 +197,12 @@ Registers           ``ID``, ``FRAMES`` after every play list, staging and commit
 Unknown values      No ready or valid of a port is unknown outside reset
 =================== ==========================================================================
 
+Every port check starts once the reset of the port's domain has been seen
+asserted for the first time, since the ports are undefined from power-up
+until then. From a random start state the link lanes' two assertions can
+still fire on the first edge, before that reset, because their state is
+random there. Four-state runs start them with an unknown reset and pass.
+
 After ``rst_n`` alone the play list restarts with the frame whose set is still
 committed, and its start word is offered from the first cycle after the pin
 rises. After ``axi_rst_n`` alone a read is queued before the pin rises, the

@@ -234,6 +234,31 @@ gds  = "build/tfp_tile/final.gds"
 lib  = { slow = "build/tfp_tile/views/tfp_tile_SS.lib", typical = "build/tfp_tile/views/tfp_tile_TT.lib", fast = "build/tfp_tile/views/tfp_tile_FF.lib" }
 
 # ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["trk_data[127]", "trk_data[126]", "trk_data[125]", "trk_data[124]",
+          "trk_data[123]", "trk_data[122]", "trk_data[121]", "trk_data[120]",
+          "trk_data[119]", "trk_data[118]", "trk_data[117]", "trk_data[116]",
+          "trk_data[115]", "trk_data[114]", "trk_data[113]", "trk_data[112]"]
+reason = "bits 127:112 of the track word and of the trailer word are zero by the specification, section 3.4"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[1]", "s_axi_awaddr[0]", "s_axi_araddr[1]", "s_axi_araddr[0]"]
+reason = "registers are 32-bit words at aligned addresses, so the byte offset is ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_wdata[31]", "s_axi_wdata[30]", "s_axi_wdata[29]", "s_axi_wdata[28]",
+          "s_axi_wdata[27]", "s_axi_wdata[26]", "s_axi_wdata[25]", "s_axi_wdata[24]",
+          "s_axi_wdata[23]", "s_axi_wdata[22]", "s_axi_wdata[21]", "s_axi_wdata[20]",
+          "s_axi_wdata[19]", "s_axi_wdata[18]", "s_axi_wstrb[3]"]
+reason = "the widest register holds 18 bits, so write data above bit 17 are dropped and byte 3 selects nothing"
+
+# ------------------------------------------------------------------------------
 # Resets
 # ------------------------------------------------------------------------------
 
@@ -252,6 +277,14 @@ reason = "test_mode bypasses the synchronizers, so the pins drive the reset logi
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
+
+# In func the tiles' scan inputs are blocked by scan_en low inside the tiles,
+# which their timing views cannot show, so the constraints drop these paths.
+[[crossing]]
+scheme = "other"
+from   = ["scan_in*"]
+modes  = ["func"]
+reason = "scan data, unused in functional operation: scan_en is held low, so every scan flop takes its functional input"
 
 [[inserted]]
 hold   = { scan_en = 0 }
