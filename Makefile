@@ -11,7 +11,7 @@ STAGE := scripts/run_stage.sh
 .PHONY: all synth-tile floorplan-tile scan-tile pdn-tile place-tile cts-tile route-tile \
         eco-tile gds-tile views-tile \
         synth-top floorplan-top scan-top pdn-top place-top cts-top route-top eco-top gds-top \
-        early early-tile early-top ci ci-flow equivalence-tile vt-trial-tile \
+        early early-tile early-top ci ci-flow signoff vt-shares equivalence-tile vt-trial-tile \
         check-floorplan pictures
 
 all: place-tile place-top
@@ -69,6 +69,37 @@ ci:
 	@echo "ci: passed in $$(( $$(date +%s) - $$(cat $(CI)/start) )) s"
 	@echo "ci: $$(grep -c "^PASS" $(CI)/summary.txt) passed, 0 failed"
 
+# ------------------------------------------------------------------------------
+# Sign-off: both levels rebuilt to GDS, the sign-off command on each, then
+# the own checks. Every step runs; the target fails if any step failed.
+# ------------------------------------------------------------------------------
+
+SIGNOFF_RUN  := build/signoff_run
+SIGNOFF_STEP := KEEP_GOING=1 scripts/ci_step.sh $(SIGNOFF_RUN)
+
+signoff:
+	@rm -rf $(SIGNOFF_RUN)
+	@mkdir -p $(SIGNOFF_RUN)
+	@$(SIGNOFF_STEP) tile-layout     $(MAKE) --no-print-directory views-tile
+	@$(SIGNOFF_STEP) tile-signoff    $(CHECK) signoff/tfp_tile.toml --out build/signoff/tfp_tile
+	@$(SIGNOFF_STEP) top-layout      $(MAKE) --no-print-directory gds-top
+	@$(SIGNOFF_STEP) top-signoff     $(CHECK) signoff/tfp_top.toml --out build/signoff/tfp_top
+	@$(SIGNOFF_STEP) floorplan       $(MAKE) --no-print-directory check-floorplan
+	@$(SIGNOFF_STEP) scan-tile       $(MAKE) --no-print-directory scan-sim-tile
+	@$(SIGNOFF_STEP) scan-top        $(MAKE) --no-print-directory scan-sim-top
+	@$(SIGNOFF_STEP) xcheck          $(MAKE) --no-print-directory xcheck
+	@$(SIGNOFF_STEP) port-clocks     $(MAKE) --no-print-directory port-clocks-tile port-clocks-top
+	@$(SIGNOFF_STEP) flat-timing     $(MAKE) --no-print-directory flat-timing
+	@$(SIGNOFF_STEP) vt-shares       $(MAKE) --no-print-directory vt-shares
+	@echo "---- summary"
+	@cat $(SIGNOFF_RUN)/summary.txt
+	@! grep -q "^FAIL" $(SIGNOFF_RUN)/summary.txt
+
+# Vt shares of each level's routed logic cells
+vt-shares:
+	python3 scripts/vt_shares.py build/tfp_tile/results/7_eco.def | tee build/tfp_tile/reports/eco_vt.txt
+	python3 scripts/vt_shares.py build/tfp_top/results/7_eco.def | tee build/tfp_top/reports/eco_vt.txt
+
 check-floorplan:
 	@$(MAKE) --no-print-directory LEVEL=tfp_tile stage-check
 	@$(MAKE) --no-print-directory LEVEL=tfp_top stage-check
@@ -99,7 +130,7 @@ FLOORPLAN_VALUES := $(call values,FLOORPLAN_STYLE CORE_UTILIZATION CORE_ASPECT C
                       PIN_LAYERS_HORIZONTAL PIN_LAYERS_VERTICAL PIN_MIN_DISTANCE PIN_GROUPS TILE_MASTER TILE_ROWS \
                       SPINE_WIDTH CHANNEL_WIDTH WEST_MARGIN EAST_MARGIN SRAM_MASTER SRAM_Y \
                       SRAM_CHANNEL SRAM_PAIR_GAP SRAM_CENTER_GAP SOUTH_BAND NORTH_BAND BAND_GAP \
-                      MARGIN_FENCES FENCE_REACH)
+                      MARGIN_FENCES FENCE_REACH MOUTH_CLEAR)
 PDN_VALUES       := $(call values,PDN_STYLE PDN_M5_PITCH PDN_M6_PITCH PDN_M7_PITCH PDN_M8_PITCH \
                       PDN_M9_PITCH TILE_MASTER SRAM_MASTER)
 PLACE_VALUES     := $(call values,SDC_FILE MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER \
@@ -107,7 +138,7 @@ PLACE_VALUES     := $(call values,SDC_FILE MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX
                       SCAN_SYNC_STAGES)
 CTS_VALUES       := $(call values,SDC_FILE MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER \
                       CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_MAX_SLEW \
-                      CTS_REGISTER_TREE_PINS CTS_BLOCK_CLOCK_PINS PORT_BUFFER SETUP_MARGIN HOLD_MARGIN)
+                      CTS_REGISTER_TREE_PINS PORT_BUFFER SETUP_MARGIN HOLD_MARGIN)
 ROUTE_VALUES     := $(call values,SDC_FILE MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER \
                       ROUTE_ADJUSTMENT FILL_CELLS SETUP_MARGIN HOLD_MARGIN)
 ECO_VALUES       := $(call values,SDC_FILE MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER \
@@ -255,3 +286,4 @@ stage-picture:
 
 endif
 include flow/checks.mk
+include flow/timing.mk

@@ -94,7 +94,8 @@ if {$setup_before < $::env(ECO_SETUP_MARGIN) || $hold_before < $::env(ECO_HOLD_M
 
     global_route -end_incremental
     detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt \
-        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+        {*}$::env(ROUTE_OPTIONS)
 
     filler_placement $::env(FILL_CELLS)
     global_connect

@@ -257,6 +257,45 @@ if {[info exists ::env(MARGIN_FENCES)] && $::env(MARGIN_FENCES) ne ""} {
 }
 
 # ------------------------------------------------------------------------------
+# Channel mouths
+# ------------------------------------------------------------------------------
+
+# Each channel between tile rows enters the margin strips through a mouth
+# that the channel's supply straps narrow with their via stacks. Cells in the
+# strip right at the mouth left no tracks for the archive wires turning into
+# the fences, and the router could not close 8 violations there
+# (top_route_06), so the first MOUTH_CLEAR um of each strip beside a channel
+# is kept free of cells.
+if {[info exists ::env(MOUTH_CLEAR)] && $::env(MOUTH_CLEAR) > 0} {
+    set die   [$block getDieArea]
+    set halo  [ord::microns_to_dbu $::env(MACRO_HALO)]
+    set clear [ord::microns_to_dbu $::env(MOUTH_CLEAR)]
+    set rows  {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::env(TILE_MASTER)} continue
+        set box [$inst getBBox]
+        lappend rows [list [$box yMin] [$box yMax]]
+    }
+    set rows [lsort -unique -integer -index 0 $rows]
+
+    set west_edge [expr {[ord::microns_to_dbu $::env(WEST_MARGIN)] - $halo}]
+    set east_edge [expr {[$die xMax] - [ord::microns_to_dbu $::env(EAST_MARGIN)] + $halo}]
+    set mouths 0
+    foreach lower [lrange $rows 0 end-1] upper [lrange $rows 1 end] {
+        set bottom [lindex $lower 1]
+        set top    [lindex $upper 0]
+        # Soft, so that the fixed end caps of the strips' rows may stay
+        foreach blockage [list \
+                [odb::dbBlockage_create $block [expr {$west_edge - $clear}] $bottom $west_edge $top] \
+                [odb::dbBlockage_create $block $east_edge $bottom [expr {$east_edge + $clear}] $top]] {
+            $blockage setSoft
+        }
+        incr mouths
+    }
+    puts [format "floorplan: %d channel mouths kept clear for %.2f um on each side" $mouths $::env(MOUTH_CLEAR)]
+}
+
+# ------------------------------------------------------------------------------
 # Database
 # ------------------------------------------------------------------------------
 

@@ -33,6 +33,46 @@ write_db $::env(RESULTS)/4_1_global.odb
 
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# The buffers of fenced ports join their stage's fence, at their pins. Left
+# free, the archive bus's output buffers gathered at the channel mouths west
+# of the east fence, and each bit crossed into the fence twice, which the
+# router could not close (top_route_04).
+if {[info exists ::env(MARGIN_FENCES)] && $::env(MARGIN_FENCES) ne ""} {
+    set core  [$block getCoreArea]
+    set moved 0
+    foreach {pattern pins} $::env(MARGIN_FENCES) {
+        set region NULL
+        foreach inst [$block getInsts] {
+            if {[string match $pattern [$inst getName]] && [$inst getRegion] ne "NULL"} {
+                set region [$inst getRegion]
+                break
+            }
+        }
+        if {$region eq "NULL"} {
+            error "place: no fenced cell matches $pattern"
+        }
+        foreach bterm [$block getBTerms] {
+            if {![string match $pins [$bterm getName]]} continue
+            set loads [[$bterm getNet] getITerms]
+            if {[llength $loads] != 1} continue
+            set buffer [[lindex $loads 0] getInst]
+            if {![string match BUF* [[$buffer getMaster] getName]] || [$buffer getRegion] ne "NULL"} continue
+            set box [[lindex [$bterm getBPins] 0] getBBox]
+            set width [[$buffer getMaster] getWidth]
+            if {[$box xMin] <= [$core xMin]} {
+                set x [$core xMin]
+            } else {
+                set x [expr {[$core xMax] - $width}]
+            }
+            $region addInst $buffer
+            $buffer setLocation $x [expr {([$box yMin] + [$box yMax]) / 2}]
+            incr moved
+        }
+    }
+    puts "place: $moved port buffers moved into their fences"
+}
+
 repair_design
 
 if {$::env(PLACE_REPAIR_TIMING)} {

@@ -43,6 +43,11 @@ read_db $::env(INPUT_DB)
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 
+# Settings of the layout tool's own, kept with its invocation lines
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+    eval $::env(LAYOUT_SETTINGS)
+}
+
 set_dont_use {
     DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_*
     DHLx*_ASAP7_75t_* DLLx*_ASAP7_75t_*

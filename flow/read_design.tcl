@@ -45,6 +45,11 @@ if {[info exists ::env(SDC_FILE)] && $::env(SDC_FILE) ne ""} {
 }
 source $platform/setRC.tcl
 
+# Settings of the layout tool's own, kept with its invocation lines
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+    eval $::env(LAYOUT_SETTINGS)
+}
+
 # Cells the flow never adds: flops without a scan twin, latches, delay cells
 # and fractional sizes.
 set_dont_use {

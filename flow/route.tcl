@@ -53,8 +53,18 @@ if {[check_antennas -report_file $::env(REPORTS)/antenna_groute.rpt] > 0} {
 # Detailed route and fill
 # ------------------------------------------------------------------------------
 
-detailed_route -output_drc $::env(REPORTS)/route_drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+set route_args [list -output_drc $::env(REPORTS)/route_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    {*}$::env(ROUTE_OPTIONS)]
+detailed_route {*}$route_args
+
+# A route that stops with violations left goes on from its wires in a second
+# call. The top's first call left 30 at the mouth of the east archive fence.
+set left [route_violations $::env(REPORTS)/route_drc.rpt]
+if {$left > 0} {
+    puts "route: $left violations after the first call, routing on"
+    detailed_route {*}$route_args
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -139,3 +139,11 @@ proc write_port_skew {stage exclude} {
     close $channel
     puts [join $lines "\n"]
 }
+
+# Violations in a router's report; a missing report is an error
+proc route_violations {report} {
+    set channel [open $report]
+    set count [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    return $count
+}

@@ -61,6 +61,9 @@ MARGIN_FENCES = u_archive_west.* arc_in_* u_archive_east.* arc_out_* \
                 u_hit_reset.* hit_* u_track_reset.* trk_*
 FENCE_REACH   = 12
 
+# Cells stay this far from each channel mouth in the margin strips.
+MOUTH_CLEAR   = 3
+
 PIN_LAYERS_HORIZONTAL = M4 M6
 PIN_LAYERS_VERTICAL   = M5
 
@@ -118,16 +121,17 @@ SETUP_MARGIN        = 0
 # Clock tree
 # ------------------------------------------------------------------------------
 
-# The tree is built over the top's registers alone. Each tile's clock pin is
-# then tapped from it earlier than the registers by the insertion delay of
-# the tile's slow view, and each SRAM's beside its nearest register.
+# The tree builder balances each tile's clock pin by the insertion delay of
+# its timing view. Tapped from the built tree by hand instead, the tiles'
+# pins loaded inner tree nets with 10 fF each, and the port registers below
+# them were clocked up to 143 ps after the mean (top_route_03). Each SRAM's
+# clock pin is hung beside its nearest register after the tree is built.
 CTS_WIRE_LAYER         = M5
 CTS_ROOT_BUFFER        = BUFx12f_ASAP7_75t_R
 CTS_BUFFERS            = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 CTS_MAX_SKEW           = 20
 CTS_MAX_SLEW           = 60
 CTS_REGISTER_TREE_PINS = fakeram_256x128/clk
-CTS_BLOCK_CLOCK_PINS   = tfp_tile/clk
 PORT_BUFFER            = BUFx4_ASAP7_75t_R
 HOLD_MARGIN            = 10
 

@@ -8,7 +8,8 @@
 #
 # The command's output goes to FOLDER/logs/NAME.log, and one line with its
 # verdict and time to FOLDER/summary.txt. A failure prints the end of the log
-# and the summary so far, and exits 1.
+# and the summary so far, and exits 1. With KEEP_GOING=1 it exits 0 after a
+# failure, so that later steps still run; the summary then holds the verdict.
 
 folder=$1
 name=$2
@@ -33,5 +34,6 @@ if [ "$verdict" = FAIL ]; then
     echo "---- summary"
     cat "$folder/summary.txt"
     echo "ci: FAILED at $name"
+    [ "${KEEP_GOING:-0}" = 1 ] && exit 0
     exit 1
 fi
