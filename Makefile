@@ -97,8 +97,8 @@ signoff:
 
 # Vt shares of each level's routed logic cells
 vt-shares:
-	python3 scripts/vt_shares.py build/tfp_tile/results/7_eco.def | tee build/tfp_tile/reports/eco_vt.txt
-	python3 scripts/vt_shares.py build/tfp_top/results/7_eco.def | tee build/tfp_top/reports/eco_vt.txt
+	set -o pipefail; python3 scripts/vt_shares.py build/tfp_tile/results/7_eco.def | tee build/tfp_tile/reports/eco_vt.txt
+	set -o pipefail; python3 scripts/vt_shares.py build/tfp_top/results/7_eco.def | tee build/tfp_top/reports/eco_vt.txt
 
 check-floorplan:
 	@$(MAKE) --no-print-directory LEVEL=tfp_tile stage-check
@@ -142,7 +142,7 @@ CTS_VALUES       := $(call values,SDC_FILE MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX
 ROUTE_VALUES     := $(call values,SDC_FILE MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER \
                       ROUTE_ADJUSTMENT FILL_CELLS SETUP_MARGIN HOLD_MARGIN)
 ECO_VALUES       := $(call values,SDC_FILE MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER \
-                      FILL_CELLS ECO_SETUP_MARGIN ECO_HOLD_MARGIN)
+                      FILL_CELLS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_LIFT_CASE)
 REPAIR_SCRIPTS   := flow/read_corners.tcl flow/stage_procs.tcl
 
 .PHONY: stage-synth stage-floorplan stage-scan stage-pdn stage-place stage-cts stage-route \
@@ -193,7 +193,7 @@ stage-place: stage-pdn
 	    INPUT_DB=$(RESULTS)/4_place.odb STAGE=place REPORTS=$(REPORTS) CHECK_PLACEMENT=1 STRICT=0 \
 	    $(LAYOUT) flow/report.tcl
 	@cat $(REPORTS)/place_summary.txt
-	@python3 scripts/vt_shares.py $(RESULTS)/4_place.def | tee $(REPORTS)/place_vt.txt
+	@set -o pipefail; python3 scripts/vt_shares.py $(RESULTS)/4_place.def | tee $(REPORTS)/place_vt.txt
 	@if [ "$(STRICT)" = 1 ]; then \
 	    INPUT_DB=$(RESULTS)/4_place.odb STAGE=place REPORTS=$(REPORTS) CHECK_PLACEMENT=1 STRICT=1 \
 	    $(LAYOUT) flow/report.tcl > $(LOGS)/4_checks.log 2>&1 || \
@@ -239,7 +239,7 @@ stage-vt-trial: stage-place
 	    "$(RESULTS)/4_place.odb flow/vt_trial.tcl $(SDC_FILES) $(SETTINGS)" "$(call values,VT_TRIAL_FLOORS)" \
 	    INPUT_DB=$(RESULTS)/4_place.odb RESULTS=$(RESULTS) REPORTS=$(REPORTS) $(LAYOUT) flow/vt_trial.tcl
 	@cat $(REPORTS)/vt_trial.txt
-	@python3 scripts/vt_shares.py $(RESULTS)/5_vt_trial.def | tee $(REPORTS)/vt_trial_shares.txt
+	@set -o pipefail; python3 scripts/vt_shares.py $(RESULTS)/5_vt_trial.def | tee $(REPORTS)/vt_trial_shares.txt
 
 # ------------------------------------------------------------------------------
 # Abstract, timing and netlist views of the routed tile, one corner a session

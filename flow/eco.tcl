@@ -27,10 +27,29 @@ proc worst {side} {
     return $slack
 }
 
+# The timer gives a net that case analysis holds constant no transition, so
+# the slew and load of the scan enable tree go unseen in the functional
+# constraints. ECO_LIFT_CASE lists such ports with their value in those
+# constraints: the case is lifted while limits are counted and repaired, and
+# set again for timing.
+proc lift_case {} {
+    foreach {port value} $::env(ECO_LIFT_CASE) {
+        unset_case_analysis [get_ports $port]
+    }
+}
+
+proc restore_case {} {
+    foreach {port value} $::env(ECO_LIFT_CASE) {
+        set_case_analysis $value [get_ports $port]
+    }
+}
+
 proc limit_misses {} {
+    lift_case
     with_output_to_variable text {
         report_check_types -max_slew -max_capacitance -violators
     }
+    restore_case
     regexp -all {VIOLATED} $text
 }
 
@@ -60,7 +79,9 @@ if {$setup_before < $::env(ECO_SETUP_MARGIN) || $hold_before < $::env(ECO_HOLD_M
     # Each repair runs only for its own kind of miss, so that a clean side
     # of the design is not sized again.
     if {$limits_before > 0} {
+        lift_case
         repair_design
+        restore_case
     }
     if {$setup_before < $::env(ECO_SETUP_MARGIN)} {
         repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)

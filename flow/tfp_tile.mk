@@ -102,3 +102,7 @@ FILL_CELLS       = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L F
 
 ECO_SETUP_MARGIN = 0
 ECO_HOLD_MARGIN  = 5
+
+# Ports whose case analysis is lifted while limits are repaired: none, since
+# the tile's scan enable tree meets its limits in sign-off as it stands.
+ECO_LIFT_CASE =

@@ -154,6 +154,12 @@ FILL_CELLS       = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L F
 ECO_SETUP_MARGIN = 0
 ECO_HOLD_MARGIN  = 5
 
+# Ports whose case analysis is lifted while limits are repaired, with their
+# value in the functional constraints. Held at 0, scan_en showed no slew in
+# the flow, while sign-off found 60 scan enable pins of the frame scheduler's
+# anchor flops at 0.370 ns against 0.320 in both modes.
+ECO_LIFT_CASE = scan_en 0 test_mode 0
+
 # The kit has no drawn layout of the SRAM, so its cell stays empty.
 GDS_MACROS      = build/tfp_tile/final.gds
 GDS_ALLOW_EMPTY = fakeram_256x128

@@ -40,4 +40,12 @@ placed tile's DEF with ``res_valid`` moved to the west edge. It exited with
           west edge at 0.76, not east 0.0-1.0)
     1 failed
 
+The Vt share report (``scripts/vt_shares.py``, which each placement and
+``make vt-shares`` run) was given the first 20,000 bytes of the routed
+tile's DEF without its ``COMPONENTS`` line. It exited with 1, and the
+recipes keep that exit through their copy to the report file
+(``set -o pipefail``)::
+
+    vt_shares: no COMPONENTS in the DEF
+
 On the unbroken databases all of these checks pass.
