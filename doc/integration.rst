@@ -42,22 +42,26 @@ committed configuration is copied into a frame's snapshot (``axi_clk`` to
 ``clk``). A late ``axi_clk`` takes slack from the hold of the first group and
 from the setup of the second. An early ``axi_clk`` takes it from the setup of
 the first and from the hold of the second. The worst slacks of the routed top
-are given below, with 30 ps of setup and 8 ps of hold uncertainty, 5%
-derates, both clock trees and extracted wires.
+(top_eco_01, ``make clock-relation``) are given below, with 30 ps of setup
+and 8 ps of hold uncertainty, 5% derates, both clock trees and extracted
+wires, the tiles timed by their views.
 
 =========================== ======= ========== ========== =================
 Paths                       Check   SS         FF         Reduced by
 =========================== ======= ========== ========== =================
-``clk`` to ``axi_clk``      setup   +165.9 ps  +525.2 ps  early ``axi_clk``
-``clk`` to ``axi_clk``      hold    +478.4 ps  +264.9 ps  late ``axi_clk``
-``axi_clk`` to ``clk``      setup   +198.6 ps  +664.7 ps  late ``axi_clk``
-``axi_clk`` to ``clk``      hold    +157.1 ps  +59.0 ps   early ``axi_clk``
+``clk`` to ``axi_clk``      setup   +235.3 ps  +540.7 ps  early ``axi_clk``
+``clk`` to ``axi_clk``      hold    +452.7 ps  +253.1 ps  late ``axi_clk``
+``axi_clk`` to ``clk``      setup   +38.6 ps   +585.6 ps  late ``axi_clk``
+``axi_clk`` to ``clk``      hold    +241.4 ps  +85.0 ps   early ``axi_clk``
 =========================== ======= ========== ========== =================
 
-``axi_clk`` may therefore arrive at its pin at most 59 ps before ``clk``, a
-bound set by hold at FF, and at most 198 ps after it, a bound set by setup
-at SS. Inside the block the tree of ``axi_clk`` reaches its registers about
-410 ps (SS) before that of ``clk``, and the hold repair has allowed for it.
+``axi_clk`` may therefore arrive at its pin at most 85 ps before ``clk``, a
+bound set by hold at FF, and at most 38 ps after it, a bound set by setup
+at SS on the copy of the committed configuration into the frame snapshot
+(``u_config.committed`` to ``u_config.snap_1``). Inside the block the tree
+of ``axi_clk`` reaches its registers about 380 ps (SS) before that of
+``clk``, and the hold repair has allowed for it with buffers on those
+paths, which is why their setup at SS is the tighter bound.
 
 In shift mode both clocks run at 100 MHz from their pins. Chain 31 holds the
 configuration registers and shifts on ``axi_clk``, every other chain on

@@ -3,7 +3,8 @@
 # Flat timing and port register clocks
 # ==============================================================================
 
-.PHONY: flat-timing flat-timing-tile port-clocks-tile port-clocks-top stage-port-clocks
+.PHONY: flat-timing flat-timing-tile port-clocks-tile port-clocks-top stage-port-clocks \
+        clock-relation stage-clock-relation
 
 # ------------------------------------------------------------------------------
 # Flat timing: every tile copy with its own gates and wires, one session for
@@ -68,12 +69,27 @@ port-clocks-tile:
 port-clocks-top:
 	@$(MAKE) --no-print-directory LEVEL=tfp_top stage-port-clocks
 
+# Worst slacks between the top's two clocks, which bound their skew at the
+# pins (doc/integration.rst, clocks)
+clock-relation:
+	@$(MAKE) --no-print-directory LEVEL=tfp_top stage-clock-relation
+
 ifdef LEVEL
 PORT_CLOCK_NAMES ?= $(PORT_CLOCK_NAMES_$(LEVEL))
 PORT_CLOCKS_DB   ?= $(RESULTS)/7_eco.odb
 PORT_CLOCKS_SPEF ?= $(RESULTS)/7_eco.spef
 PORT_CLOCKS_SDC  ?= $(SDC_FILE)
 PORT_CLOCKS_DIR  ?= $(BUILD)/port_clocks
+
+stage-clock-relation:
+	@mkdir -p $(BUILD)/clock_relation
+	@for corner in SS FF; do \
+	    INPUT_DB=$(RESULTS)/7_eco.odb CLOCK_RELATION_SPEF=$(RESULTS)/7_eco.spef SDC_FILE=$(SDC_FILE) \
+	        CLOCK_RELATION_DIR=$(BUILD)/clock_relation CORNER=$$corner \
+	        $(LAYOUT) flow/clock_relation.tcl > $(BUILD)/clock_relation/$$corner.log 2>&1 || \
+	        { tail -5 $(BUILD)/clock_relation/$$corner.log; exit 1; }; \
+	    cat $(BUILD)/clock_relation/summary_$$corner.txt; \
+	done
 
 stage-port-clocks:
 	@mkdir -p $(PORT_CLOCKS_DIR) && rm -f $(PORT_CLOCKS_DIR)/summary.txt

@@ -48,4 +48,12 @@ recipes keep that exit through their copy to the report file
 
     vt_shares: no COMPONENTS in the DEF
 
+The report of the slacks between the two clocks (``flow/clock_relation.tcl``,
+``make clock-relation``) was run on the routed tile with the tile's
+functional constraints, which have no ``axi_clk``. It stopped with an
+error, and make with it::
+
+    Error: clock_relation.tcl, 30 clock_relation: constraints/tfp_tile.func.sdc has no clock axi_clk
+    make: *** [flow/timing.mk:86: stage-clock-relation] Error 1
+
 On the unbroken databases all of these checks pass.
