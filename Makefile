@@ -90,6 +90,7 @@ signoff:
 	@$(SIGNOFF_STEP) xcheck          $(MAKE) --no-print-directory xcheck
 	@$(SIGNOFF_STEP) port-clocks     $(MAKE) --no-print-directory port-clocks-tile port-clocks-top
 	@$(SIGNOFF_STEP) flat-timing     $(MAKE) --no-print-directory flat-timing
+	@$(SIGNOFF_STEP) clock-relation  $(MAKE) --no-print-directory clock-relation
 	@$(SIGNOFF_STEP) vt-shares       $(MAKE) --no-print-directory vt-shares
 	@echo "---- summary"
 	@cat $(SIGNOFF_RUN)/summary.txt
