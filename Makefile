@@ -11,7 +11,7 @@ STAGE := scripts/run_stage.sh
 .PHONY: all synth-tile floorplan-tile scan-tile pdn-tile place-tile cts-tile route-tile \
         eco-tile gds-tile views-tile \
         synth-top floorplan-top scan-top pdn-top place-top cts-top route-top eco-top gds-top \
-        early early-tile early-top ci ci-flow signoff vt-shares equivalence-tile vt-trial-tile \
+        early early-tile early-top ci ci-flow signoff vt-shares equivalence-tile vt-trial-tile grid-trial-top \
         check-floorplan pictures
 
 all: place-tile place-top
@@ -27,7 +27,7 @@ views-tile early-tile vt-trial-tile:
 
 # The top reads the views of the routed tile.
 synth-top floorplan-top scan-top pdn-top place-top cts-top route-top eco-top gds-top \
-early-top: views-tile
+early-top grid-trial-top: views-tile
 	@$(MAKE) --no-print-directory LEVEL=tfp_top stage-$(subst -top,,$@)
 
 early: early-tile early-top
@@ -148,7 +148,7 @@ REPAIR_SCRIPTS   := flow/read_corners.tcl flow/stage_procs.tcl
 
 .PHONY: stage-synth stage-floorplan stage-scan stage-pdn stage-place stage-cts stage-route \
         stage-eco stage-gds stage-views \
-        stage-early stage-equivalence stage-vt-trial stage-check stage-picture
+        stage-early stage-equivalence stage-vt-trial stage-grid-trial stage-check stage-picture
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -241,6 +241,19 @@ stage-vt-trial: stage-place
 	    INPUT_DB=$(RESULTS)/4_place.odb RESULTS=$(RESULTS) REPORTS=$(REPORTS) $(LAYOUT) flow/vt_trial.tcl
 	@cat $(REPORTS)/vt_trial.txt
 	@set -o pipefail; python3 scripts/vt_shares.py $(RESULTS)/5_vt_trial.def | tee $(REPORTS)/vt_trial_shares.txt
+
+# ------------------------------------------------------------------------------
+# Trial supply mesh on the routed top, kept apart from the flow
+# ------------------------------------------------------------------------------
+
+GRID_TRIAL_PITCH ?= 12.5
+
+stage-grid-trial: stage-eco
+	@$(STAGE) $(BUILD)/grid_trial.stamp $(RESULTS)/7_grid_trial.def $(LOGS)/7_grid_trial.log \
+	    "$(RESULTS)/7_eco.odb flow/grid_trial.tcl $(SETTINGS)" "$(call values,GRID_TRIAL_PITCH) $(PDN_VALUES)" \
+	    INPUT_DB=$(RESULTS)/7_eco.odb SDC_FILE= RESULTS=$(RESULTS) GRID_TRIAL_PITCH=$(GRID_TRIAL_PITCH) \
+	    $(LAYOUT) flow/grid_trial.tcl
+	@grep -h "^grid_trial:" $(LOGS)/7_grid_trial.log
 
 # ------------------------------------------------------------------------------
 # Abstract, timing and netlist views of the routed tile, one corner a session
