@@ -16,3 +16,7 @@ top_cts_01,tfp_top,clock tree,9.5,0.0,8.8,,,10991.1,66579
 top_route_01,tfp_top,routing,29.6,0.0,7.1,0,0,11479.8,72130
 top_route_02,tfp_top,global route (failed),-13.2,-13.2,9.9,7509,,12304.2,77744
 top_signoff_01,tfp_top,sign-off (FAIL; partial),-528.6,-404300.0,-48.3,0,0,11479.8,72130
+top_route_03,tfp_top,routing,36.4,0.0,5.0,0,0,11748.0,74766
+tile_signoff_03,tfp_tile,sign-off (PASS),73.7,0.0,7.8,0,0,4731.0,31871
+top_eco_01,tfp_top,ECO (scan enable tree),36.2,0.0,5.1,0,0,11748.3,74770
+top_signoff_02,tfp_top,sign-off (FAIL: ir; clocks),41.3,0.0,5.5,0,0,11748.3,74750

@@ -77,3 +77,17 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace the plain ones after the floorplan and the chains are stitched in placement"
+
+# ------------------------------------------------------------------------------
+# Outline, fixed at RTL freeze (project plan, RTL freeze and outlines)
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_width_um"
+min    = 123.659
+max    = 123.661
+
+[[goal]]
+figure = "die_height_um"
+min    = 63.179
+max    = 63.181

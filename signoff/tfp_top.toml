@@ -291,3 +291,17 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace the plain ones after the floorplan and the top's own chains are stitched in placement"
+
+# ------------------------------------------------------------------------------
+# Outline, fixed at RTL freeze (project plan, RTL freeze and outlines)
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_width_um"
+min    = 299.483
+max    = 299.485
+
+[[goal]]
+figure = "die_height_um"
+min    = 575.639
+max    = 575.641
