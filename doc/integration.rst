@@ -188,7 +188,7 @@ Both levels are routed. The state of each view is given below.
 ============================ ============================================ =========================================
 View                         Tile                                         Top
 ============================ ============================================ =========================================
-GDS                          from the ECO database, not signed off        from the ECO database, with the tile's
+GDS                          from the ECO database, signed off            from the ECO database, with the tile's
                                                                           GDS and an empty SRAM cell
 LEF                          abstract of the routed tile                  open
 Liberty (SS, TT, FF)         timing views of the routed tile              open
@@ -199,4 +199,6 @@ SDC                          ``func`` and ``shift`` constraints, and the  ``func
 ============================ ============================================ =========================================
 
 The top is routed with the tile's views, and the SRAM has only a typical
-view, so its figures are estimates. No level is signed off.
+view, so its figures on the SRAMs' paths are estimates. The tile is signed
+off (tile_signoff_03). The top is not: its static drop exceeds 2.5% on both
+rails in the west margin strip (top_signoff_02, top_ir_01).

@@ -943,7 +943,12 @@ into the margin strips, over the extent of their pins and 12 um beyond, so
 the bus crosses the die between the two stages, which have the whole cycle
 for it. The reset synchronizers of the hit and track ports are fenced in
 the same way beside their pins, so that the reset masks of the handshakes
-stay short.
+stay short. The buffers of the fenced ports join their fence at their pins.
+
+Each channel enters the margin strips through a mouth that the channel's
+supply straps narrow with their via stacks. The first 3 um of each strip
+beside a channel are kept free of cells by soft placement blockages, so
+that the archive wires can turn into the fences there.
 
 8.3 SRAM placement
 ------------------
@@ -1014,7 +1019,14 @@ tile and 2.5% in the top. A tile fed over its M6 pins drops about 0.2%,
 while the top's M9 mesh carries the current of the whole block and drops
 1.3% with pad-sized feeds at the tiles' power density. The routed tile
 drops 0.30% (2.1 mV) at its workload power of 13.6 mW in the sign-off's
-static analysis. The top's grid has not been analysed for drop yet.
+static analysis. The routed top, with the tiles at the power of their own
+run, drops 3.30% on VDD and 2.58% on VSS (top_signoff_02), over its 2.5%
+share. Both worst points lie in the west margin strip beside the archive
+input fence, whose repair buffers draw up to 0.9 mW in a 25 um square 21 to
+32 um from the first VDD bump column, and the south band between the SRAM
+pairs follows at 19 mV. The mesh at half the pitch (12.5 um) takes VDD to
+2.72% and VSS to 2.43% (top_ir_01), so the straps from M5 to M7 in those
+regions also need to be closer. That is the top's open item.
 
 8.6 Clock tree and routing
 --------------------------
@@ -1042,23 +1054,22 @@ The tile routes signals on M2 to M6 and its clock on M4 to M6. Global routing
 holds back 25% of every layer, and the routed tile uses 22% of the tracks,
 with 117,500 um of wire and no router violation.
 
-The top's tree is built over its own registers from the same RVT buffers,
-with its trunk from the clock pin up the spine. The tiles and the SRAMs
-are kept off the tree builder, which would put them on one macro tree.
-Each tile's clock pin is joined afterwards to the tree net of ``clk``
-whose arrival is closest to the registers' mean less the insertion delay
-of the tile's slow view (208 ps at a 40 ps slew), within 80 um of the pin.
-Each SRAM's clock pin is joined to the leaf net of the nearest register on
-its own clock net. The routed top's arrivals are given below, at SS.
+The top's tree is built over its own registers and the tiles' clock pins
+from the same RVT buffers, with its trunk from the clock pin up the spine.
+The tree builder takes each tile's pin as a sink and balances it by the
+insertion delay of the tile's slow view (208 ps at a 40 ps slew). The SRAMs
+are kept off the builder, which would put them on one macro tree with the
+tiles, and each SRAM's clock pin is joined afterwards to the leaf net of the
+nearest register on its own clock net. The routed top's arrivals are given
+below, at SS.
 
 ================================ =================
 Pins                             Arrival
 ================================ =================
-``clk`` port registers, mean     672 ps
-``axi_clk`` port registers       251 to 271 ps
-Tiles, target                    464 ps
-Tiles                            436 to 596 ps
-SRAMs                            531 to 673 ps
+``clk`` port registers           617 to 692 ps
+``axi_clk`` port registers       263 to 273 ps
+Tiles                            466 to 496 ps
+SRAMs                            559 to 805 ps
 ================================ =================
 
 The top routes signals on M2 to M7 and its clock on M4 to M7. The tiles
@@ -1066,7 +1077,7 @@ block M2 to M6 and M7 runs vertically, so horizontal wires cross the array
 only in the channels and bands. Global routing holds back 10% of every
 layer, and the archive stages' cells are placed with 64 free sites on each
 side, so that each stage spreads along its fence and its wires over the
-channels beside it. The routed top uses 14% of the tracks, with no router
+channels beside it. The routed top has 1,166,000 um of wire and no router
 violation.
 
 9 Timing budgets and Vt plan
@@ -1158,8 +1169,29 @@ ports, so the paths from ``iss_first`` to the first stage's clock gate and
 from ``iss_kind`` into the input registers hold +74 to +100 ps. Every other
 path keeps the 100 ps reserve.
 
-The top was repaired to 0 ps only and meets setup, but 78 endpoints hold
-less than the 100 ps reserve. The latest paths run from ``trk_ready`` into
-the track output queue and through the link lanes' merge. The top's
-figures rest on the tile's views from its placed database and on the SRAM's
-single typical view, so they are estimates.
+The top is repaired to 0 ps of setup and 5 ps of hold only. Timed flat
+with every tile's gates and wires, the routed top holds +38.6 ps of setup
+at SS and +4.3 ps of hold at FF (top_checks_02), so it keeps less than the
+100 ps reserve.
+Its mix is 80% RVT, 11% LVT and 9% SLVT. Its figures rest on the SRAM's
+single typical view, so they are estimates on the SRAMs' paths.
+
+10 RTL freeze and outlines
+==========================
+
+The RTL was frozen at commit 6be1774, after the first full pass through
+layout and sign-off at both levels. Its last change gave the link lanes'
+assertions a known reset and left the logic as it was. A later change to
+the RTL needs a reason from a report, a review or a failing test.
+
+The outlines are fixed from the freeze on, as given below. Both dies are
+rectangles, and the sign-off configurations hold each level's width and
+height as goals.
+
+========== ================= ============== ================
+Level      Die (um)          Area (um2)     Core (um)
+========== ================= ============== ================
+tfp_tile   123.660 x 63.180  7,812.84       122.580 x 62.100
+tfp_top    299.484 x 575.640 172,394.97     297.324 x 573.480
+========== ================= ============== ================
+
