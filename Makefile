@@ -182,7 +182,7 @@ stage-scan: stage-floorplan
 
 stage-pdn: stage-scan
 	@$(STAGE) $(BUILD)/pdn.stamp $(RESULTS)/3_pdn.odb $(LOGS)/3_pdn.log \
-	    "$(RESULTS)/2_scan.odb flow/pdn.tcl $(SETTINGS)" "$(PDN_VALUES)" \
+	    "$(RESULTS)/2_scan.odb flow/pdn.tcl flow/top_grid.tcl $(SETTINGS)" "$(PDN_VALUES)" \
 	    INPUT_DB=$(RESULTS)/2_scan.odb SDC_FILE= RESULTS=$(RESULTS) $(LAYOUT) flow/pdn.tcl
 
 stage-place: stage-pdn
@@ -250,7 +250,7 @@ GRID_TRIAL_PITCH ?= 12.5
 
 stage-grid-trial: stage-eco
 	@$(STAGE) $(BUILD)/grid_trial.stamp $(RESULTS)/7_grid_trial.def $(LOGS)/7_grid_trial.log \
-	    "$(RESULTS)/7_eco.odb flow/grid_trial.tcl $(SETTINGS)" "$(call values,GRID_TRIAL_PITCH) $(PDN_VALUES)" \
+	    "$(RESULTS)/7_eco.odb flow/grid_trial.tcl flow/top_grid.tcl $(SETTINGS)" "$(call values,GRID_TRIAL_PITCH) $(PDN_VALUES)" \
 	    INPUT_DB=$(RESULTS)/7_eco.odb SDC_FILE= RESULTS=$(RESULTS) GRID_TRIAL_PITCH=$(GRID_TRIAL_PITCH) \
 	    $(LAYOUT) flow/grid_trial.tcl
 	@grep -h "^grid_trial:" $(LOGS)/7_grid_trial.log
