@@ -30,7 +30,8 @@ The table gives each target of the specification against its latest measured
 value, with the run that gave it (records in runs/). Every figure comes from
 the layouts that the flow of commit 80b58a1 built in an empty build folder
 from the frozen RTL: the tile's is byte for byte the one of its earlier
-sign-off, and the top's is the one of top_eco_01. Timing is at SS
+sign-off, and the top's is the one of top_eco_01. The flow at commit
+f4e485c rebuilt both, byte for byte, in another empty build folder. Timing is at SS
 (0.63 V, 100 C) and FF with scan flops, clock gates, 5% OCV derates, 30 ps
 setup and 8 ps hold uncertainty, built clock trees and extracted wires.
 
