@@ -18,7 +18,12 @@ foreach path [list $::env(INPUT_DB) $::env(SDC_FILE) $::env(CLOCK_RELATION_SPEF)
 set constraints $::env(SDC_FILE)
 set ::env(SDC_FILE) ""
 source flow/read_design.tcl
+source flow/annotation.tcl
 read_spef $::env(CLOCK_RELATION_SPEF)
+
+# Only drivers whose nets have no load may go without parasitics.
+check_annotation clock_relation
+
 set ::clock_tree_built 1
 read_sdc $constraints
 set_propagated_clock [all_clocks]

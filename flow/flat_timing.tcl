@@ -20,8 +20,8 @@ proc input_file {path} {
     return $path
 }
 
-# Escapes a name for the pattern of a get_* query.
-proc literal {name} { string map {\[ \\\[ \] \\\] * \\* ? \\?} $name }
+# literal and check_annotation
+source flow/annotation.tcl
 
 proc ps {seconds} { format %.1f [sta::time_sta_ui $seconds] }
 
@@ -119,38 +119,7 @@ foreach copy $copies {
 }
 
 # Only drivers whose nets have no load may go without parasitics.
-with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.\n(.*)$} \
-        $annotation -> unannotated_count unannotated_list partial_count partial_list]} {
-    error "flat_timing: unreadable parasitic annotation report:\n$annotation"
-}
-set unannotated_pins [regexp -all -inline {\S+} $unannotated_list]
-if {[llength $unannotated_pins] != $unannotated_count} {
-    error "flat_timing: unreadable list of unannotated drivers"
-}
-set loaded {}
-foreach name $unannotated_pins {
-    set pin [get_pins -quiet [literal [string map {\\ {}} $name]]]
-    if {[llength $pin] != 1} {
-        error "flat_timing: unannotated driver $name not found"
-    }
-    set net [get_nets -quiet -of_objects $pin]
-    if {[llength $net] && $net ne "NULL" &&
-        [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
-        lappend loaded $name
-    }
-}
-set problems {}
-if {[llength $loaded]} {
-    lappend problems "[llength $loaded] nets with loads have no parasitics ([join [lrange $loaded 0 2] {, }])"
-}
-if {$partial_count} {
-    lappend problems "$partial_count drivers are partly annotated\
-                   ([join [lrange [string trim $partial_list] 0 2] {, }])"
-}
-if {[llength $problems]} {
-    error "flat_timing: [join $problems {, }]"
-}
+set unannotated_count [check_annotation flat_timing]
 
 # ------------------------------------------------------------------------------
 # Constraints of the mode, clocks propagated

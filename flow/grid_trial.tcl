@@ -4,10 +4,10 @@
 # ==============================================================================
 #
 # The top's grid is taken up and built again as the power grid stage builds
-# it (flow/top_grid.tcl), with
-# the M8 and M9 straps at GRID_TRIAL_PITCH. Signals end on M7 and the M7
-# straps stay where they are, so the routed wires are untouched. The result
-# is kept apart from the flow (7_grid_trial.odb and .def) for a drop analysis.
+# it (flow/top_grid.tcl), with the M8 and M9 straps at GRID_TRIAL_PITCH.
+# Signals end on M7 and the M7 straps stay where they are, so the routed
+# wires are untouched. The result is kept apart from the flow
+# (7_grid_trial.odb and .def) for a drop analysis.
 
 source flow/read_design.tcl
 source flow/top_grid.tcl

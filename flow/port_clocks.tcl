@@ -9,8 +9,8 @@ set strict   $::env(PORT_CLOCKS_STRICT)
 set started  [clock seconds]
 file mkdir $output
 
-# Escapes a name for the pattern of a get_* query.
-proc literal {name} { string map {\[ \\\[ \] \\\] * \\* ? \\?} $name }
+# literal and check_annotation
+source flow/annotation.tcl
 
 set spef     $::env(PORT_CLOCKS_SPEF)
 foreach path [concat [list $::env(INPUT_DB) $::env(SDC_FILE)] $spef] {
@@ -36,38 +36,7 @@ if {$spef eq ""} {
     read_spef $spef
 
     # Only drivers whose nets have no load may go without parasitics.
-    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-    if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.\n(.*)$} \
-            $annotation -> unannotated_count unannotated_list partial_count partial_list]} {
-        error "port_clocks: unreadable parasitic annotation report:\n$annotation"
-    }
-    set unannotated_pins [regexp -all -inline {\S+} $unannotated_list]
-    if {[llength $unannotated_pins] != $unannotated_count} {
-        error "port_clocks: unreadable list of unannotated drivers"
-    }
-    set loaded {}
-    foreach name $unannotated_pins {
-        set pin [get_pins -quiet [literal [string map {\\ {}} $name]]]
-        if {[llength $pin] != 1} {
-            error "port_clocks: unannotated driver $name not found"
-        }
-        set net [get_nets -quiet -of_objects $pin]
-        if {[llength $net] && $net ne "NULL" &&
-            [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
-            lappend loaded $name
-        }
-    }
-    set problems {}
-    if {[llength $loaded]} {
-        lappend problems "[llength $loaded] nets with loads have no parasitics ([join [lrange $loaded 0 2] {, }])"
-    }
-    if {$partial_count} {
-        lappend problems "$partial_count drivers are partly annotated\
-                       ([join [lrange [string trim $partial_list] 0 2] {, }])"
-    }
-    if {[llength $problems]} {
-        error "port_clocks: [join $problems {, }]"
-    }
+    check_annotation port_clocks
 }
 
 set ::clock_tree_built 1

@@ -56,4 +56,13 @@ error, and make with it::
     Error: clock_relation.tcl, 30 clock_relation: constraints/tfp_tile.func.sdc has no clock axi_clk
     make: *** [flow/timing.mk:86: stage-clock-relation] Error 1
 
+Given the top's SPEF cut off before its 2,000th net, the same script
+stopped at the parasitic annotation check that it shares with flat timing
+and the port register clocks (``flow/annotation.tcl``)::
+
+    Error: clock_relation.tcl, 25 clock_relation: unannotated driver arc_in_data[0] not found
+
+The check names an unannotated input port as not found, since it looks the
+driver up among pins only; it stops the run all the same.
+
 On the unbroken databases all of these checks pass.
