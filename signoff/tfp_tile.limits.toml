@@ -37,3 +37,8 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "bench_tile_latency_cycles"
 max    = 36
+
+# Outline fixed at RTL freeze: 123.660 x 63.180 um die, sized for 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 7813.0

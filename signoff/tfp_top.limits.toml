@@ -87,3 +87,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_fit_rate_gfps"
 min    = 11.4
+
+# Outline fixed at RTL freeze: 299.484 x 575.640 um rectangular die
+[[goal]]
+figure = "die_area_um2"
+max    = 172395.5
