@@ -255,7 +255,8 @@ for a layer-1 outer hit and 1 for a layer-4 outer hit. The fit uses the hits
 --------------------------
 
 ``r = rsqrt(s)`` approximates ``2**28 / sqrt(s)`` as an 18-bit unsigned
-value. The seed table ``T`` has 256 entries of 18 bits::
+value. The seed table ``T`` has 256 entries of 17 bits, since every entry
+lies below ``2**17`` (the largest is 130,817)::
 
     for i in 0..255:
         j = i mod 128

@@ -53,7 +53,7 @@ module tfp_rsqrt (
     // ------------------------------------------------------------------------
 
     logic [7:0]  seed_index;
-    logic [17:0] seed;
+    logic [16:0] seed;
     logic [17:0] seed_mantissa;
     logic [4:0]  seed_exponent;
 
@@ -87,11 +87,11 @@ module tfp_rsqrt (
     logic [17:0] square_1_mantissa;
     logic [4:0]  square_1_exponent;
 
-    assign estimate_squared_1 = seed[16:0] * seed[16:0];
+    assign estimate_squared_1 = seed * seed;
 
     always_ff @(posedge stage_clock[2]) begin
         square_1          <= estimate_squared_1[33:17];
-        square_1_estimate <= seed[16:0];
+        square_1_estimate <= seed;
         square_1_mantissa <= seed_mantissa;
         square_1_exponent <= seed_exponent;
     end

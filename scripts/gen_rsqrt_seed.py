@@ -9,7 +9,7 @@ import math
 import pathlib
 
 ENTRIES = 256
-SEED_W = 18
+SEED_W = 17
 
 
 def seed(i):
