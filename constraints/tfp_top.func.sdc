@@ -28,9 +28,9 @@ source constraints/tfp_top.interface.sdc
 # ------------------------------------------------------------------------------
 
 # The chains carry data only while scan_en is high, and the shift mode times
-# them at its own period. The tiles' timing views cannot see that scan_en
-# blocks their scan inputs, and scan_out is not read in functional operation,
-# so setup is dropped here. Hold stays checked.
+# them at its own period. The scan input checks of the flops and of the tiles'
+# timing views hold whatever scan_en is, and scan_out is not read in
+# functional operation, so setup is dropped here. Hold stays checked.
 set_false_path -setup -from [get_ports scan_in*]
 set_false_path -setup -to   [get_ports scan_out*]
 
@@ -38,8 +38,12 @@ set_false_path -setup -to   [get_ports scan_out*]
 # Resets
 # ------------------------------------------------------------------------------
 
-# The resets are asserted asynchronously at their pins and reach only the first
-# stage of their synchronizers here. Bound the wire to one clk period and drop
-# hold, which has no meaning for an asynchronous edge.
-set_max_delay -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}] 1000
-set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
+set reset_pins   [get_ports {rst_n axi_rst_n}]
+set first_stages [get_pins {u_*_reset.u_sync.stage1*/D}]
+
+# The resets are asserted asynchronously at their pins and are used here only
+# by the first stage of their synchronizers, since test_mode low cuts the
+# bypass. Bound that wire to one clk period and drop hold, which has no
+# meaning for an asynchronous edge.
+set_max_delay -ignore_clock_latency -from $reset_pins -to $first_stages 1000
+set_false_path -hold -from $reset_pins -to $first_stages

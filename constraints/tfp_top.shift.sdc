@@ -27,7 +27,8 @@ source constraints/tfp_top.interface.sdc
 # ------------------------------------------------------------------------------
 
 # With the synchronizers bypassed the reset pins drive the reset logic of both
-# domains directly and asynchronously. Bound those paths to half the shift
-# period and drop hold, which has no meaning for an asynchronous edge.
+# domains directly and asynchronously, as well as the first synchronizer
+# stages. Bound those paths to half the shift period and drop hold, which has
+# no meaning for an asynchronous edge.
 set_max_delay -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}] 5000
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
