@@ -11,8 +11,8 @@ STAGE := scripts/run_stage.sh
 .PHONY: all synth-tile floorplan-tile scan-tile pdn-tile place-tile cts-tile route-tile \
         eco-tile gds-tile views-tile \
         synth-top floorplan-top scan-top pdn-top place-top cts-top route-top eco-top gds-top \
-        early early-tile early-top ci ci-flow signoff vt-shares equivalence-tile vt-trial-tile grid-trial-top \
-        check-floorplan pictures
+        early early-tile early-top ci ci-flow signoff vt-shares equivalence-tile vt-trial-tile \
+        vt-eco-tile vt-eco-gds-tile vt-eco-views-tile check-floorplan pictures
 
 all: place-tile place-top
 
@@ -22,12 +22,12 @@ all: place-tile place-top
 # ------------------------------------------------------------------------------
 
 synth-tile floorplan-tile scan-tile pdn-tile place-tile cts-tile route-tile eco-tile gds-tile \
-views-tile early-tile vt-trial-tile:
+views-tile early-tile vt-trial-tile vt-eco-tile vt-eco-gds-tile vt-eco-views-tile:
 	@$(MAKE) --no-print-directory LEVEL=tfp_tile stage-$(subst -tile,,$@)
 
 # The top reads the views of the routed tile.
 synth-top floorplan-top scan-top pdn-top place-top cts-top route-top eco-top gds-top \
-early-top grid-trial-top: views-tile
+early-top: views-tile
 	@$(MAKE) --no-print-directory LEVEL=tfp_top stage-$(subst -top,,$@)
 
 early: early-tile early-top
@@ -74,27 +74,51 @@ ci:
 # the own checks. Every step runs; the target fails if any step failed.
 # ------------------------------------------------------------------------------
 
-SIGNOFF_RUN  := build/signoff_run
-SIGNOFF_STEP := KEEP_GOING=1 scripts/ci_step.sh $(SIGNOFF_RUN)
+# The tile's sign-off runs beside the top's layout, and the own checks beside
+# the top's sign-off, each on cores of its own. Figures are recorded.
+SIGNOFF_RUN      := build/signoff_run
+SIGNOFF_STEP     := KEEP_GOING=1 scripts/ci_step.sh $(SIGNOFF_RUN)
+LAYOUT_CORES     := THREADS=8 CPUS=0-7
+TILE_SIGNOFF     := taskset -c 8-14 $(SIGNOFF) run -j 6 --record
+TOP_SIGNOFF      := taskset -c 0-13 $(SIGNOFF) run -j 8 --record
+OWN_CHECK_CORES  := THREADS=1 CPUS=14
+
+.PHONY: signoff-steps signoff-tile-layout signoff-tile signoff-top-layout signoff-top signoff-own-checks
 
 signoff:
 	@rm -rf $(SIGNOFF_RUN)
 	@mkdir -p $(SIGNOFF_RUN)
-	@$(SIGNOFF_STEP) tile-layout     $(MAKE) --no-print-directory views-tile
-	@$(SIGNOFF_STEP) tile-signoff    $(CHECK) signoff/tfp_tile.toml --out build/signoff/tfp_tile
-	@$(SIGNOFF_STEP) top-layout      $(MAKE) --no-print-directory gds-top
-	@$(SIGNOFF_STEP) top-signoff     $(CHECK) signoff/tfp_top.toml --out build/signoff/tfp_top
-	@$(SIGNOFF_STEP) floorplan       $(MAKE) --no-print-directory check-floorplan
-	@$(SIGNOFF_STEP) scan-tile       $(MAKE) --no-print-directory scan-sim-tile
-	@$(SIGNOFF_STEP) scan-top        $(MAKE) --no-print-directory scan-sim-top
-	@$(SIGNOFF_STEP) xcheck          $(MAKE) --no-print-directory xcheck
-	@$(SIGNOFF_STEP) port-clocks     $(MAKE) --no-print-directory port-clocks-tile port-clocks-top
-	@$(SIGNOFF_STEP) flat-timing     $(MAKE) --no-print-directory flat-timing
-	@$(SIGNOFF_STEP) clock-relation  $(MAKE) --no-print-directory clock-relation
-	@$(SIGNOFF_STEP) vt-shares       $(MAKE) --no-print-directory vt-shares
+	@date +%s > $(SIGNOFF_RUN)/start
+	@$(MAKE) --no-print-directory -j 3 signoff-steps
 	@echo "---- summary"
 	@cat $(SIGNOFF_RUN)/summary.txt
+	@echo "signoff: wall time $$(( $$(date +%s) - $$(cat $(SIGNOFF_RUN)/start) )) s"
 	@! grep -q "^FAIL" $(SIGNOFF_RUN)/summary.txt
+
+signoff-steps: signoff-tile signoff-top signoff-own-checks
+
+signoff-tile-layout:
+	@$(SIGNOFF_STEP) tile-layout     $(MAKE) --no-print-directory views-tile $(LAYOUT_CORES)
+
+signoff-tile: signoff-tile-layout
+	@$(SIGNOFF_STEP) tile-signoff    $(TILE_SIGNOFF) signoff/tfp_tile.toml --out build/signoff/tfp_tile
+
+signoff-top-layout: signoff-tile-layout
+	@$(SIGNOFF_STEP) top-layout      $(MAKE) --no-print-directory gds-top $(LAYOUT_CORES)
+
+# The top's sign-off reads the tile's report.
+signoff-top: signoff-top-layout signoff-tile
+	@$(SIGNOFF_STEP) top-signoff     $(TOP_SIGNOFF) signoff/tfp_top.toml --out build/signoff/tfp_top
+
+signoff-own-checks: signoff-top-layout signoff-tile
+	@$(SIGNOFF_STEP) floorplan       $(MAKE) --no-print-directory check-floorplan $(OWN_CHECK_CORES)
+	@$(SIGNOFF_STEP) scan-tile       $(MAKE) --no-print-directory scan-sim-tile $(OWN_CHECK_CORES)
+	@$(SIGNOFF_STEP) scan-top        $(MAKE) --no-print-directory scan-sim-top $(OWN_CHECK_CORES)
+	@$(SIGNOFF_STEP) xcheck          $(MAKE) --no-print-directory xcheck $(OWN_CHECK_CORES)
+	@$(SIGNOFF_STEP) port-clocks     $(MAKE) --no-print-directory port-clocks-tile port-clocks-top $(OWN_CHECK_CORES)
+	@$(SIGNOFF_STEP) flat-timing     $(MAKE) --no-print-directory flat-timing $(OWN_CHECK_CORES)
+	@$(SIGNOFF_STEP) clock-relation  $(MAKE) --no-print-directory clock-relation $(OWN_CHECK_CORES)
+	@$(SIGNOFF_STEP) vt-shares       $(MAKE) --no-print-directory vt-shares
 
 # Vt shares of each level's routed logic cells
 vt-shares:
@@ -132,14 +156,15 @@ FLOORPLAN_VALUES := $(call values,FLOORPLAN_STYLE CORE_UTILIZATION CORE_ASPECT C
                       SPINE_WIDTH CHANNEL_WIDTH WEST_MARGIN EAST_MARGIN SRAM_MASTER SRAM_Y \
                       SRAM_CHANNEL SRAM_PAIR_GAP SRAM_CENTER_GAP SOUTH_BAND NORTH_BAND BAND_GAP \
                       MARGIN_FENCES FENCE_REACH MOUTH_CLEAR)
-PDN_VALUES       := $(call values,PDN_STYLE PDN_M5_PITCH PDN_M6_PITCH PDN_M7_PITCH PDN_M8_PITCH \
-                      PDN_M9_PITCH TILE_MASTER SRAM_MASTER)
+PDN_VALUES       := $(call values,PDN_STYLE PDN_M5_PITCH PDN_M6_PITCH PDN_M7_PITCH PDN_M7_STRIPS \
+                      PDN_M8_PITCH PDN_M8_OFFSET PDN_M9_PITCH PDN_M9_OFFSET TILE_MASTER SRAM_MASTER)
 PLACE_VALUES     := $(call values,SDC_FILE MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER \
                       PLACE_DENSITY PLACE_PADDED PLACE_PADDING CELL_PAD PLACE_REPAIR_TIMING SETUP_MARGIN SCAN_CHAINS SCAN_BAND \
                       SCAN_SYNC_STAGES)
 CTS_VALUES       := $(call values,SDC_FILE MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER \
                       CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_MAX_SLEW \
-                      CTS_REGISTER_TREE_PINS PORT_BUFFER SETUP_MARGIN HOLD_MARGIN)
+                      CTS_REGISTER_TREE_PINS CTS_MACRO_BUFFER CTS_BALANCE_CLOCKS CTS_DELAY_BUFFER \
+                      PORT_BUFFER SETUP_MARGIN HOLD_MARGIN)
 ROUTE_VALUES     := $(call values,SDC_FILE MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER \
                       ROUTE_ADJUSTMENT FILL_CELLS SETUP_MARGIN HOLD_MARGIN)
 ECO_VALUES       := $(call values,SDC_FILE MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER \
@@ -148,7 +173,8 @@ REPAIR_SCRIPTS   := flow/read_corners.tcl flow/stage_procs.tcl
 
 .PHONY: stage-synth stage-floorplan stage-scan stage-pdn stage-place stage-cts stage-route \
         stage-eco stage-gds stage-views \
-        stage-early stage-equivalence stage-vt-trial stage-grid-trial stage-check stage-picture
+        stage-early stage-equivalence stage-vt-trial stage-check stage-picture \
+        stage-vt-eco stage-vt-eco-gds stage-vt-eco-views
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -210,6 +236,11 @@ stage-cts: stage-place
 	    "$(RESULTS)/4_place.odb flow/cts.tcl $(REPAIR_SCRIPTS) $(SDC_FILES) $(SETTINGS)" "$(CTS_VALUES)" \
 	    INPUT_DB=$(RESULTS)/4_place.odb RESULTS=$(RESULTS) REPORTS=$(REPORTS) $(LAYOUT) flow/cts.tcl
 	@cat $(REPORTS)/cts_summary.txt
+	@$(STAGE) $(BUILD)/cts_slew.stamp $(REPORTS)/cts_clock_slew_TT.txt $(LOGS)/5_clock_slew.log \
+	    "$(RESULTS)/5_cts.odb flow/clock_slew.tcl $(SDC_FILES) $(SETTINGS)" "$(CTS_VALUES)" \
+	    INPUT_DB=$(RESULTS)/5_cts.odb STAGE=cts CORNER=TT REPORTS=$(REPORTS) CLOCK_SLEW_SPEF= \
+	    $(LAYOUT) flow/clock_slew.tcl
+	@cat $(REPORTS)/cts_clock_slew_TT.txt | head -5
 
 stage-route: stage-cts
 	@$(STAGE) $(BUILD)/route.stamp $(RESULTS)/6_route.odb $(LOGS)/6_route.log \
@@ -222,6 +253,11 @@ stage-eco: stage-route
 	    "$(RESULTS)/6_route.odb flow/eco.tcl $(REPAIR_SCRIPTS) $(SDC_FILES) $(SETTINGS)" "$(ECO_VALUES)" \
 	    INPUT_DB=$(RESULTS)/6_route.odb RESULTS=$(RESULTS) REPORTS=$(REPORTS) $(LAYOUT) flow/eco.tcl
 	@grep -h "^eco:" $(LOGS)/7_eco.log
+	@$(STAGE) $(BUILD)/eco_slew.stamp $(REPORTS)/eco_clock_slew_TT.txt $(LOGS)/7_clock_slew.log \
+	    "$(RESULTS)/7_eco.odb $(RESULTS)/7_eco.spef flow/clock_slew.tcl $(SDC_FILES) $(SETTINGS)" "$(CTS_VALUES)" \
+	    INPUT_DB=$(RESULTS)/7_eco.odb STAGE=eco CORNER=TT REPORTS=$(REPORTS) CLOCK_SLEW_SPEF=$(RESULTS)/7_eco.spef \
+	    $(LAYOUT) flow/clock_slew.tcl
+	@cat $(REPORTS)/eco_clock_slew_TT.txt | head -5
 
 stage-gds: stage-eco
 	@$(STAGE) $(BUILD)/gds.stamp $(BUILD)/final.gds $(LOGS)/8_gds.log \
@@ -243,19 +279,6 @@ stage-vt-trial: stage-place
 	@set -o pipefail; python3 scripts/vt_shares.py $(RESULTS)/5_vt_trial.def | tee $(REPORTS)/vt_trial_shares.txt
 
 # ------------------------------------------------------------------------------
-# Trial supply mesh on the routed top, kept apart from the flow
-# ------------------------------------------------------------------------------
-
-GRID_TRIAL_PITCH ?= 12.5
-
-stage-grid-trial: stage-eco
-	@$(STAGE) $(BUILD)/grid_trial.stamp $(RESULTS)/7_grid_trial.def $(LOGS)/7_grid_trial.log \
-	    "$(RESULTS)/7_eco.odb flow/grid_trial.tcl flow/top_grid.tcl $(SETTINGS)" "$(call values,GRID_TRIAL_PITCH) $(PDN_VALUES)" \
-	    INPUT_DB=$(RESULTS)/7_eco.odb SDC_FILE= RESULTS=$(RESULTS) GRID_TRIAL_PITCH=$(GRID_TRIAL_PITCH) \
-	    $(LAYOUT) flow/grid_trial.tcl
-	@grep -h "^grid_trial:" $(LOGS)/7_grid_trial.log
-
-# ------------------------------------------------------------------------------
 # Abstract, timing and netlist views of the routed tile, one corner a session
 # ------------------------------------------------------------------------------
 
@@ -265,6 +288,42 @@ stage-views: stage-gds
 	        $(LOGS)/9_views_$$corner.log \
 	        "$(RESULTS)/7_eco.odb flow/write_views.tcl flow/stage_procs.tcl $(SDC_FILES) $(SETTINGS)" "" \
 	        INPUT_DB=$(RESULTS)/7_eco.odb CORNER=$$corner VIEWS=$(BUILD)/views \
+	        $(LAYOUT) flow/write_views.tcl || exit 1; \
+	done
+
+# ------------------------------------------------------------------------------
+# Vt recovery ECO on the closed database, in a build folder of its own
+# ------------------------------------------------------------------------------
+
+ECO_BUILD     := $(BUILD)_eco
+ECO_RESULTS   := $(ECO_BUILD)/results
+ECO_REPORTS   := $(ECO_BUILD)/reports
+ECO_LOGS      := $(ECO_BUILD)/logs
+VT_ECO_VALUES := $(call values,DESIGN_NAME MACRO_LEFS MACRO_LIBS_SS MACRO_LIBS_FF VT_SETUP_MARGIN VT_HOLD_MARGIN)
+
+stage-vt-eco: stage-eco
+	@$(STAGE) $(ECO_BUILD)/vt_eco.stamp $(ECO_RESULTS)/8_vt_eco.odb $(ECO_LOGS)/8_vt_eco.log \
+	    "$(RESULTS)/7_eco.odb $(RESULTS)/7_eco.def flow/vt_recover.tcl flow/stage_procs.tcl $(SDC_FILES) \
+	    $(MACRO_FILES) $(SETTINGS)" "$(VT_ECO_VALUES)" \
+	    INPUT_DB=$(RESULTS)/7_eco.odb START_DEF=$(RESULTS)/7_eco.def RESULTS=$(ECO_RESULTS) \
+	    REPORTS=$(ECO_REPORTS) $(LAYOUT) flow/vt_recover.tcl
+	@cat $(ECO_REPORTS)/vt_eco.txt
+	@set -o pipefail; python3 scripts/vt_shares.py --check $(ECO_RESULTS)/8_vt_eco.def | tee $(ECO_REPORTS)/vt_shares.txt
+
+stage-vt-eco-gds: stage-vt-eco
+	@$(STAGE) $(ECO_BUILD)/gds.stamp $(ECO_BUILD)/final.gds $(ECO_LOGS)/9_gds.log \
+	    "$(ECO_RESULTS)/8_vt_eco.def flow/stream_gds.py $(MACRO_LEFS) $(GDS_MACROS) $(SETTINGS)" "" \
+	    $(STREAM) -rd def_file=$(ECO_RESULTS)/8_vt_eco.def -rd gds_file=$(ECO_BUILD)/final.gds \
+	    -rd top_name=$(DESIGN_NAME) -rd macro_lefs=\"$(MACRO_LEFS)\" -rd macro_gds=\"$(GDS_MACROS)\" \
+	    -rd allow_empty=\"$(GDS_ALLOW_EMPTY)\" -r flow/stream_gds.py
+	@grep -h "^stream_gds:" $(ECO_LOGS)/9_gds.log
+
+stage-vt-eco-views: stage-vt-eco-gds
+	@for corner in SS TT FF; do \
+	    $(STAGE) $(ECO_BUILD)/views_$$corner.stamp $(ECO_BUILD)/views/$(DESIGN_NAME)_$$corner.lib \
+	        $(ECO_LOGS)/10_views_$$corner.log \
+	        "$(ECO_RESULTS)/8_vt_eco.odb flow/write_views.tcl flow/stage_procs.tcl $(SDC_FILES) $(SETTINGS)" "" \
+	        INPUT_DB=$(ECO_RESULTS)/8_vt_eco.odb CORNER=$$corner VIEWS=$(ECO_BUILD)/views \
 	        $(LAYOUT) flow/write_views.tcl || exit 1; \
 	done
 

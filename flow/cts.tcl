@@ -67,23 +67,62 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
     {*}$::env(CTS_OPTIONS)
 report_cts -out_file $::env(REPORTS)/cts.rpt
 
+# ------------------------------------------------------------------------------
+# Macro clock drivers
+# ------------------------------------------------------------------------------
+
+# Each detached clock pin gets a buffer of its own beside the pin, driven from
+# the net above the leaf buffer of the nearest register on its clock net, so
+# that the pin sits one buffer below the same branch as that register.
+# Joined to the register's leaf net instead, one BUFx4 drove two SRAMs and
+# twelve flops at 161 ps of slew at TT (top_signoff_02).
+set units [$block getDbUnitsPerMicron]
 foreach entry $detached {
     lassign $entry iterm net registers
+    set macro_buffer [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)]
+    set macro [$iterm getInst]
     lassign [$iterm getAvgXY] found x y
-    set nearest $net
+    set nearest ""
     set best 1e30
     foreach name $registers {
         set register [$block findInst $name]
+        if {[string match ICG* [[$register getMaster] getName]]} continue
         lassign [$register getLocation] rx ry
         set distance [expr {abs($rx - $x) + abs($ry - $y)}]
         if {$distance < $best} {
             set best $distance
-            set nearest [[$register findITerm CLK] getNet]
+            set nearest $register
         }
     }
-    $iterm connect $nearest
-    puts [format "cts: %s/%s on %s, %.1f um from its register" [[$iterm getInst] getName] \
-              [[$iterm getMTerm] getName] [$nearest getName] [expr {$best / double([$block getDbUnitsPerMicron])}]]
+    set leaf [[$nearest findITerm CLK] getNet]
+    set branch $leaf
+    foreach load [$leaf getITerms] {
+        if {[$load isOutputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]]} {
+            set branch [[[$load getInst] findITerm A] getNet]
+        }
+    }
+
+    set name [string map {\\ "" [ "" ] "" . _} [$macro getName]]
+    set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$name]
+    set driven [odb::dbNet_create $block clknet_macro_$name]
+    $driven setSigType CLOCK
+    [$buffer findITerm A] connect $branch
+    [$buffer findITerm Y] connect $driven
+    $iterm connect $driven
+
+    # beside the pin, on the channel side of the macro's keep-out
+    set box [$macro getBBox]
+    set offset [expr {round(($::env(MACRO_HALO) + 0.5) * $units)}]
+    if {$x <= [$box xMin] + ([$box xMax] - [$box xMin]) / 2} {
+        set bx [expr {[$box xMin] - $offset - [[$buffer getMaster] getWidth]}]
+    } else {
+        set bx [expr {[$box xMax] + $offset}]
+    }
+    $buffer setLocation $bx $y
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s/%s driven by %s from %s, %.1f um from %s" [$macro getName] \
+              [[$iterm getMTerm] getName] [$buffer getName] [$branch getName] \
+              [expr {$best / double($units)}] [$nearest getName]]
 }
 
 # ------------------------------------------------------------------------------
@@ -93,6 +132,70 @@ foreach entry $detached {
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Clock balance at the crossings
+# ------------------------------------------------------------------------------
+
+# The second clock's tree is short, so its registers were clocked about
+# 450 ps before those of clk at SS, and every crossing from it took a chain
+# of hold buffers (top_signoff_02). A chain of buffers at its root delays the
+# whole tree until its crossing registers meet the mean arrival of the
+# registers that they exchange data with.
+proc crossing_arrivals {reference delayed} {
+    set block [ord::get_db_block]
+    set own   {}
+    set other {}
+    foreach pin [get_pins -hierarchical * -filter "is_register_clock==1"] {
+        set clocks [get_property $pin clocks]
+        if {![llength $clocks] || [get_property [lindex $clocks 0] name] ne $delayed} continue
+        set cell [get_cells -of_objects $pin]
+        set crossed 0
+        set far [concat [get_fanout -from [get_pins -of_objects $cell -filter "direction==output"] -endpoints_only] \
+                        [get_fanin -to [get_pins -of_objects $cell -filter "direction==input"] -startpoints_only]]
+        foreach end $far {
+            if {[get_property $end is_port]} continue
+            set inst [$block findInst [get_full_name [get_cells -of_objects $end]]]
+            if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+            set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "is_register_clock==1"]
+            if {![llength $clock_pin]} continue
+            set far_clocks [get_property $clock_pin clocks]
+            if {![llength $far_clocks] || [get_property [lindex $far_clocks 0] name] ne $reference} continue
+            dict set other [get_full_name $clock_pin] [get_property $clock_pin arrival_max_rise]
+            set crossed 1
+        }
+        if {$crossed} { dict set own [get_full_name $pin] [get_property $pin arrival_max_rise] }
+    }
+    set mean_own   [expr {[tcl::mathop::+ {*}[dict values $own]] / double([dict size $own])}]
+    set mean_other [expr {[tcl::mathop::+ {*}[dict values $other]] / double([dict size $other])}]
+    return [list $mean_own $mean_other [dict size $own] [dict size $other]]
+}
+
+if {[info exists ::env(CTS_BALANCE_CLOCKS)] && $::env(CTS_BALANCE_CLOCKS) ne ""} {
+    lassign $::env(CTS_BALANCE_CLOCKS) reference delayed
+    lassign [crossing_arrivals $reference $delayed] own other own_count other_count
+    puts [format "cts: %d %s registers cross to %d %s registers, at %.1f and %.1f ps" \
+              $own_count $delayed $other_count $reference $own $other]
+    set stages 0
+    set step 0
+    while {$other - $own > $step / 2.0 && $stages < 64} {
+        set port_net [[[$block findBTerm $delayed] getNet] getName]
+        insert_buffer -net $port_net -buffer_cell $::env(CTS_DELAY_BUFFER) \
+            -buffer_name clkdelay_${stages}_$delayed -net_name clkdelay_net_${stages}_$delayed
+        # the tool adds a number to the names, so the buffer is found by the port
+        set delay_buffer [[lindex [[[$block findBTerm $delayed] getNet] getITerms] 0] getInst]
+        foreach iterm [$delay_buffer getITerms] {
+            if {[$iterm getSigType] eq "SIGNAL"} { [$iterm getNet] setSigType CLOCK }
+        }
+        incr stages
+        estimate_parasitics -placement
+        set before $own
+        lassign [crossing_arrivals $reference $delayed] own other
+        set step [expr {$own - $before}]
+    }
+    puts [format "cts: %d delay buffers at the root of %s, crossings at %.1f and %.1f ps" \
+              $stages $delayed $own $other]
+}
 
 # ------------------------------------------------------------------------------
 # Repair

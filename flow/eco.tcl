@@ -53,6 +53,49 @@ proc limit_misses {} {
     regexp -all {VIOLATED} $text
 }
 
+# Hold buffers put in before routing can outlast the clock arrivals that
+# asked for them. On the routed top, seven of them held an archive input
+# path 64 ps over its hold check at FF and 1 ps short of setup at SS. Each
+# hold buffer on the worst path of an end short of setup is taken out while
+# every end after it keeps the hold margin plus the buffer's own delay at
+# the slow corner, where it is largest.
+set ::unpadded_neighbours {}
+proc remove_spare_hold_buffers {setup_margin hold_margin} {
+    set block [ord::get_db_block]
+    set removed {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -slack_max $setup_margin] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} continue
+            set cell [get_cells -of_objects $pin]
+            set name [get_full_name $cell]
+            if {![string match hold* $name] || $name in $removed} continue
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} continue
+            set input [get_pins -of_objects $cell -filter "direction==input"]
+            set delay [expr {[get_property $pin arrival_max_rise] - [get_property $input arrival_max_rise]}]
+            if {[get_property $pin slack_min] - $delay < $hold_margin} continue
+
+            # the wires on both sides are routed again as one net
+            set nets {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} { lappend nets $net }
+            }
+            set neighbours {}
+            foreach net $nets {
+                foreach iterm [$net getITerms] {
+                    if {[$iterm getInst] ne $inst} { lappend neighbours [[$iterm getInst] getName] }
+                }
+            }
+            remove_buffers [list $cell]
+            lappend removed $name
+            lappend ::unpadded_neighbours {*}$neighbours
+        }
+    }
+    return $removed
+}
+
 set setup_before  [worst max]
 set hold_before   [worst min]
 set limits_before [limit_misses]
@@ -85,6 +128,10 @@ if {$setup_before < $::env(ECO_SETUP_MARGIN) || $hold_before < $::env(ECO_HOLD_M
     }
     if {$setup_before < $::env(ECO_SETUP_MARGIN)} {
         repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+        if {[worst max] < $::env(ECO_SETUP_MARGIN)} {
+            set unpadded [remove_spare_hold_buffers $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)]
+            puts "eco: [llength $unpadded] hold buffers taken out of paths still short of setup"
+        }
     }
 
     if {[worst min] < $::env(ECO_HOLD_MARGIN)} {
@@ -96,6 +143,16 @@ if {$setup_before < $::env(ECO_SETUP_MARGIN) || $hold_before < $::env(ECO_HOLD_M
 
     set touched {}
     set changed 0
+    foreach name $::unpadded_neighbours {
+        set neighbour [$block findInst $name]
+        if {$neighbour eq "NULL"} continue
+        foreach iterm [$neighbour getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
     foreach inst [$block getInsts] {
         set name [$inst getName]
         set now [list [[$inst getMaster] getName] [$inst getLocation]]

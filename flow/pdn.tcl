@@ -40,7 +40,7 @@ if {$::env(PDN_STYLE) eq "tile"} {
 
 if {$::env(PDN_STYLE) eq "top"} {
     source flow/top_grid.tcl
-    define_top_grid $::env(PDN_M8_PITCH) $::env(PDN_M9_PITCH)
+    define_top_grid
 }
 
 pdngen

@@ -85,12 +85,15 @@ PIN_GROUPS = \
 # Power grid
 # ------------------------------------------------------------------------------
 
-PDN_STYLE    = top
-PDN_M5_PITCH = 10.8
-PDN_M6_PITCH = 10.8
-PDN_M7_PITCH = 10.8
-PDN_M8_PITCH = 25.0
-PDN_M9_PITCH = 25.0
+PDN_STYLE     = top
+PDN_M5_PITCH  = 5.4
+PDN_M6_PITCH  = 10.8
+PDN_M7_PITCH  = 10.8
+PDN_M7_STRIPS = 7.4 288.2
+PDN_M8_PITCH  = 12.5
+PDN_M8_OFFSET = 4.0
+PDN_M9_PITCH  = 12.5
+PDN_M9_OFFSET = 2.791
 
 # ------------------------------------------------------------------------------
 # Placement
@@ -125,13 +128,20 @@ SETUP_MARGIN        = 0
 # its timing view. Tapped from the built tree by hand instead, the tiles'
 # pins loaded inner tree nets with 10 fF each, and the port registers below
 # them were clocked up to 143 ps after the mean (top_route_03). Each SRAM's
-# clock pin is hung beside its nearest register after the tree is built.
+# clock pin gets its own buffer after the tree is built, on the branch of its
+# nearest register.
 CTS_WIRE_LAYER         = M5
 CTS_ROOT_BUFFER        = BUFx12f_ASAP7_75t_R
 CTS_BUFFERS            = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 CTS_MAX_SKEW           = 20
 CTS_MAX_SLEW           = 60
 CTS_REGISTER_TREE_PINS = fakeram_256x128/clk
+CTS_MACRO_BUFFER       = BUFx6f_ASAP7_75t_R
+
+# axi_clk's tree is delayed at its root to the arrival of the clk registers
+# that its registers exchange data with.
+CTS_BALANCE_CLOCKS     = clk axi_clk
+CTS_DELAY_BUFFER       = BUFx2_ASAP7_75t_R
 PORT_BUFFER            = BUFx4_ASAP7_75t_R
 HOLD_MARGIN            = 10
 
@@ -151,7 +161,7 @@ FILL_CELLS       = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L F
 # ECO and GDS
 # ------------------------------------------------------------------------------
 
-ECO_SETUP_MARGIN = 0
+ECO_SETUP_MARGIN = 5
 ECO_HOLD_MARGIN  = 5
 
 # Ports whose case analysis is lifted while limits are repaired, with their

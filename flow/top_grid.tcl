@@ -3,10 +3,7 @@
 # The top's supply grid: rails, M5 to M7 straps, M8 and M9 mesh, macro grids
 # ==============================================================================
 #
-# Used by the power grid stage (flow/pdn.tcl) and by the trial mesh on the
-# routed top (flow/grid_trial.tcl), with the mesh pitches as arguments.
-
-proc define_top_grid {m8_pitch m9_pitch} {
+proc define_top_grid {} {
 
     define_pdn_grid -name core -voltage_domains CORE -pins M9
 
@@ -15,8 +12,19 @@ proc define_top_grid {m8_pitch m9_pitch} {
     add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch $::env(PDN_M5_PITCH) -offset 0.300
     add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(PDN_M6_PITCH) -offset 0.513
     add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch $::env(PDN_M7_PITCH) -offset 2.000
-    add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch $m8_pitch -offset 4.000
-    add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch $m9_pitch -offset 4.000
+
+    # The margin strips hold the archive stages, which draw about twice the
+    # power per area of the rest of the top, so they get an M7 pair between
+    # each two of the regular ones.
+    foreach offset $::env(PDN_M7_STRIPS) {
+        add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch $::env(PDN_M7_PITCH) \
+            -offset $offset -number_of_straps 1
+    }
+
+    add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch $::env(PDN_M8_PITCH) \
+        -offset $::env(PDN_M8_OFFSET)
+    add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch $::env(PDN_M9_PITCH) \
+        -offset $::env(PDN_M9_OFFSET)
 
     # Cut pitches keep the via arrays on M6/M7 and M8/M9 at the deck's spacing.
     add_pdn_connect -grid core -layers {M1 M2}
