@@ -362,7 +362,7 @@ def report_scan(report, level, settings, components, nets_block):
                 return pin
             if pin == "QN":
                 return owner
-            if not components[owner][0].startswith(("BUF", "INV")):
+            if not components[owner][0].startswith(("BUF", "INV", "CKINV")):
                 return None
             net = pin_net.get((owner, "A"))
         return None
