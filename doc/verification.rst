@@ -195,6 +195,8 @@ Reset masks         While the logic behind a port is in reset, that is in the cy
 Registers           ``ID``, ``FRAMES`` after every play list, staging and committed values
                     after each reset
 Unknown values      No ready or valid of a port is unknown outside reset
+Merge order         In each frame of the case ``merge_order``, while all three anchors have
+                    tracks left, no anchor waits more than 24 tracks for one of its own
 =================== ==========================================================================
 
 Every port check starts once the reset of the port's domain has been seen
@@ -210,6 +212,17 @@ staging and committed registers must read zero, and every frame not yet
 started is committed again. Frames started before an ``axi_rst_n`` keep their
 snapshot and are checked as usual.
 
+The merge order check follows from the specification, section 5.6. A frame
+of ``merge_order`` holds three equal anchors of 768 tracks each, so every
+group takes one, and with cut and window at their maxima each group offers a
+word in every second cycle, more than its third of the track port. The frame
+merge serves the groups in round robin, so a group whose path is full waits
+for at most two words of the others. The bench finds a track's anchor from
+the bin of its layer-2 hit and measures each anchor's longest wait from the
+point at which all three have sent a track to the last track of the first
+anchor to finish. The RTL gives at most 6. A merge that favours one group
+lets another wait until that group's anchor is done.
+
 ``FIGURE fit_rate_gfps`` is the sustained rate of the specification,
 section 6: the fitted triplets in the trailers of frames 2 to N divided by
 the time in nanoseconds between the edges that took the trailers of frame 1
@@ -222,7 +235,10 @@ trailer is missing or fewer than three frames are played.
 3.3 Runs
 --------
 
-The top runs are listed below. Together they take about 21 s in Verilator.
+The top runs are listed below. In Verilator they took 44 s together in run
+``h_bench_top``, at a machine load average of about 11. The run before case
+``merge_order`` was added (``h_r9_top``) took 31 s, with ``open_cut`` at 1.9 s
+against 3.8 s.
 
 ======================= =================================================================== =======
 Run                     Covers                                                              Seconds
@@ -255,7 +271,7 @@ test=reset_axi          ``axi_rst_n`` alone three times in mid-traffic for 8 to 
 test=reset_min          Minimum lengths (4 ns and 8 ns), ``rst_n``, ``axi_rst_n`` and both      1
                         together, asserted 1 to 9 ``clk`` cycles after a COMMIT request
                         starts
-test=open_cut           Case ``open_cut``: cut and window at their maxima, at most four         1
+test=open_cut           Case ``open_cut``: cut and window at their maxima, at most four         4
                         outer hits of a kind in any window, weights of a kind adding up
                         to at most 511. Every fitted triplet passes and pairs with every
                         result of the other kind, so each result's ``kappa`` and ``chi2``
@@ -264,7 +280,9 @@ test=open_cut           Case ``open_cut``: cut and window at their maxima, at mo
                         fifth of them 64 to 46,000 counts, which gives chords below the
                         reciprocal's saturation, turns beyond 30 degrees and saturated
                         ``phi16``, ``theta16`` and ``kappa``. 90% valid and ready,
-                        commits at random cycles of the previous frame.
+                        commits at random cycles of the previous frame. Then case
+                        ``merge_order`` (two frames of 2,304 tracks) with the merge
+                        order check.
 test=pair_drops         Case ``pair_drops``: full bins, cut at its maximum, window 0.           3
                         Three anchors of 22,528 drops, one for each group, whose sum
                         saturates ``pair_drops`` and falls below the limit if any group
@@ -309,6 +327,7 @@ Marker slot fields at the tile's result ports       tile runs
 Fit results of every tile at the track port         open_cut
 ``pair_drops`` beyond 4,096, saturated in a group   pair_drops
 and in the frame's sum
+Round robin among the groups at the frame merge     open_cut (case ``merge_order``)
 =================================================== ==========================================
 
 The phase order of a round in the top is fixed by the specification, section
@@ -358,34 +377,57 @@ Mutant                                                    Caught by
 group 0 pair-drop count, bit 12 held low                  pair_drops
 ========================================================= ===============
 
-The survivors are listed below with the reason that no test of this bench
-kills them.
+The three survivors of that draw were then answered, with the sign-off
+checks bench and mutants on three threads (runs ``h_mut_tile`` and
+``h_mut_top``, same draw). The tile caught 29 of 30 and 20 of 20. The top
+caught 29 of 30 (9 by a hang) and 20 of 20 (8 by a hang), after three
+mutants had been set aside by the sign-off's rule for a RAM's idle pins and
+redrawn. One survivor remains at each level. The outcome for each is listed
+below.
 
-===== ========================================== ===================================================
-Level Survivor                                   Reason
-===== ========================================== ===================================================
-tile  ``tfp_chi2_cut`` bit 7 of ``rounded``      Equivalent. The saturation compare reads only bits
-      forced high in ``rounded > 65535``         22 to 16, so no input changes an output. The
-                                                 prover stopped at eight cycles, short of the
-                                                 21-stage pipeline.
-top   ``u_sram[1]`` chip enable held high        The macro then reads in every cycle without an
-                                                 access. Its write enable rises only with an
-                                                 access, so no word changes. Read data are taken
-                                                 only in the cycle after a read that the hit
-                                                 writer or the enumerator issued (specification,
-                                                 section 5.2), and an extra read replaces them only
-                                                 after that cycle. No port can show it. Sign-off
-                                                 sets such a change aside by rule, but its analysis
-                                                 does not finish on the top.
-top   track merge among the groups, round-robin  The merge then prefers group 0, then 1, then 2.
-      pointer never advanced                     This changes only the order and timing of a
-                                                 frame's tracks at the port, and the order is free
-                                                 (specification, section 5.4). A group cannot wait
-                                                 past its frame's trailer, because the other groups
-                                                 stop at their frame-end markers, which are not
-                                                 offered as tracks. No track is lost and no group
-                                                 is held for good.
-===== ========================================== ===================================================
+========================================== ====================================================
+Survivor                                   Outcome
+========================================== ====================================================
+tile: ``tfp_chi2_cut`` bit 7 of            Equivalent, proved. The saturation compare reads only
+``rounded`` forced high in                 bits 22 to 16. ``make mutant-proof-chi2`` proves the
+``rounded > 65535``                        placed tile netlist equal to the RTL and to the
+                                           mutated RTL copy (18 s and 19 s on three threads,
+                                           34 s and 36 s on one), with ``scan_en`` held
+                                           low. It stays a survivor of the sign-off check,
+                                           whose own proof stops at eight cycles.
+                                           Both proofs are of the kind that
+                                           ``make equivalence-tile`` runs, in which every
+                                           start state of the netlist acts as some start
+                                           state of the RTL.
+top: ``u_sram[1]`` chip enable held high   Invisible at the ports, not proved. The macro then
+                                           reads in every cycle without an access. The write
+                                           enable rises only with an access, so no word
+                                           changes, and read data are taken only in the cycle
+                                           after a read that the hit writer or the enumerator
+                                           issued (specification, section 5.2). An extra read
+                                           replaces them only after that cycle. The proof is
+                                           described below.
+top: frame merge, ``any_track &            Caught by ``test=open_cut,seed=11`` (case
+out_ready`` held low, round-robin          ``merge_order``, section 3.2). The merge then
+pointer never advanced                     prefers group 0, then 1, then 2.
+========================================== ====================================================
 
-The top's survivors were not tried for equivalence, because the prover
-cannot model the memories of the design. Both are invisible at the ports.
+The new check and the proof were each seen to fail once on a bad input. The
+merge order check was run on an RTL copy in which the frame merge alone
+carried the mutant. It failed in both frames, with waits of 119 and 116
+tracks against at most 6 on the RTL, in Verilator and in the simulator
+alike. The proof script was run
+with bit 16 of ``rounded`` cleared in the same compare instead, which
+changes ``chi2`` for sums from 65,536 to 131,071, and the mutated copy was
+found not equal (exit 1).
+
+The top's chip-enable mutant needs the memories in the proof, because at
+their pins the two designs differ. The top was synthesized with the macro
+model read as logic (eight arrays of 32,768 bits) and the tiles as black
+boxes, and this netlist was to be proved equal to the RTL and to the mutated
+copy. That netlist holds 728,630 cells, 262,904 of them registers. The
+proof against the unchanged RTL, which has to pass first, ran out of its
+budget of 600 s on three threads without an answer, so the proof of the
+mutated copy was stopped after about 270 s. Neither is a pass. The sign-off's
+own rule for a RAM's idle pins does not finish on the top either, so the
+mutant stays a survivor, invisible at the ports by the argument above.

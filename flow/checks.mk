@@ -1,13 +1,13 @@
 # ==============================================================================
 # checks.mk
-# Scan shift and four-state checks
+# Scan shift, four-state checks and IR maps
 # ==============================================================================
 
 include tools/checks.mk
 
 CHECKS_DIR := build/checks
 
-.PHONY: scan-sim-tile scan-sim-top xcheck
+.PHONY: scan-sim-tile scan-sim-top xcheck cell-breakdown mutant-proof-chi2 ir-map
 
 # ------------------------------------------------------------------------------
 # Scan shift on the placed netlists
@@ -31,3 +31,49 @@ scan-sim-top:
 
 xcheck:
 	$(XCHECK) --design design.json --work $(CHECKS_DIR)/xcheck
+
+# ------------------------------------------------------------------------------
+# Load and static drop of the top in squares, from a sign-off run's output
+# ------------------------------------------------------------------------------
+
+# The layout is the run's own copy of its DEF, since the build's may have
+# moved on. An older run needs the configuration of its commit for the bumps.
+SIGNOFF_DIR   ?= build/signoff/tfp_top
+LABEL         ?= top
+IR_MAP_DEF    ?= $(SIGNOFF_DIR)/layout/final.def
+IR_MAP_CONFIG ?= signoff/tfp_top.toml
+IR_MAP_DIR    ?= build/tfp_top/ir_map
+
+ir-map:
+	$(PINNED) python3 scripts/ir_map.py --signoff $(SIGNOFF_DIR) --def $(IR_MAP_DEF) \
+	    --config $(IR_MAP_CONFIG) --out $(IR_MAP_DIR) --label $(LABEL)
+
+# ------------------------------------------------------------------------------
+# Survivor of the mutant check, proved equivalent
+# ------------------------------------------------------------------------------
+
+# Bit 7 of the rounded chi-square forced high in the saturation compare. The
+# placed tile netlist is proved equal to the RTL and to the mutated copy.
+mutant-proof-chi2:
+	$(MUTANT_PROOF) --design designs/tfp_tile.json --top tfp_tile \
+	    --netlist build/tfp_tile/results/4_place.v --stages build/tfp_tile/stages \
+	    --file rtl/tfp_chi2_cut.sv --old "(rounded > 23'd65535)" \
+	    --new "((rounded | 23'h000080) > 23'd65535)" \
+	    --work $(CHECKS_DIR)/mutant_chi2 --clocks clk --hold scan_en=0 --remove scan_out
+
+# ------------------------------------------------------------------------------
+# Cells by unit and by kind, stage by stage
+# ------------------------------------------------------------------------------
+
+# Tracing the hold buffers reads the nets of every DEF, about a minute and
+# 200 MB for each routed top.
+BREAKDOWN_LEFS := --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef --lef build/tfp_tile/views/tfp_tile.lef
+BREAKDOWN_STAGES = $(foreach stage,4_place 5_cts 6_route 7_eco,--def build/$(1)/results/$(stage).def) \
+    --label placed --label "clock tree" --label routed --label ECO
+
+cell-breakdown:
+	@mkdir -p $(CHECKS_DIR)
+	set -o pipefail; $(PINNED) python3 scripts/cell_breakdown.py --netlist build/tfp_top/synth.v \
+	    $(call BREAKDOWN_STAGES,tfp_top) --hold $(BREAKDOWN_LEFS) | tee $(CHECKS_DIR)/cell_breakdown_tfp_top.txt
+	set -o pipefail; $(PINNED) python3 scripts/cell_breakdown.py --netlist build/tfp_tile/synth.v \
+	    $(call BREAKDOWN_STAGES,tfp_tile) --hold | tee $(CHECKS_DIR)/cell_breakdown_tfp_tile.txt

@@ -548,6 +548,86 @@ module tfp_top_tb;
         expect_loaded = 1'b1;
     endtask
 
+    // ------------------------------------------------------------------------
+    // Merge order among the groups
+    // ------------------------------------------------------------------------
+
+    // A frame of the case merge_order has three equal anchors, one for each
+    // group, which keep every group's path to the frame merge full. Round
+    // robin then lets no anchor wait long for its turn.
+    localparam int MERGE_GAP_LIMIT = 24;
+
+    int merge_sequence[$];
+
+    function automatic int hit_bin(int f, int index);
+        int           first_word;
+        logic [129:0] word;
+        first_word = frame_word_start[f];
+        while (!hit_word[first_word][129]) first_word++;
+        word = hit_word[first_word + index / 2];
+        return (index % 2) ? int'(word[124:120]) : int'(word[60:56]);
+    endfunction
+
+    task automatic check_merge_order(int f);
+        int total[int];
+        int sent[int];
+        int last_seen[int];
+        int gap[int];
+        int open_from;
+        int open_to;
+        string summary;
+
+        // tracks of each anchor, by the bin of their layer-2 hit
+        for (int i = frame_out_start[f]; i < frame_out_end[f] - 1; i++) begin
+            int number;
+            number = hit_bin(f, int'(out_word[i][23:12]));
+            total[number] = total.exists(number) ? total[number] + 1 : 1;
+        end
+        if (total.num() != 3) begin
+            fail($sformatf("merge order: frame %0d has %0d anchors, not 3", frame_number_in_case[f], total.num()));
+            return;
+        end
+
+        // from the first track that every anchor has sent to the last track
+        // of the anchor that ends first
+        open_from = 0;
+        open_to = merge_sequence.size();
+        foreach (total[number]) begin
+            sent[number] = 0;
+            gap[number] = 0;
+        end
+        foreach (merge_sequence[i]) begin
+            int number;
+            number = merge_sequence[i];
+            if (!sent.exists(number)) continue;
+            if (sent[number] == 0 && i > open_from) open_from = i;
+            sent[number]++;
+            if (sent[number] == total[number] && i < open_to) open_to = i;
+        end
+        foreach (total[number]) last_seen[number] = -1;
+        for (int i = 0; i <= open_to && i < merge_sequence.size(); i++) begin
+            int number;
+            number = merge_sequence[i];
+            if (i >= open_from) begin
+                foreach (last_seen[other]) begin
+                    if (other != number && last_seen[other] >= 0 && i - last_seen[other] > gap[other]) gap[other] = i - last_seen[other];
+                end
+            end
+            last_seen[number] = i;
+        end
+        summary = "";
+        foreach (total[number]) summary = {summary, $sformatf(" bin %0d: %0d tracks, longest wait %0d;", number, total[number], gap[number])};
+        $display("merge order: frame %0d, tracks %0d to %0d of %0d with every anchor open,%s",
+                 frame_number_in_case[f], open_from, open_to, merge_sequence.size(), summary);
+        foreach (gap[number]) begin
+            if (gap[number] > MERGE_GAP_LIMIT) begin
+                fail($sformatf("merge order: frame %0d, the anchor in bin %0d waited %0d tracks while every anchor had tracks left",
+                               frame_number_in_case[f], number, gap[number]));
+            end
+        end
+        merge_sequence.delete();
+    endtask
+
     task automatic sample_track_port();
         logic [127:0] expected;
         int           f;
@@ -578,6 +658,7 @@ module tfp_top_tb;
                 tracks_pending[trk_data]--;
                 tracks_left--;
                 tracks_checked++;
+                if (case_name[frame_case[f]] == "merge_order") merge_sequence.push_back(hit_bin(f, int'(trk_data[23:12])));
             end else begin
                 fail($sformatf("case %s frame %0d: unexpected track %h", case_name[frame_case[f]], frame_number_in_case[f], trk_data));
             end
@@ -596,6 +677,7 @@ module tfp_top_tb;
                 end
             end
         end
+        if (case_name[frame_case[f]] == "merge_order") check_merge_order(f);
         fitted_total += trk_data[23:0];
         last_trailer_cycle = cycle;
         trailer_cycle.push_back(cycle);
@@ -1612,6 +1694,7 @@ module tfp_top_tb;
                 trk_ready_percent = 90;
                 config_policy = 1;
                 add_whole_case("open_cut");
+                add_whole_case("merge_order");
                 start_play();
                 config_pause = 1'b0;
                 play_and_check(100_000);

@@ -578,6 +578,26 @@ def pair_drop_case(rng):
     return words, configs
 
 
+def merge_order_case(rng):
+    words = []
+    configs = []
+
+    # three equal anchors, one for each group, each with 48 doublets of 16 tracks
+    for anchor_bins in ((5, 15, 25), (2, 12, 22)):
+        hits = []
+        for anchor_bin in anchor_bins:
+            for layer, counts in ((1, (1, 2, 1)), (2, (0, 4, 0)), (3, (4, 4, 4)), (4, (2, 1, 1))):
+                for number, count in zip(model.window(anchor_bin), counts):
+                    for _ in range(count):
+                        hits.append((rng.randint(-32768, 32767), rng.randint(-32768, 32767),
+                                     rng.randint(-32768, 32767), layer, number))
+        rng.shuffle(hits)
+        words += frame_words(pair_words(hits))
+        configs.append(Config(rng.randint(0, 0xFFFF), rng.randint(0, 0xFFFF), rng.randint(0, 0xFFFF),
+                              rng.randint(0, 0xFFFF), 0xFFFF, 0x3FFFF))
+    return words, configs
+
+
 # ============================================================================
 # Main
 # ============================================================================
@@ -596,6 +616,8 @@ TOP_NOTES = {
                 " around one point a frame, for short and long chords and large turns.",
     "pair_drops": "Full bins and the cut at its maximum. Three anchors of 22,528 pairing drops"
                   " each, whose sum saturates, then one anchor whose group count saturates.",
+    "merge_order": "Cut and window at their maxima. Two frames of three equal anchors, one for each"
+                   " group, of 768 tracks each, so that every group keeps the track port busy.",
 }
 
 
@@ -621,6 +643,7 @@ def generate(directory):
         "same_layer": lambda: same_layer_case(random.Random(206), 4),
         "open_cut": lambda: open_cut_case(random.Random(207), 10),
         "pair_drops": lambda: pair_drop_case(random.Random(208)),
+        "merge_order": lambda: merge_order_case(random.Random(209)),
     }
     for name, build in cases.items():
         words, configs = build()
