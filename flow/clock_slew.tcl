@@ -63,6 +63,10 @@ puts $channel [join [concat $lines $over] "\n"]
 close $channel
 puts [join $lines "\n"]
 
-if {[llength $over]} {
+# Estimated from the placement, the slew only guides; on extracted wires a
+# pin over the limit fails the stage.
+if {[llength $over] && $::env(CLOCK_SLEW_SPEF) eq ""} {
+    puts "clock_slew: [llength $over] clock pins over $limit ps at $corner by the placement's estimate"
+} elseif {[llength $over]} {
     error "clock_slew: [llength $over] clock pins over $limit ps at $corner, worst $worst ps at $worst_pin"
 }

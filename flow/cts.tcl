@@ -56,6 +56,60 @@ foreach master_pin $register_tree_pins {
 }
 
 # ------------------------------------------------------------------------------
+# Clock gates beside their registers
+# ------------------------------------------------------------------------------
+
+# Placement puts a clock gate near its enable logic, up to 183 um from the
+# registers it clocks. The tree then starts each gated branch with a long
+# wire, and at FF the archive registers behind such a gate were clocked
+# 60 ps after the mean of the port registers. A gate farther than
+# CTS_GATE_REACH from the centre of its registers is moved beside the
+# register nearest that centre.
+set units [$block getDbUnitsPerMicron]
+set reach [expr {$::env(CTS_GATE_REACH) * $units}]
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set count 0
+    set sum_x 0
+    set sum_y 0
+    foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} continue
+        lassign [[$load getInst] getLocation] lx ly
+        incr count
+        set sum_x [expr {$sum_x + $lx}]
+        set sum_y [expr {$sum_y + $ly}]
+    }
+    if {$count == 0} continue
+    set cx [expr {$sum_x / double($count)}]
+    set cy [expr {$sum_y / double($count)}]
+    lassign [$inst getLocation] gx gy
+    if {abs($gx - $cx) + abs($gy - $cy) <= $reach} continue
+
+    # beside the register nearest that centre, which placement kept out of
+    # the channel mouths
+    set best 1e30
+    foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} continue
+        lassign [[$load getInst] getLocation] lx ly
+        set distance [expr {abs($lx - $cx) + abs($ly - $cy)}]
+        if {$distance < $best} {
+            set best $distance
+            set target [list $lx $ly]
+        }
+    }
+    $inst setLocation {*}$target
+    incr moved
+}
+if {$moved} {
+    detailed_placement
+    check_placement -verbose
+}
+puts "cts: $moved clock gates moved to their registers"
+
+# ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
 

@@ -58,12 +58,16 @@ set route_args [list -output_drc $::env(REPORTS)/route_drc.rpt \
     {*}$::env(ROUTE_OPTIONS)]
 detailed_route {*}$route_args
 
-# A route that stops with violations left goes on from its wires in a second
-# call. The top's first call left 30 at the mouth of the east archive fence.
+# A route that stops with violations left goes on from its wires, up to two
+# more calls while the count falls. The top's first call left 30 at the mouth
+# of the east archive fence, and once its second call left 20 there.
 set left [route_violations $::env(REPORTS)/route_drc.rpt]
-if {$left > 0} {
-    puts "route: $left violations after the first call, routing on"
+for {set call 2} {$call <= 3 && $left > 0} {incr call} {
+    puts "route: $left violations before call $call, routing on"
     detailed_route {*}$route_args
+    set before $left
+    set left [route_violations $::env(REPORTS)/route_drc.rpt]
+    if {$left >= $before} break
 }
 
 filler_placement $::env(FILL_CELLS)

@@ -137,6 +137,7 @@ CTS_MAX_SKEW           = 20
 CTS_MAX_SLEW           = 60
 CTS_REGISTER_TREE_PINS = fakeram_256x128/clk
 CTS_MACRO_BUFFER       = BUFx6f_ASAP7_75t_R
+CTS_GATE_REACH         = 20
 
 # axi_clk's tree is delayed at its root to the arrival of the clk registers
 # that its registers exchange data with.
