@@ -85,6 +85,8 @@ CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_R
 CTS_BUFFERS     = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 CTS_MAX_SKEW    = 20
 CTS_MAX_SLEW    = 60
+# The signed-off tile keeps its gates where placement put them.
+CTS_GATE_REACH  = 1000
 PORT_BUFFER     = BUFx4_ASAP7_75t_R
 HOLD_MARGIN     = 10
 
@@ -106,3 +108,8 @@ ECO_HOLD_MARGIN  = 5
 # Ports whose case analysis is lifted while limits are repaired: none, since
 # the tile's scan enable tree meets its limits in sign-off as it stands.
 ECO_LIFT_CASE =
+
+# Worst slacks in ps that the Vt recovery keeps, setup at SS and hold at FF
+# in both modes, as derived in the project plan, Vt plan.
+VT_SETUP_MARGIN = 3
+VT_HOLD_MARGIN  = 5
