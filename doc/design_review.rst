@@ -166,3 +166,59 @@ Each held for the plan, and each is fixed in the specification.
      - Layer code 0 marks an empty slot, which is neither stored nor counted
        and advances the index.
      - top:limits (odd hit counts and empty frames)
+
+3 Findings on the closed layouts
+================================
+
+A reading of the first closed layouts and their sign-off records gave the
+cases below. Each changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - One uniform supply grid under a load that is not uniform drops 3.30%
+       on VDD at the west margin strip, 21 to 32 um from the nearest VDD
+       bump, and 19 mV between the SRAM pairs (top_signoff_02).
+     - high
+     - Bumps in columns 25 um apart from the west edge with both nets in
+       every column, M5 straps at 5.4 um, an extra M7 pair in each margin
+       strip and the mesh at 12.5 um, all built in the power grid stage.
+     - sign-off ir check of the top, ``make ir-map``
+   * - 19
+     - Each SRAM clock pin (25 fF) hung on the leaf net of its nearest
+       register gives 161 ps of clock slew at TT against 60.
+     - high
+     - Every SRAM clock pin has its own buffer on the branch of its nearest
+       register, and the flow checks clock slew at TT after the tree and
+       after the ECO.
+     - sign-off clocks check, the flow's TT clock slew report
+   * - 20
+     - The ``axi_clk`` tree reaches its registers about 440 ps before the
+       ``clk`` registers that they exchange data with, so every crossing
+       carries a chain of hold buffers (about 2,100 in all).
+     - medium
+     - A chain of buffers at the ``axi_clk`` root balances its crossing
+       registers to the ``clk`` registers that they talk to.
+     - ``make clock-relation``, ``make cell-breakdown``
+   * - 21
+     - A clock gate placed beside its enable logic, up to 183 um from its
+       registers, starts its branch with a long wire and clocks archive port
+       registers 60 ps after the mean at FF against 50.
+     - high
+     - Gates farther than 20 um from the centre of their registers are moved
+       there before the tree is built.
+     - ``make port-clocks-top``, sign-off clocks check
+   * - 22
+     - The 100 ps setup reserve is not met at either level, yet both levels
+       already meet the Vt mix, so the reserve buys nothing.
+     - low
+     - The margins that the closed levels keep and the recovery may spend
+       are derived from the timers' differences (project plan, Vt plan).
+     - sign-off slack check, ``make flat-timing``

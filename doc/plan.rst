@@ -28,10 +28,18 @@ gave 29,306 cells and places at 30,068. The top without its tiles gave
 42,431 cells and places at 60,715, most of the growth being placement
 buffers on the broadcast buses and hold buffers. The block's placed count
 is therefore about 421,000 cells with 12 tiles and about 542,000 with 16,
-so 12 is the count nearer the 341,000 of the owner's estimate. The tile and
-top sizes of the estimate (27,000 and 17,000 cells) are replaced by these
-counts, and the rate with 12 tiles stays above the 11.4 G fits/s target
-(section 6).
+so 12 is the count nearer the 341,000 of the owner's estimate, and the rate
+with 12 tiles stays above the 11.4 G fits/s target (section 6).
+
+The tile and top sizes of the estimate (27,000 and 17,000 cells) are
+replaced by the measured ones. The routed tile of tile_signoff_03 has
+31,871 cells. The routed top of top_signoff_02 has 74,750 cells of its own,
+4.4 times the estimate, for two reasons. Its synthesized netlist already
+holds 42,544 cells, 16,281 of them flops, and the linker and the enumerator
+each need about 15,000. The layout then adds 19,523 hold buffers, half of
+them on the links of the scan chains and most of the rest after the input
+ports, at the SRAM inputs and between ``axi_clk`` and ``clk`` (section
+8.7).
 
 2 Clocks, resets and modes
 ==========================
@@ -993,41 +1001,60 @@ routing beside its fences.
 
 The tile's grid has M1 and M2 rails, M5 straps of 0.12 um and M6 straps of
 0.288 um, both at a pitch of 5.4 um. The M6 straps run to the tile's edges
-and are its supply pins. The top has the same rails, M5 and M6 straps at
-10.8 um, M7 straps of 0.544 um at 10.8 um, which cross every tile and meet
-its M6 pins, and a mesh of 1.6 um straps on M8 and M9 at a pitch of 25 um.
+and are its supply pins.
+
+The top's grid is sized from the load map of its first sign-off
+(top_signoff_02), which binned the power and the static drop of every cell
+into 25 um squares (``make ir-map``). Its layers are given below.
+
+====== ======== ========= ========================================================
+Layer  Width    Pitch     Use
+====== ======== ========= ========================================================
+M1, M2 0.018 um rows      cell rails
+M5     0.12 um  5.4 um    straps over the cells, as in the tile
+M6     0.288 um 10.8 um   straps between M5 and M7
+M7     0.544 um 10.8 um   straps across every tile, meeting its M6 pins, with one
+                          more pair in the middle of each margin strip
+M8     1.6 um   12.5 um   mesh
+M9     1.6 um   12.5 um   mesh and bump straps, centred on the die
+====== ======== ========= ========================================================
+
 The SRAMs' M4 supply pins are reached by M5 straps at 2.16 um over each
 macro. Via arrays between M6 and M7 use a cut pitch of 0.078 um and between
-M8 and M9 one of 0.114 um, as the technology's spacing rules need. The mesh
-is fed at the bump positions, which are modelled as pad-sized feed regions
-on the M9 straps, with the bumps of each rail 50 um apart.
+M8 and M9 one of 0.114 um, as the technology's spacing rules need.
 
-The bumps of each net form a square array of 50 um pitch on that net's M9
-straps, and the VSS array is offset from the VDD array by half a pitch in
-both directions. Each bump feeds its strap over 16 um, as five points 4 um
-apart centred on the bump. The arrays are given below, in um from the die's
-south-west corner.
+The first grid had M5 straps at 10.8 um and the mesh at 25 um. It dropped
+3.30% on VDD and 2.58% on VSS (top_signoff_02), against the top's 2.5%
+share. The worst squares were the west margin strip beside the archive input
+fence, 21 to 32 um from the nearest VDD bump, where VDD dropped 1.6 to 1.8
+times as much as VSS at the same current, and the gap between the SRAM pairs
+at the spine, where the four central SRAMs and the enumerator's clock leaves
+draw up to 4.1 uW/um2 within 12 um of a bump. The strip is therefore bound
+by its distance from the bumps of one rail and the gap by the density of the
+load, so the bumps were moved and the straps under the mesh were doubled.
+Because the rails are only 0.018 um wide, the distance between M5 straps was
+expected to set most of the drop under a dense load, and 5.4 um halves it.
 
-===== ======================= ======================== =======
-Net   Columns (strap centre)  Rows (bump centre)       Bumps
-===== ======================= ======================== =======
-VDD   32.68 + 50 i, i = 0..5  37.5 + 50 j, j = 0..10   66
-VSS   5.08 + 50 i, i = 0..5   12.5 + 50 j, j = 0..11   72
-===== ======================= ======================== =======
+The bumps stand in columns 25 um apart on the M9 straps, the first in the
+west margin strip, and in rows 50 um apart centred on the die. The nets
+alternate along every column and every row, so each margin strip carries
+bumps of both rails and the bumps of each net stay 50 um apart. Each bump
+feeds its strap over 16 um, as five points 4 um apart. The arrays are given
+below, in um from the die's south-west corner, and scripts/bumps.py writes
+them into the top's sign-off configuration.
+
+===== ============================ ============================ =======
+Net   Columns (strap centre)       Rows (bump centre)           Bumps
+===== ============================ ============================ =======
+VDD   6.471 + 25 i, i = 0..11      12.82 + 50 j, i + j even     72
+VSS   3.871 + 25 i, i = 0..11      12.82 + 50 j, i + j odd      72
+===== ============================ ============================ =======
 
 The specification's 3% static drop per rail is shared as 0.5% inside the
-tile and 2.5% in the top. A tile fed over its M6 pins drops about 0.2%,
-while the top's M9 mesh carries the current of the whole block and drops
-1.3% with pad-sized feeds at the tiles' power density. The routed tile
-drops 0.30% (2.1 mV) at its workload power of 13.6 mW in the sign-off's
-static analysis. The routed top, with the tiles at the power of their own
-run, drops 3.30% on VDD and 2.58% on VSS (top_signoff_02), over its 2.5%
-share. Both worst points lie in the west margin strip beside the archive
-input fence, whose repair buffers draw up to 0.9 mW in a 25 um square 21 to
-32 um from the first VDD bump column, and the south band between the SRAM
-pairs follows at 19 mV. The mesh at half the pitch (12.5 um) takes VDD to
-2.72% and VSS to 2.43% (top_ir_01), so the straps from M5 to M7 in those
-regions also need to be closer. That is the top's open item.
+tile and 2.5% in the top. The routed tile drops 0.30% (2.1 mV) at its
+workload power of 13.6 mW in the sign-off's static analysis
+(tile_signoff_03). The top's drop with this grid is given in
+top_signoff_03.
 
 8.6 Clock tree and routing
 --------------------------
@@ -1058,28 +1085,165 @@ with 117,500 um of wire and no router violation.
 The top's tree is built over its own registers and the tiles' clock pins
 from the same RVT buffers, with its trunk from the clock pin up the spine.
 The tree builder takes each tile's pin as a sink and balances it by the
-insertion delay of the tile's slow view (208 ps at a 40 ps slew). The SRAMs
-are kept off the builder, which would put them on one macro tree with the
-tiles, and each SRAM's clock pin is joined afterwards to the leaf net of the
-nearest register on its own clock net. The routed top's arrivals are given
-below, at SS.
+insertion delay of the tile's slow view (208 ps at a 40 ps slew). Before the
+tree is built, every clock gate that placement left more than 20 um from the
+centre of its registers is moved beside the register nearest that centre
+(121 of 468 gates), so that no gated branch starts with a long wire. The
+SRAMs are kept off the builder, which would put them on one macro tree with
+the tiles. Afterwards each SRAM's clock pin gets a ``BUFx6f`` of its own,
+driven from the branch above the leaf of its nearest register, so that it
+arrives with the registers around it at a slew of about 53 ps at SS.
 
-================================ =================
+``axi_clk`` clocks only the 265 configuration flops, so its own tree is short
+and reached them about 440 ps before the ``clk`` registers that they
+exchange data with, and every crossing needed a chain of hold buffers. A
+chain of ``BUFx2`` at the ``axi_clk`` root is lengthened, one buffer at a
+time, until the mean arrival of its 114 crossing registers meets that of
+the 212 ``clk`` registers on the other side at SS. The routed top's arrivals
+are given below, at SS on extracted wires (top_route_04).
+
+================================ ===============================
 Pins                             Arrival
-================================ =================
-``clk`` port registers           617 to 692 ps
-``axi_clk`` port registers       263 to 273 ps
-Tiles                            466 to 496 ps
-SRAMs                            559 to 805 ps
-================================ =================
+================================ ===============================
+``clk`` registers                451 to 737 ps, mean 702 ps
+``clk`` port registers           618 to 692 ps
+``axi_clk`` registers            731 to 734 ps (21 delay buffers)
+SRAMs                            702 to 735 ps
+================================ ===============================
 
 The top routes signals on M2 to M7 and its clock on M4 to M7. The tiles
 block M2 to M6 and M7 runs vertically, so horizontal wires cross the array
 only in the channels and bands. Global routing holds back 10% of every
 layer, and the archive stages' cells are placed with 64 free sites on each
 side, so that each stage spreads along its fence and its wires over the
-channels beside it. The routed top has 1,166,000 um of wire and no router
-violation.
+channels beside it. The routed top has no router violation.
+
+8.7 Cell count of the top
+-------------------------
+
+The figures of this section count the top's own cells, so the twelve tiles,
+the eight SRAMs, taps and fill are left out. They come from the layout that
+the flow of commit 80b58a1 built for top_signoff_02 (``7_eco.def`` SHA-256
+``4348f7d3c5c7...``). The placed DEF of that build was made again by the
+same flow, whose clock tree stage then gave a DEF identical to the build's.
+``make cell-breakdown`` produces the tables from the build folder.
+
+The synthesized netlist holds 42,544 cells of the top's own, divided among
+the units as given below. Flops and clock gates carry their unit in their
+names. The netlist is flat and names no other cell, so each logic cell is
+charged to the unit of the cells that it drives. A register's output
+inverter goes to the register's unit, and logic that drives only tiles,
+SRAMs or ports goes to the unit that drives it. Areas are those of the
+synthesized cells, before the flops are swapped for their scan twins.
+
+=================== ======== ======== =========== ======== ==========
+Unit                Cells    Flops    Clock gates Logic    Area (um2)
+=================== ======== ======== =========== ======== ==========
+``u_linker``        15,892   6,065    118         9,709    2,866.1
+``u_enumerator``    15,056   5,541    51          9,464    2,681.1
+``u_hit_writer``    7,349    2,759    274         4,316    1,338.6
+``u_config``        1,199    459      3           737      200.8
+``u_archive_west``  1,034    513      8           513      174.2
+``u_archive_east``  1,034    513      8           513      174.2
+``u_issue_pipe``    931      423      6           502      150.9
+Reset selects (4)   24       8        0           16       3.4
+Not attributed      25       0        0           25       1.8
+Total               42,544   16,281   468         25,795   7,591.1
+=================== ======== ======== =========== ======== ==========
+
+The linker and the enumerator each need about as many cells as the
+requirements' estimate of 17,000 gave the whole top, and the flops alone
+come close to that figure.
+
+The layout removes 1,230 synthesized cells and adds 33,436. The table below
+gives the top's own cells by kind after each stage of that build, with the
+routed tile of tile_signoff_03 beside them. A cell's kind follows from its
+origin in the DEF and from the name that the flow's step gives it: repair
+restructures logic into ``remap*`` cells, buffers setup paths with
+``rebuffer*`` and slew and load with ``load_slew*``, and adds ``input*`` and
+``output*`` at the ports, ``clkbuf_*`` in the clock tree and ``hold*`` for
+hold. Buffers on the ``scan_en`` tree are counted as scan enable buffers
+whatever their name. The script stops at a cell that fits no kind, so no
+cell is left in a remainder.
+
+========================== ======== ========== ======== ======== ============
+Kind                       Placed   Clock tree Routed   ECO      Tile, routed
+========================== ======== ========== ======== ======== ============
+Synthesized logic          25,213   24,612     24,564   24,564   24,044
+Synthesized flops          16,281   16,281     16,281   16,281   4,562
+Synthesized clock gates    468      468        468      468      89
+Tie cells                  67       67         67       67       15
+Restructured logic         598      1,385      1,429    1,429    557
+Setup repair buffers       4,972    5,413      5,790    5,790    369
+Slew and load buffers      2,873    2,552      2,488    2,488    14
+Port buffers               1,418    1,418      1,418    1,418    415
+Scan enable buffers        642      652        654      658      160
+Clock tree                 0        2,064      2,064    2,064    397
+Hold buffers               0        13,336     15,933   19,523   1,249
+Total                      52,532   68,248     71,156   74,750   31,871
+Area (um2)                 9,683.8  11,212.8   11,485.7 11,748.3 4,730.9
+========================== ======== ========== ======== ======== ============
+
+The 74,750 cells of the routed top are 4.4 times the estimate. The excess
+of 57,750 cells comes from the synthesized netlist, which holds 25,544
+cells more than the estimate, and from the 19,523 hold buffers, which make
+up a quarter of the routed top's cells and 14% of its area. Repair, port,
+scan enable and tie cells add 11,849 and the clock tree 2,064, while the
+layout removes 1,230 synthesized cells.
+
+Each hold buffer is traced through the logic to the registers, ports and
+macros at the ends of its paths. The buffers fall into the groups below,
+where a clock names the registers of that clock.
+
+======================================== ========== ======== ======== ============
+Paths through the buffer                 Clock tree Routed   ECO      Tile, routed
+======================================== ========== ======== ======== ============
+Scan chain links, flop to scan input     5,261      6,336    9,735    800
+Input ports to ``clk``                   3,371      3,611    3,641    361
+``clk`` to SRAM inputs                   2,364      2,353    2,364    0
+``axi_clk`` to ``clk``                   1,770      1,908    1,908    0
+Tile outputs to ``clk``                  0          674      674      0
+``clk`` to ``clk``                       261        522      595      51
+Several kinds of start or end            309        529      606      37
+Total                                    13,336     15,933   19,523   1,249
+======================================== ========== ======== ======== ============
+
+Half of the top's hold buffers lie on the links of the scan chains, where a
+flop's output drives the next flop's scan input with no logic between. The
+scan flop's library view has a hold check on the scan input that no
+condition on ``scan_en`` disables, so repair sees these links in the
+functional constraints as well. After the ECO 6,682 of the 16,281 links
+carry one to seven buffers. In the tile 796 of 4,562 links carry one buffer
+and rarely two.
+
+The 3,641 buffers after input ports serve mostly the archive bus, about six
+on each of its 513 inputs, since every port has a minimum input delay of 0.
+The SRAM inputs take 2,364 buffers, against the 1,380 planned in section
+8.3. The clock domain crossing takes 1,908 buffers on paths from ``axi_clk``
+registers that end only at ``clk`` registers, and 218 more on paths that
+also start at ``clk`` registers or ports. No buffer lies on a path from
+``clk`` to ``axi_clk``. The ``axi_clk`` port registers are clocked 263 to
+273 ps after the clock pin at SS, against 617 to 692 ps for those of ``clk``
+(section 8.6).
+
+The hold buffers after the ECO are charged to units, by the registers or
+macros at which their paths end, as given below.
+
+=============================== ========
+Paths end in                    Buffers
+=============================== ========
+``u_enumerator``                6,157
+``u_linker``                    3,332
+``u_archive_west``              3,055
+SRAM inputs                     2,364
+``u_config``                    2,173
+``u_hit_writer``                1,913
+``u_issue_pipe``                417
+Several units                   84
+``u_archive_east``              27
+``u_core_reset``                1
+Total                           19,523
+=============================== ========
 
 9 Timing budgets and Vt plan
 ============================
@@ -1170,12 +1334,43 @@ ports, so the paths from ``iss_first`` to the first stage's clock gate and
 from ``iss_kind`` into the input registers hold +74 to +100 ps. Every other
 path keeps the 100 ps reserve.
 
-The top is repaired to 0 ps of setup and 5 ps of hold only. Timed flat
-with every tile's gates and wires, the routed top holds +38.6 ps of setup
-at SS and +4.3 ps of hold at FF (top_checks_02), so it keeps less than the
-100 ps reserve.
-Its mix is 80% RVT, 11% LVT and 9% SLVT. Its figures rest on the SRAM's
-single typical view, so they are estimates on the SRAMs' paths.
+Both closed levels already meet the mix required after the recovery (tile
+18 / 31 / 51%, top 9 / 11 / 80% SLVT / LVT / RVT), so the recovery is needed
+only to save leakage and the 100 ps reserve is dropped. What a closed level
+must keep, and the recovery may spend down to, follows from the differences
+between the timers that judge the same database. They are given below for
+the routed top of top_signoff_02 and top_checks_02.
+
+================================= ============ ============ =================
+Figure                            Setup at SS  Hold at FF   Hold at SS
+================================= ============ ============ =================
+Flow's timer, ECO stage           +36.2 ps     +5.1 ps      +15.0 ps
+Sign-off, tiles by their views    +41.3 ps     +5.5 ps
+Flat, every tile's own wires      +38.6 ps     +4.3 ps      +9.6 ps
+Flat against the flow's timer     +2.4 ps      -0.8 ps      -5.4 ps
+================================= ============ ============ =================
+
+The flow's timer reads setup 2 to 5 ps below sign-off at both levels (tile
++71.8 against +73.7 ps), and flat timing reads at most 2.7 ps below the
+views. A recovery that keeps 3 ps of setup at SS in the flow's timer
+therefore keeps positive setup by the views and flat. Swaps to a higher
+threshold slow data paths, which only adds hold slack, and the recovery
+leaves flops and clock cells alone, so it spends no hold. The closed levels
+keep hold of at least 5 ps at FF in the flow's timer (ECO stage margin),
+which covers the 0.8 ps by which flat timing reads lower at FF, and at SS
+the hold repair's 10 ps covers the 5.4 ps there. The recovery keeps the
+hold at FF of the closed level, and at least 5 ps.
+
+================================= =========== ===========================
+Margin                            Value       Measured in
+================================= =========== ===========================
+Setup kept at SS by the recovery  3 ps        flow's timer, extracted wires
+Hold kept at FF by the recovery   5 ps        flow's timer, extracted wires
+Hold of a closed level at FF      5 ps        flow's timer (ECO margin)
+================================= =========== ===========================
+
+Figures on the SRAMs' paths rest on the SRAM's single typical view, so they
+are estimates.
 
 10 RTL freeze and outlines
 ==========================

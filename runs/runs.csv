@@ -20,3 +20,6 @@ top_route_03,tfp_top,routing,36.4,0.0,5.0,0,0,11748.0,74766
 tile_signoff_03,tfp_tile,sign-off (PASS),73.7,0.0,7.8,0,0,4731.0,31871
 top_eco_01,tfp_top,ECO (scan enable tree),36.2,0.0,5.1,0,0,11748.3,74770
 top_signoff_02,tfp_top,sign-off (FAIL: ir; clocks),41.3,0.0,5.5,0,0,11748.3,74750
+tile_vt_eco_01,tfp_tile,ECO (Vt recovery),23.0,0.0,7.7,,,4731.0,31871
+tile_signoff_04,tfp_tile,sign-off (PASS),73.7,0.0,7.8,0,0,4731.0,31871
+top_route_04,tfp_top,ECO (grid; SRAM clocks; axi_clk balance),3.5,0.0,9.0,0,0,11503.3,71325
