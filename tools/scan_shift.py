@@ -153,7 +153,7 @@ class Module:
             elif cell.startswith("SDFH"):
                 flops += 1
                 bit = expand(pins["SI"], self.widths)[0]
-            elif cell.startswith("INV"):
+            elif cell.startswith(("INV", "CKINV")):
                 inverters += 1
                 bit = expand(pins["A"], self.widths)[0]
             elif cell.startswith("BUF"):
