@@ -206,7 +206,8 @@ cases below. Each changed the plan.
      - medium
      - A chain of buffers at the ``axi_clk`` root balances its crossing
        registers to the ``clk`` registers that they talk to.
-     - ``make clock-relation``, ``make cell-breakdown``
+     - ``make clock-relation``, ``make cell-breakdown`` (1,087 hold buffers
+       left from ``axi_clk`` to ``clk``, balanced at SS only)
    * - 21
      - A clock gate placed beside its enable logic, up to 183 um from its
        registers, starts its branch with a long wire and clocks archive port

@@ -42,26 +42,29 @@ committed configuration is copied into a frame's snapshot (``axi_clk`` to
 ``clk``). A late ``axi_clk`` takes slack from the hold of the first group and
 from the setup of the second. An early ``axi_clk`` takes it from the setup of
 the first and from the hold of the second. The worst slacks of the routed top
-(top_eco_01, ``make clock-relation``) are given below, with 30 ps of setup
+(top_route_04, ``make clock-relation``) are given below, with 30 ps of setup
 and 8 ps of hold uncertainty, 5% derates, both clock trees and extracted
 wires, the tiles timed by their views.
 
 =========================== ======= ========== ========== =================
 Paths                       Check   SS         FF         Reduced by
 =========================== ======= ========== ========== =================
-``clk`` to ``axi_clk``      setup   +235.3 ps  +540.7 ps  early ``axi_clk``
-``clk`` to ``axi_clk``      hold    +452.7 ps  +253.1 ps  late ``axi_clk``
-``axi_clk`` to ``clk``      setup   +38.6 ps   +585.6 ps  late ``axi_clk``
-``axi_clk`` to ``clk``      hold    +241.4 ps  +85.0 ps   early ``axi_clk``
+``clk`` to ``axi_clk``      setup   +509.7 ps  +693.0 ps  early ``axi_clk``
+``clk`` to ``axi_clk``      hold    +66.4 ps   +75.3 ps   late ``axi_clk``
+``axi_clk`` to ``clk``      setup   +221.9 ps  +668.5 ps  late ``axi_clk``
+``axi_clk`` to ``clk``      hold    +340.3 ps  +98.7 ps   early ``axi_clk``
 =========================== ======= ========== ========== =================
 
-``axi_clk`` may therefore arrive at its pin at most 85 ps before ``clk``, a
-bound set by hold at FF, and at most 38 ps after it, a bound set by setup
-at SS on the copy of the committed configuration into the frame snapshot
-(``u_config.committed`` to ``u_config.snap_1``). Inside the block the tree
-of ``axi_clk`` reaches its registers about 380 ps (SS) before that of
-``clk``, and the hold repair has allowed for it with buffers on those
-paths, which is why their setup at SS is the tighter bound.
+``axi_clk`` may therefore arrive at its pin at most 98 ps before ``clk``, a
+bound set by hold at FF on the copy of the committed configuration into the
+frame snapshot (``u_config.committed`` to ``u_config.snap_0``), and at most
+66 ps after it, a bound set by hold at SS on the read of the frame counter
+(``u_hit_writer.frames_accepted`` to ``u_config.read_data``). Inside the block
+a chain of 21 buffers at the root of ``axi_clk`` balances its crossing
+registers to the ``clk`` registers that they exchange data with at SS. At
+FF the chain is relatively faster than the ``clk`` tree's long wires, so the
+paths from ``axi_clk`` to ``clk`` still carry 1,087 hold buffers, about half
+as many as before the balance (``make cell-breakdown``).
 
 In shift mode both clocks run at 100 MHz from their pins. Chain 31 holds the
 configuration registers and shifts on ``axi_clk``, every other chain on
@@ -160,25 +163,28 @@ Chains                    Contents                                          Leng
 ========
 
 The block has one supply and one ground net. Its pins are the straps of a
-mesh on M8 and M9, 1.6 um wide at a pitch of 25 um with the two nets 1 um
-apart, over the whole core. The mesh feeds M7 straps at 10.8 um,
-which reach every tile's M6 supply pins and the SRAMs' straps below. The
-specification's 3% static drop per rail is shared as 2.5% in the top and
-0.5% in each tile, so the chip's bumps and package come on top of the 3%.
+mesh on M8 and M9, 1.6 um wide at a pitch of 12.5 um with the two nets
+1 um apart, over the whole core. The mesh feeds M7 straps at 10.8 um, which
+reach every tile's M6 supply pins and the SRAMs' straps below, and M5 straps
+at 5.4 um over the top's own cells. The specification's 3% static drop per
+rail is shared as 2.5% in the top and 0.5% in each tile, so the chip's bumps
+and package come on top of the 3%.
 
-The mesh is fed from bumps on the M9 straps. The bumps of each net form a
-square array of 50 um pitch, with the VSS array offset from the VDD array by
-half a pitch in both directions, as listed below in um from the block's
-south-west corner. The chip must place a bump of the right net at each of
-these positions, on a pad of about 16 um, which the static drop analysis
-models as five feed points along the strap.
+The mesh is fed from bumps on the M9 straps, placed from the block's outline.
+The bumps stand in twelve columns 25 um apart, the first in the west margin
+strip, and in twelve rows 50 um apart centred on the block. The two nets
+alternate along every column and every row, so that both rails have bumps in
+each margin strip and each net's bumps stand 50 um apart. The positions are
+listed below in um from the block's south-west corner. The chip must place a
+bump of the right net at each of them, on a pad of about 16 um, which the
+static drop analysis models as five feed points along the strap.
 
-===== ======================= ======================== =======
-Net   Strap (x)               Bump centre (y)          Bumps
-===== ======================= ======================== =======
-VDD   32.68 + 50 i, i = 0..5  37.5 + 50 j, j = 0..10   66
-VSS   5.08 + 50 i, i = 0..5   12.5 + 50 j, j = 0..11   72
-===== ======================= ======================== =======
+===== ============================ ============================ =======
+Net   Strap (x)                    Bump centre (y)              Bumps
+===== ============================ ============================ =======
+VDD   6.471 + 25 i, i = 0..11      12.82 + 50 j, i + j even     72
+VSS   3.871 + 25 i, i = 0..11      12.82 + 50 j, i + j odd      72
+===== ============================ ============================ =======
 
 8 Views
 =======
@@ -202,3 +208,62 @@ The top is routed with the tile's views, and the SRAM has only a typical
 view, so its figures on the SRAMs' paths are estimates. The tile is signed
 off (tile_signoff_03). The top is not: its static drop exceeds 2.5% on both
 rails in the west margin strip (top_signoff_02, top_ir_01).
+
+9 Timing exceptions
+===================
+
+Each level is constrained in two modes by its own files, and every timing
+exception that they hold is listed below. A path exception is given with the
+endpoints that its paths reach in the routed layout, and a case analysis with
+the check pins that its constant holds. The tiles and the SRAMs are timed by
+their views, as at sign-off, and the counts are the same at SS and FF
+(exceptions_01, ``make exceptions`` and ``make exceptions-tile``). The reset
+pins have no clock, so their exceptions bound paths that would otherwise go
+untimed. The scan exceptions lie inside one clock, and the last column names
+what shows that the paths they drop carry no functional data.
+
+=========== =============================== ================================ ================================ ==============================
+Level, mode Constraint                      Reason                           Endpoints                        Proof
+=========== =============================== ================================ ================================ ==============================
+tile, func  ``set_case_analysis 0 scan_en`` flops load their functional      4,651 pins held: 4,562 flop SE,  testbenches hold ``scan_en``
+                                            inputs, clock gates follow their 89 clock gate SE                 low
+                                            enables
+tile, shift ``set_case_analysis 1 scan_en`` flops load their scan inputs,    4,651 pins held, as above        scan shift simulation
+                                            clock gates are open
+top, func   ``set_case_analysis 0 scan_en`` as for the tile                  16,761 pins held: 16,281 flop    testbenches hold ``scan_en``
+                                                                             SE, 468 clock gate SE, 12 tile   low
+                                                                             ``scan_en``
+top, func   ``set_case_analysis 0           reset synchronizers in use       no pin held, the pin inputs of   testbenches hold
+            test_mode``                                                      the four reset selects cut       ``test_mode`` low
+top, func   ``set_false_path -setup -from   scan data are unused while       32: 24 tile ``scan_in``, 8 flop  equivalence of each level with
+            scan_in*``                      ``scan_en`` is low, and no scan  SI                               ``scan_en`` held at 0, in which
+                                            input check sees ``scan_en``                                      every register's next state
+                                                                                                              equals the netlist without scan
+top, func   ``set_false_path -setup -to     ``scan_out`` is not read in      32 output ports                  none, a rule of integration
+            scan_out*``                     functional operation                                              (section 6)
+top, func   ``set_max_delay 1000 -from      asynchronous assertion, used     4: D of the first synchronizer   asynchronous, no clock
+            {rst_n axi_rst_n} -to           only by the first synchronizer   stages
+            first_stages``                  stages
+top, func   ``set_false_path -hold`` on the hold has no meaning for an       4, as above                      asynchronous, no clock
+            same paths                      asynchronous edge
+top, shift  ``set_case_analysis 1 scan_en`` as for the tile                  16,761 pins held, as in func     scan shift simulation
+top, shift  ``set_case_analysis 1           reset synchronizers bypassed     no pin held, the synchronizer    scan shift simulation
+            test_mode``                                                      inputs of the four reset selects
+                                                                             cut
+top, shift  ``set_max_delay 5000 -from      the pins drive the reset logic   3,161: 1,958 flop D with a       asynchronous, no clock
+            {rst_n axi_rst_n}``             directly and asynchronously,     synchronous reset, 917 flop D
+                                            and the first synchronizer       without one, 263 clock gate
+                                            stages                           ENA, 12 tile ``rst_n``, 7
+                                                                             output ports (handshake masks),
+                                                                             4 first synchronizer stages
+top, shift  ``set_false_path -hold`` on the hold has no meaning for an       3,161, as above                  asynchronous, no clock
+            same paths                      asynchronous edge
+=========== =============================== ================================ ================================ ==============================
+
+The excepted endpoints add up to 72 in ``func`` and 6,322 in ``shift`` at the
+top, and to none at the tile. The reset bounds are met with at least
+394.1 ps (SS) and 673.4 ps (FF) in ``func`` and 3,740.9 ps (SS) and
+3,986.6 ps (FF) in ``shift``. Without the scan exceptions the scan pins of
+the top would miss setup in ``func`` by up to 579.3 ps (SS). The chip must
+hold ``scan_en`` and ``test_mode`` low in functional operation and must not
+use ``scan_out`` there.

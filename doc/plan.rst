@@ -1053,8 +1053,12 @@ VSS   3.871 + 25 i, i = 0..11      12.82 + 50 j, i + j odd      72
 The specification's 3% static drop per rail is shared as 0.5% inside the
 tile and 2.5% in the top. The routed tile drops 0.30% (2.1 mV) at its
 workload power of 13.6 mW in the sign-off's static analysis
-(tile_signoff_03). The top's drop with this grid is given in
-top_signoff_03.
+(tile_signoff_03). With the grid and bumps above, the top drops 1.23% on
+both rails (8.61 mV on VDD, 8.63 mV on VSS, top_ir_03), against 3.30% and
+2.58% before. The worst squares are now at the foot of the spine above the
+SRAMs, and the west margin strip drops at most 7.8 mV. The top's grid thus
+keeps 1.27% of the 2.5% share in hand, which covers a load up to about twice
+the workload's 244 mW at the same distribution.
 
 8.6 Clock tree and routing
 --------------------------
@@ -1099,7 +1103,10 @@ and reached them about 440 ps before the ``clk`` registers that they
 exchange data with, and every crossing needed a chain of hold buffers. A
 chain of ``BUFx2`` at the ``axi_clk`` root is lengthened, one buffer at a
 time, until the mean arrival of its 114 crossing registers meets that of
-the 212 ``clk`` registers on the other side at SS. The routed top's arrivals
+the 212 ``clk`` registers on the other side at SS. At FF the chain is
+relatively faster than the ``clk`` tree's long wires, and 1,087 hold buffers
+remain on the paths from ``axi_clk`` to ``clk``, against about 2,100 before.
+The routed top's arrivals
 are given below, at SS on extracted wires (top_route_04).
 
 ================================ ===============================

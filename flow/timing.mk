@@ -4,7 +4,7 @@
 # ==============================================================================
 
 .PHONY: flat-timing flat-timing-tile port-clocks-tile port-clocks-top stage-port-clocks \
-        clock-relation stage-clock-relation
+        clock-relation stage-clock-relation exceptions exceptions-tile
 
 # ------------------------------------------------------------------------------
 # Flat timing: every tile copy with its own gates and wires, one session for
@@ -52,6 +52,39 @@ flat-timing:
 flat-timing-tile:
 	$(call flat_timing_runs,tfp_tile,$(FLAT_TIMING_TILE_DIR),\
 	    FLAT_NETLIST=$(FLAT_TILE_NETLIST) FLAT_SPEF=$(FLAT_TILE_SPEF) FLAT_BLOCK= FLAT_MACRO_LIBS=)
+
+# ------------------------------------------------------------------------------
+# Endpoints reached by each timing exception, tiles and SRAMs by their views
+# as at sign-off, one session for each mode and corner
+# ------------------------------------------------------------------------------
+
+EXCEPTIONS_STA      ?= $(PINNED) sta -no_splash -threads 1 -exit
+EXCEPTIONS_DIR      ?= build/tfp_top/exceptions
+EXCEPTIONS_TILE_DIR ?= build/tfp_tile/exceptions
+
+# $(1) design, $(2) output folder, $(3) netlist, $(4) parasitics, $(5) macro
+# views with CORNER in place of the corner
+define exceptions_runs
+	@mkdir -p $(2) && rm -f $(2)/summary.txt
+	@for mode in func shift; do \
+	    for corner in SS FF; do \
+	        DESIGN_NAME=$(1) MODE=$$mode CORNER=$$corner SDC_FILE=constraints/$(1).$$mode.sdc \
+	            EXCEPTIONS_DIR=$(2) EXCEPTIONS_NETLIST=$(strip $(3)) EXCEPTIONS_SPEF=$(strip $(4)) \
+	            EXCEPTIONS_MACRO_LIBS="$(strip $(subst CORNER,$$corner,$(5)))" \
+	            $(EXCEPTIONS_STA) flow/exceptions.tcl > $(2)/$${mode}_$${corner}.log 2>&1 || \
+	            { tail -5 $(2)/$${mode}_$${corner}.log; exit 1; }; \
+	    done; \
+	done
+	@cat $(2)/summary.txt
+endef
+
+exceptions:
+	$(call exceptions_runs,tfp_top,$(EXCEPTIONS_DIR),build/tfp_top/results/7_eco.v,\
+	    build/tfp_top/results/7_eco.spef,$(FLAT_SRAM_LIB) build/tfp_tile/views/tfp_tile_CORNER.lib)
+
+exceptions-tile:
+	$(call exceptions_runs,tfp_tile,$(EXCEPTIONS_TILE_DIR),build/tfp_tile/results/7_eco.v,\
+	    build/tfp_tile/results/7_eco.spef,)
 
 # ------------------------------------------------------------------------------
 # Clock arrival at the port registers of each level, tiles and SRAMs as macros

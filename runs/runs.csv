@@ -23,3 +23,4 @@ top_signoff_02,tfp_top,sign-off (FAIL: ir; clocks),41.3,0.0,5.5,0,0,11748.3,7475
 tile_vt_eco_01,tfp_tile,ECO (Vt recovery),23.0,0.0,7.7,,,4731.0,31871
 tile_signoff_04,tfp_tile,sign-off (PASS),73.7,0.0,7.8,0,0,4731.0,31871
 top_route_04,tfp_top,ECO (grid; SRAM clocks; axi_clk balance),3.5,0.0,9.0,0,0,11503.3,71325
+top_ir_03,tfp_top,sign-off ir only (drop 1.23% / 1.23%),,,,,,11503.3,71325

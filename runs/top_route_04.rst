@@ -70,10 +70,15 @@ SRAM clock arrival                 559 to 805 ps          702 to 735 ps
 ``clk`` sinks, mean                about 740 ps           702 ps
 ``axi_clk`` sinks, mean            300 ps                 732 ps
 Crossings at the tree stage        295 / 737 ps           705 / 711 ps
+Hold buffers, all                  19,523                 16,443
+Hold buffers, axi_clk to clk       about 2,100            1,087
 Port registers from their mean     40.1 ps (SS)           38.7 ps (SS), 39.3 ps (FF)
 Vt shares SLVT / LVT / RVT         9.2 / 10.7 / 80.1%     9.5 / 10.7 / 79.8%
 ================================== ====================== ======================
 
-The setup margin is smaller than before: the new layout's worst paths are
+The crossings are balanced at SS only. At FF the buffer chain is faster
+against the ``clk`` tree's long wires, so about half of the crossing hold
+buffers remain. Hold buffer counts are from ``make cell-breakdown``. The
+setup margin is smaller than before: the new layout's worst paths are
 the archive input ports, whose window the long ``clk`` insertion and 5% OCV
 narrow. The whole sign-off of this layout is top_signoff_03.
