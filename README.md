@@ -132,9 +132,10 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the model's self-checks, sign-off's lock, design, bench, coverage and
 mutant checks on both levels, the tile through placement with strict checks
 on constraints, macros and supplies, the tile's equivalence proof, early
-sign-off on both levels and the floorplan check. It passed in 1,061 s in a
-clean clone at commit 665c483 on an otherwise idle machine (805 s at commit
-af37fdc). Other targets are listed below.
+sign-off on both levels and the floorplan check. It passed in 1,791 s in a
+clean clone at commit 7e95d76, beside a whole sign-off run of the top on
+ten of the fifteen cores (1,061 s at commit 665c483 on an idle machine).
+Other targets are listed below.
 
 | Target | What it builds or runs |
 |---|---|
