@@ -38,7 +38,7 @@ extracted wires.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS | tile_signoff_04 |
-| Sign-off, top | SIGNOFF PASS | not yet judged: the whole run of this layout had passed 19 checks (slack and electrical among them) and failed none when this commit was made | top_signoff_03 |
+| Sign-off, top | SIGNOFF PASS | not signed off: the whole run of this layout had passed 19 checks (slack and electrical among them) when this commit was made, and fails ir only on the two stale pending rows that it read at its start; the drop itself passes | top_signoff_03 |
 | Setup, tile, func SS | met | +73.7 ps WNS, 0 TNS | tile_signoff_04 |
 | Hold, tile, func FF | met | +7.8 ps WNS, 0 TNS | tile_signoff_04 |
 | Setup / hold, top, flow's timer | met | +3.5 ps at SS / +9.0 ps at FF, 0 TNS | top_route_04 |
@@ -103,11 +103,13 @@ Open:
 
 - The top is not signed off. Its whole sign-off run on the layout of
   top_route_04 (top_signoff_03) was still running at this commit, with 19
-  checks passed and none failed (lock, design, structure, size, bench,
+  checks passed (lock, design, structure, size, bench,
   coverage, equiv, rtl, gatesim, mutants, grid, crossings, placement,
   power, lvs, electrical, parasitics, slack, corners). DRC, routing,
-  clocks, the exception audits and the goals had not reported; the drop
-  passes in its own run (top_ir_03).
+  clocks, the exception audits and the goals had not reported. Its ir
+  check fails only because the run read the pending list before the drop
+  rows were removed: both rails pass at 1.23% in that run and in top_ir_03.
+  A new whole run is needed for the verdict.
 - The top's Vt recovery, the hand-off views of both recovered levels, the
   Vt and leakage report per partition and the release are not built. The
   recovered tile has had only its timing and electrical groups checked.
