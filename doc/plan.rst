@@ -1268,8 +1268,9 @@ in ``func`` and high in ``shift``. At the top the reset pins are bounded by
 a maximum delay of one ``clk`` period to their synchronizers in ``func`` and
 of 5 ns with the synchronizers bypassed in ``shift``, and their hold check is
 dropped. In ``func`` the setup check of the scan ports is dropped, because
-the tiles' timing views cannot show that a low ``scan_en`` blocks their
-scan inputs.
+the scan input checks of the flops and of the tiles' timing views hold
+whatever ``scan_en`` is. In ``func`` the reset bound ends at the first
+synchronizer stages, the only loads of the reset pins there.
 
 9.2 Tile port budgets
 ---------------------

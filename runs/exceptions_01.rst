@@ -95,24 +95,34 @@ hold whatever ``scan_en`` is, as those of the tiles' views do.
 
 The counts of the script and of the sign-off command are given below.
 
-===== ===== ============ ================== ================== ===================
-Level Mode  Exceptions   Excepted, before   Excepted, after    Sign-off, after
-===== ===== ============ ================== ================== ===================
-tile  func  1            0                  0                  2 and 0 (both
-tile  shift 1            0                  0                  modes)
-top   func  6            80                 72
-top   shift 4            6,322              6,322
-===== ===== ============ ================== ================== ===================
+===== ===== ============ ================== ================== ==================
+Level Mode  Exceptions   Excepted, before   Excepted, after    Sign-off audit
+===== ===== ============ ================== ================== ==================
+tile  func  1            0                  0                  see below
+tile  shift 1            0                  0
+top   func  6            80                 72                 50 min (48.7)
+top   shift 4            6,322              6,322              42 min (53.9)
+===== ===== ============ ================== ================== ==================
+
+The sign-off command, run on the exceptions check alone, counted the same
+endpoints for each exception and passed all three items (reasons, paths,
+blanket) at both levels::
+
+    tfp_tile  PASS  exceptions   3 of 3 items passed, 1535 s
+              figures: exceptions=2 excepted_endpoints=0
+    tfp_top   PASS  exceptions   3 of 3 items passed, 8686 s
+              figures: exceptions=10 excepted_endpoints=6394 max_delays_ns=6
+
+The tile's run took 25.6 min and the top's 144.9 min, of which the
+extraction and the six timing sessions took about 50 min and the audits the
+rest. The audit times in brackets are those of the whole sign-off run
+before this work. The audit of ``func`` took as long with 72 or 80 excepted
+endpoints as that of ``shift`` with 6,322, so its time follows the size of
+the design and not the number of excepted endpoints. Narrowing the
+exceptions does not shorten it.
 
 Each session of the script took 170 to 225 s at the top (14.8 min for the
-four) and 38 to 77 s at the tile (2.8 min). The tile's sign-off run of the
-exceptions check alone took 25.6 min.
-
-The audit of the exceptions in the whole sign-off run before this work took
-48.7 min for ``func``, with 80 excepted endpoints, and 53.9 min for
-``shift``, with 6,322. Its time follows the size of the design, not the
-number of excepted endpoints, so narrowing the exceptions does not shorten
-it.
+four) and 38 to 77 s at the tile (2.8 min).
 
 5 Not checked
 =============
