@@ -141,23 +141,23 @@ if {$setup_before < $::env(ECO_SETUP_MARGIN) || $hold_before < $::env(ECO_HOLD_M
     detailed_placement
     check_placement -verbose
 
-    set touched {}
-    set changed 0
+    # the cells beside removed hold buffers, then every new, resized or
+    # moved cell
+    set rewired {}
     foreach name $::unpadded_neighbours {
         set neighbour [$block findInst $name]
-        if {$neighbour eq "NULL"} continue
-        foreach iterm [$neighbour getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                dict set touched [$net getName] $net
-            }
-        }
+        if {$neighbour ne "NULL"} { lappend rewired $neighbour }
     }
+    set changed 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
         set now [list [[$inst getMaster] getName] [$inst getLocation]]
         if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
         incr changed
+        lappend rewired $inst
+    }
+    set touched {}
+    foreach inst $rewired {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
