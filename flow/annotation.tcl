@@ -1,10 +1,28 @@
 # ==============================================================================
 # annotation.tcl
-# Checks that the parasitics read cover every loaded net
+# Cell libraries and parasitic coverage for the timing scripts
 # ==============================================================================
 #
 # Shared by the timing scripts that read extracted parasitics: flat timing,
-# port register clocks and the clock relation.
+# port register clocks, the clock relation and the exceptions.
+
+# Reads the kit's libraries of one corner, each of its files once, with the
+# script's name as TAG in the error.
+proc read_corner_cells {tag platform corner} {
+    foreach vt {RVT LVT SLVT} {
+        foreach group {INVBUF SIMPLE AO OA SEQ} {
+            # The kit links an older name of one library to its newer file.
+            set found [lsort -unique [lmap file [glob -nocomplain \
+                $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*] {
+                expr {[file type $file] eq "link" ? [file join [file dirname $file] [file readlink $file]] : $file}
+            }]]
+            if {[llength $found] != 1} {
+                error "$tag: [llength $found] libraries of $group $vt at $corner"
+            }
+            read_liberty [lindex $found 0]
+        }
+    }
+}
 
 # Escapes a name for the pattern of a get_* query.
 proc literal {name} { string map {\[ \\\[ \] \\\] * \\* ? \\?} $name }

@@ -12,7 +12,7 @@ set run      ${mode}_${corner}
 set started  [clock seconds]
 file mkdir $output
 
-# literal
+# literal and read_corner_cells
 source flow/annotation.tcl
 
 proc input_file {path} {
@@ -31,19 +31,7 @@ set macro_libs  [lmap library $::env(EXCEPTIONS_MACRO_LIBS) { input_file $librar
 # Cells, macros by their timing views
 # ------------------------------------------------------------------------------
 
-foreach vt {RVT LVT SLVT} {
-    foreach group {INVBUF SIMPLE AO OA SEQ} {
-        # The kit links an older name of one library to its newer file.
-        set found [lsort -unique [lmap file [glob -nocomplain \
-            $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*] {
-            expr {[file type $file] eq "link" ? [file join [file dirname $file] [file readlink $file]] : $file}
-        }]]
-        if {[llength $found] != 1} {
-            error "exceptions: [llength $found] libraries of $group $vt at $corner"
-        }
-        read_liberty [lindex $found 0]
-    }
-}
+read_corner_cells exceptions $platform $corner
 foreach library $macro_libs {
     read_liberty $library
 }

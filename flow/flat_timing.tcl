@@ -20,7 +20,7 @@ proc input_file {path} {
     return $path
 }
 
-# literal and check_annotation
+# literal, read_corner_cells and check_annotation
 source flow/annotation.tcl
 
 proc ps {seconds} { format %.1f [sta::time_sta_ui $seconds] }
@@ -41,19 +41,7 @@ if {$block ne ""} {
 
 # No LEF is read, so the design links from Liberty alone. Only then does
 # read_spef take a hierarchical -path, and the block copies stay modules.
-foreach vt {RVT LVT SLVT} {
-    foreach group {INVBUF SIMPLE AO OA SEQ} {
-        # The kit links an older name of one library to its newer file.
-        set found [lsort -unique [lmap file [glob -nocomplain \
-            $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*] {
-            expr {[file type $file] eq "link" ? [file join [file dirname $file] [file readlink $file]] : $file}
-        }]]
-        if {[llength $found] != 1} {
-            error "flat_timing: [llength $found] libraries of $group $vt at $corner"
-        }
-        read_liberty [lindex $found 0]
-    }
-}
+read_corner_cells flat_timing $platform $corner
 foreach library $macro_libs {
     read_liberty $library
 }
