@@ -68,11 +68,72 @@ def copy_netlist(source, target, top, removed):
 
 
 # ------------------------------------------------------------------------------
-# Job
+# Reference, job and proof, shared with the mutant proofs
 # ------------------------------------------------------------------------------
 
 def quoted(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
+
+
+def write_reference(inputs, top, libraries, removed, sources, blackboxes=(), quiet=False):
+    """The RTL as the prover's reference, in inputs/ref.v. Exits on a stop."""
+    reference = os.path.join(inputs, "ref.v")
+    findings = os.path.join(inputs, "ref.findings")
+    command = ["gatesyn", "ref", "--top", top, "-o", reference, "--findings", findings]
+    for library in libraries:
+        command += ["--lib", library]
+    for port in removed:
+        command += ["--remove-port", port]
+    for module in blackboxes:
+        command += ["--blackbox", module]
+    output = subprocess.DEVNULL if quiet else None
+    if subprocess.run(command + sources, stdout=output).returncode:
+        sys.exit(f"eqcheck: no reference of {top} could be written")
+    for line in open(findings):
+        kind = line.split()[0] if line.split() else ""
+        if kind == "stop":
+            sys.exit(f"eqcheck: reference stopped: {line.strip()}")
+        if kind in X_FINDINGS:
+            print(f"eqcheck: reference finding: {line.strip()}")
+
+
+def write_job(work, top, libraries, clocks, constants, stages, threads, budget, mode="replace"):
+    with open(os.path.join(work, "job.yaml"), "w") as handle:
+        handle.write("input_paths:\n")
+        handle.write("  - ['in/ref.v', 'in/ref.v.boxes']\n")
+        handle.write("  - ['in/net.v', 'in/ref.v.boxes']\n")
+        handle.write(f"verilog_design1_top: '{top}'\n")
+        handle.write(f"verilog_design2_top: '{top}'\n")
+        handle.write(f"liberty_files: {quoted(libraries)}\n")
+        handle.write(f"mode: {mode}\n")
+        handle.write("golden_x: free\n")
+        handle.write("coarse_cells: true\n")
+        handle.write(f"clock: {quoted(clocks)}\n")
+
+        # Crossings between the clocks are left to the sign-off's own check.
+        if len(clocks) > 1:
+            handle.write("control_rule: off\n")
+        if constants:
+            handle.write("constants: {" + ", ".join(f"{name}: {value}"
+                                                    for name, value in constants.items()) + "}\n")
+        handle.write(f"hints: {quoted([stages])}\n")
+        handle.write(f"threads: {threads}\n")
+        handle.write(f"budget_wall_s: {budget}\n")
+        handle.write("report_json: report.json\n")
+        handle.write("log_file: eqcheck.log\n")
+
+
+def run_proof(work):
+    """Runs the job in work; returns its exit code, verdict line and seconds."""
+    start = time.time()
+    with open(os.path.join(work, "eqcheck.out"), "w") as output:
+        result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=work,
+                                stdout=output, stderr=subprocess.STDOUT)
+    verdict = ""
+    for line in open(os.path.join(work, "eqcheck.out")):
+        if "Verdict:" in line:
+            verdict = line.split("Verdict:", 1)[1].strip()
+    return result.returncode, verdict, time.time() - start
 
 
 def main():
@@ -103,65 +164,19 @@ def main():
     inputs = os.path.join(work, "in")
     os.makedirs(inputs)
 
-    # reference
-    reference = os.path.join(inputs, "ref.v")
-    findings = os.path.join(inputs, "ref.findings")
-    command = ["gatesyn", "ref", "--top", args.top, "-o", reference, "--findings", findings]
-    for library in libraries:
-        command += ["--lib", library]
-    for port in removed:
-        command += ["--remove-port", port]
-    if subprocess.run(command + args.sources).returncode:
-        sys.exit("eqcheck: the reference could not be written")
-    for line in open(findings):
-        kind = line.split()[0] if line.split() else ""
-        if kind == "stop":
-            sys.exit(f"eqcheck: reference stopped: {line.strip()}")
-        if kind in X_FINDINGS:
-            print(f"eqcheck: reference finding: {line.strip()}")
-
-    netlist = os.path.join(inputs, "net.v")
-    unconnected = copy_netlist(args.netlist, netlist, args.top, removed)
-
+    write_reference(inputs, args.top, libraries, removed, args.sources)
+    unconnected = copy_netlist(args.netlist, os.path.join(inputs, "net.v"), args.top, removed)
     constants = dict(pair.split("=") for pair in args.hold.split())
-    job = os.path.join(work, "job.yaml")
-    with open(job, "w") as handle:
-        handle.write("input_paths:\n")
-        handle.write("  - ['in/ref.v', 'in/ref.v.boxes']\n")
-        handle.write("  - ['in/net.v', 'in/ref.v.boxes']\n")
-        handle.write(f"verilog_design1_top: '{args.top}'\n")
-        handle.write(f"verilog_design2_top: '{args.top}'\n")
-        handle.write(f"liberty_files: {quoted(libraries)}\n")
-        handle.write("mode: replace\n")
-        handle.write("golden_x: free\n")
-        handle.write("coarse_cells: true\n")
-        handle.write(f"clock: {quoted(args.clocks.split())}\n")
-        if constants:
-            handle.write("constants: {" + ", ".join(f"{name}: {value}"
-                                                    for name, value in constants.items()) + "}\n")
-        handle.write(f"hints: {quoted([stages])}\n")
-        handle.write(f"threads: {args.threads}\n")
-        handle.write(f"budget_wall_s: {args.budget}\n")
-        handle.write("report_json: report.json\n")
-        handle.write("log_file: eqcheck.log\n")
+    write_job(work, args.top, libraries, args.clocks.split(), constants, stages, args.threads, args.budget)
 
-    # proof
     print(f"eqcheck: {args.netlist} against the RTL of {args.top}, "
           f"{unconnected} unconnected cells left out, budget {args.budget} s")
-    start = time.time()
-    with open(os.path.join(work, "eqcheck.out"), "w") as output:
-        result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=work,
-                                stdout=output, stderr=subprocess.STDOUT)
-    seconds = time.time() - start
-    verdict = ""
-    for line in open(os.path.join(work, "eqcheck.out")):
-        if "Verdict:" in line:
-            verdict = line.split("Verdict:", 1)[1].strip()
+    code, verdict, seconds = run_proof(work)
     print(f"eqcheck: {verdict or 'no verdict'}")
-    status = VERDICTS.get(result.returncode, f"exit {result.returncode}")
-    print(f"eqcheck: {status} after {seconds:.0f} s, exit {result.returncode}; "
+    status = VERDICTS.get(code, f"exit {code}")
+    print(f"eqcheck: {status} after {seconds:.0f} s, exit {code}; "
           f"log {os.path.join(args.work, 'eqcheck.out')}")
-    return 0 if result.returncode == 0 else 1
+    return 0 if code == 0 else 1
 
 
 if __name__ == "__main__":

@@ -8,13 +8,11 @@ import argparse
 import json
 import os
 import shutil
-import subprocess
 import sys
-import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from eqcheck import VERDICTS, cell_libraries, copy_netlist, quoted  # noqa: E402
+from eqcheck import VERDICTS, cell_libraries, copy_netlist, run_proof, write_job, write_reference  # noqa: E402
 
 
 # ------------------------------------------------------------------------------
@@ -25,61 +23,17 @@ def prove(name, args, sources, libraries, removed, stages):
     work = os.path.join(os.path.realpath(args.work), name)
     inputs = os.path.join(work, "in")
     os.makedirs(inputs)
-
-    reference = os.path.join(inputs, "ref.v")
-    command = ["gatesyn", "ref", "--top", args.top, "-o", reference,
-               "--findings", os.path.join(inputs, "ref.findings")]
-    for library in libraries:
-        command += ["--lib", library]
-    for port in removed:
-        command += ["--remove-port", port]
-    for module in args.blackbox.split():
-        command += ["--blackbox", module]
-    if subprocess.run(command + sources, stdout=subprocess.DEVNULL).returncode:
-        sys.exit(f"mutant_proof: no reference of the {name} RTL")
-    if removed:
-        copy_netlist(args.netlist, os.path.join(inputs, "net.v"), args.top, removed)
-    else:
-        shutil.copy(args.netlist, os.path.join(inputs, "net.v"))
-
+    write_reference(inputs, args.top, libraries, removed, sources, args.blackbox.split(), quiet=True)
+    copy_netlist(args.netlist, os.path.join(inputs, "net.v"), args.top, removed)
     constants = dict(pair.split("=") for pair in args.hold.split())
-    with open(os.path.join(work, "job.yaml"), "w") as handle:
-        handle.write("input_paths:\n")
-        handle.write("  - ['in/ref.v', 'in/ref.v.boxes']\n")
-        handle.write("  - ['in/net.v', 'in/ref.v.boxes']\n")
-        handle.write(f"verilog_design1_top: '{args.top}'\n")
-        handle.write(f"verilog_design2_top: '{args.top}'\n")
-        handle.write(f"liberty_files: {quoted(libraries)}\n")
-        handle.write(f"mode: {args.mode}\n")
-        handle.write("golden_x: free\n")
-        handle.write("coarse_cells: true\n")
-        handle.write(f"clock: {quoted(args.clocks.split())}\n")
+    write_job(work, args.top, libraries, args.clocks.split(), constants, stages, args.threads, args.budget,
+              mode=args.mode)
 
-        # Crossings between the clocks are left to the sign-off's own check.
-        if len(args.clocks.split()) > 1:
-            handle.write("control_rule: off\n")
-        if constants:
-            handle.write("constants: {" + ", ".join(f"{key}: {value}"
-                                                    for key, value in constants.items()) + "}\n")
-        handle.write(f"hints: {quoted([stages])}\n")
-        handle.write(f"threads: {args.threads}\n")
-        handle.write(f"budget_wall_s: {args.budget}\n")
-        handle.write("report_json: report.json\n")
-        handle.write("log_file: eqcheck.log\n")
-
-    start = time.time()
-    with open(os.path.join(work, "eqcheck.out"), "w") as output:
-        result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=work,
-                                stdout=output, stderr=subprocess.STDOUT)
-    verdict = ""
-    for line in open(os.path.join(work, "eqcheck.out")):
-        if "Verdict:" in line:
-            verdict = line.split("Verdict:", 1)[1].strip()
-    status = VERDICTS.get(result.returncode, f"exit {result.returncode}")
-    print(f"mutant_proof: {name} RTL against {args.netlist}: {status} after "
-          f"{time.time() - start:.0f} s, exit {result.returncode}")
+    code, verdict, seconds = run_proof(work)
+    status = VERDICTS.get(code, f"exit {code}")
+    print(f"mutant_proof: {name} RTL against {args.netlist}: {status} after {seconds:.0f} s, exit {code}")
     print(f"mutant_proof:   {verdict or 'no verdict'}")
-    return result.returncode
+    return code
 
 
 def main():
