@@ -24,3 +24,5 @@ tile_vt_eco_01,tfp_tile,ECO (Vt recovery),23.0,0.0,7.7,,,4731.0,31871
 tile_signoff_04,tfp_tile,sign-off (PASS),73.7,0.0,7.8,0,0,4731.0,31871
 top_route_04,tfp_top,ECO (grid; SRAM clocks; axi_clk balance),3.5,0.0,9.0,0,0,11503.3,71325
 top_ir_03,tfp_top,sign-off ir only (drop 1.23% / 1.23%),,,,,,11503.3,71325
+signoff_make_01,tfp_tile,sign-off (PASS; make signoff),73.7,0.0,7.8,0,0,4731.0,31871
+signoff_make_01,tfp_top,sign-off (PASS; make signoff),19.1,0.0,7.9,0,0,11503.3,71325

@@ -14,16 +14,16 @@ tfp_tile,timed_endpoints,18558
 tfp_tile,wire_length_um,117513
 tfp_top,bench_fit_rate_end_to_end_gfps,11.22
 tfp_top,bench_fit_rate_gfps,11.534
-tfp_top,cell_area_um2,11748.3
+tfp_top,cell_area_um2,11503.3
 tfp_top,core_area_um2,170509
 tfp_top,die_area_um2,172395
-tfp_top,excepted_endpoints,6402
+tfp_top,excepted_endpoints,6394
 tfp_top,exceptions,10
-tfp_top,hold_slack_ns,0.005489
+tfp_top,hold_slack_ns,0.007922
 tfp_top,max_delays_ns,6
 tfp_top,period_ns,1
-tfp_top,power_mw,243.772
-tfp_top,setup_slack_ns,0.041326
-tfp_top,synth_cells,42544
-tfp_top,timed_endpoints,77522
-tfp_top,wire_length_um,1.16605e+06
+tfp_top,power_mw,243.621
+tfp_top,setup_slack_ns,0.019094
+tfp_top,synth_cells,42790
+tfp_top,timed_endpoints,77518
+tfp_top,wire_length_um,1.14561e+06
