@@ -12,7 +12,8 @@ STAGE := scripts/run_stage.sh
         eco-tile gds-tile views-tile \
         synth-top floorplan-top scan-top pdn-top place-top cts-top route-top eco-top gds-top \
         early early-tile early-top ci ci-flow signoff vt-shares equivalence-tile vt-trial-tile \
-        vt-eco-tile vt-eco-gds-tile vt-eco-views-tile check-floorplan pictures
+        vt-eco-tile vt-eco-gds-tile vt-eco-views-tile vt-eco-top vt-eco-gds-top vt-eco-views-top \
+        handoff vt-report vt-shares-eco check-floorplan pictures floorplan-picture
 
 all: place-tile place-top
 
@@ -28,6 +29,11 @@ views-tile early-tile vt-trial-tile vt-eco-tile vt-eco-gds-tile vt-eco-views-til
 # The top reads the views of the routed tile.
 synth-top floorplan-top scan-top pdn-top place-top cts-top route-top eco-top gds-top \
 early-top: views-tile
+	@$(MAKE) --no-print-directory LEVEL=tfp_top stage-$(subst -top,,$@)
+
+# The top's Vt recovery starts from the closed top and reads the views of
+# the recovered tile.
+vt-eco-top vt-eco-gds-top vt-eco-views-top: views-tile vt-eco-views-tile
 	@$(MAKE) --no-print-directory LEVEL=tfp_top stage-$(subst -top,,$@)
 
 early: early-tile early-top
@@ -54,7 +60,7 @@ ci:
 	@rm -rf $(CI)
 	@mkdir -p $(CI)
 	@date +%s > $(CI)/start
-	@$(CI_STEP) model            python3 -m pytest -q tests/test_model.py
+	@$(CI_STEP) model            python3 -m pytest -q tests/test_model.py tests/test_check_handoff.py
 	@$(CI_STEP) tile-bench       $(CHECK_SIM) signoff/tfp_tile.toml --only lock,design,bench,coverage,mutants --out $(CI)/tile
 	@$(CI_STEP) top-bench        $(CHECK_SIM) signoff/tfp_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/top
 	@$(CI_STEP) tile-flow        $(MAKE) --no-print-directory ci-flow
@@ -70,12 +76,15 @@ ci:
 	@echo "ci: $$(grep -c "^PASS" $(CI)/summary.txt) passed, 0 failed"
 
 # ------------------------------------------------------------------------------
-# Sign-off: both levels rebuilt to GDS, the sign-off command on each, then
-# the own checks. Every step runs; the target fails if any step failed.
+# Sign-off: both levels rebuilt to GDS and recovered by the Vt ECO, the
+# sign-off command on each of the four, then the own checks. Every step
+# runs; the target fails if any step failed.
 # ------------------------------------------------------------------------------
 
-# The tile's sign-off runs beside the top's layout, and the own checks beside
-# the top's sign-off, each on cores of its own. Figures are recorded.
+# Layouts run one after another on cores 0 to 7. The sign-off runs follow
+# one another too, one whole run at a time: the tile's two beside the
+# layouts on cores 8 to 14, then the top's two on cores 0 to 13. The own
+# checks take core 14 beside the top's runs. Figures are recorded.
 SIGNOFF_RUN      := build/signoff_run
 SIGNOFF_STEP     := KEEP_GOING=1 scripts/ci_step.sh $(SIGNOFF_RUN)
 LAYOUT_CORES     := THREADS=8 CPUS=0-7
@@ -83,47 +92,93 @@ TILE_SIGNOFF     := taskset -c 8-14 $(SIGNOFF) run -j 6 --record
 TOP_SIGNOFF      := taskset -c 0-13 $(SIGNOFF) run -j 8 --record
 OWN_CHECK_CORES  := THREADS=1 CPUS=14
 
-.PHONY: signoff-steps signoff-tile-layout signoff-tile signoff-top-layout signoff-top signoff-own-checks
+.PHONY: signoff-steps signoff-tile-layout signoff-top-layout signoff-tile-eco-layout signoff-top-eco-layout \
+        signoff-tile signoff-tile-eco signoff-top signoff-top-eco signoff-own-checks signoff-eco-checks
 
 signoff:
 	@rm -rf $(SIGNOFF_RUN)
 	@mkdir -p $(SIGNOFF_RUN)
 	@date +%s > $(SIGNOFF_RUN)/start
-	@$(MAKE) --no-print-directory -j 3 signoff-steps
+	@$(MAKE) --no-print-directory -j 4 signoff-steps
 	@echo "---- summary"
 	@cat $(SIGNOFF_RUN)/summary.txt
 	@echo "signoff: wall time $$(( $$(date +%s) - $$(cat $(SIGNOFF_RUN)/start) )) s"
 	@! grep -q "^FAIL" $(SIGNOFF_RUN)/summary.txt
 
-signoff-steps: signoff-tile signoff-top signoff-own-checks
+signoff-steps: signoff-tile signoff-tile-eco signoff-top signoff-top-eco signoff-own-checks signoff-eco-checks
 
 signoff-tile-layout:
-	@$(SIGNOFF_STEP) tile-layout     $(MAKE) --no-print-directory views-tile $(LAYOUT_CORES)
-
-signoff-tile: signoff-tile-layout
-	@$(SIGNOFF_STEP) tile-signoff    $(TILE_SIGNOFF) signoff/tfp_tile.toml --out build/signoff/tfp_tile
+	@$(SIGNOFF_STEP) tile-layout      $(MAKE) --no-print-directory views-tile $(LAYOUT_CORES)
 
 signoff-top-layout: signoff-tile-layout
-	@$(SIGNOFF_STEP) top-layout      $(MAKE) --no-print-directory gds-top $(LAYOUT_CORES)
+	@$(SIGNOFF_STEP) top-layout       $(MAKE) --no-print-directory gds-top $(LAYOUT_CORES)
 
-# The top's sign-off reads the tile's report.
-signoff-top: signoff-top-layout signoff-tile
-	@$(SIGNOFF_STEP) top-signoff     $(TOP_SIGNOFF) signoff/tfp_top.toml --out build/signoff/tfp_top
+signoff-tile-eco-layout: signoff-top-layout
+	@$(SIGNOFF_STEP) tile-eco-layout  $(MAKE) --no-print-directory vt-eco-views-tile $(LAYOUT_CORES)
+
+signoff-top-eco-layout: signoff-tile-eco-layout
+	@$(SIGNOFF_STEP) top-eco-layout   $(MAKE) --no-print-directory vt-eco-views-top $(LAYOUT_CORES)
+
+signoff-tile: signoff-tile-layout
+	@$(SIGNOFF_STEP) tile-signoff     $(TILE_SIGNOFF) signoff/tfp_tile.toml --out build/signoff/tfp_tile
+
+signoff-tile-eco: signoff-tile-eco-layout signoff-tile
+	@$(SIGNOFF_STEP) tile-eco-signoff $(TILE_SIGNOFF) signoff/tfp_tile_eco.toml --out build/signoff/tfp_tile_eco
+
+# Each top's sign-off reads its tile's report.
+signoff-top: signoff-top-eco-layout signoff-tile-eco
+	@$(SIGNOFF_STEP) top-signoff      $(TOP_SIGNOFF) signoff/tfp_top.toml --out build/signoff/tfp_top
+
+signoff-top-eco: signoff-top
+	@$(SIGNOFF_STEP) top-eco-signoff  $(TOP_SIGNOFF) signoff/tfp_top_eco.toml --out build/signoff/tfp_top_eco
 
 signoff-own-checks: signoff-top-layout signoff-tile
-	@$(SIGNOFF_STEP) floorplan       $(MAKE) --no-print-directory check-floorplan $(OWN_CHECK_CORES)
-	@$(SIGNOFF_STEP) scan-tile       $(MAKE) --no-print-directory scan-sim-tile $(OWN_CHECK_CORES)
-	@$(SIGNOFF_STEP) scan-top        $(MAKE) --no-print-directory scan-sim-top $(OWN_CHECK_CORES)
-	@$(SIGNOFF_STEP) xcheck          $(MAKE) --no-print-directory xcheck $(OWN_CHECK_CORES)
-	@$(SIGNOFF_STEP) port-clocks     $(MAKE) --no-print-directory port-clocks-tile port-clocks-top $(OWN_CHECK_CORES)
-	@$(SIGNOFF_STEP) flat-timing     $(MAKE) --no-print-directory flat-timing $(OWN_CHECK_CORES)
-	@$(SIGNOFF_STEP) clock-relation  $(MAKE) --no-print-directory clock-relation $(OWN_CHECK_CORES)
-	@$(SIGNOFF_STEP) vt-shares       $(MAKE) --no-print-directory vt-shares
+	@$(SIGNOFF_STEP) floorplan        $(MAKE) --no-print-directory check-floorplan $(OWN_CHECK_CORES)
+	@$(SIGNOFF_STEP) scan-tile        $(MAKE) --no-print-directory scan-sim-tile $(OWN_CHECK_CORES)
+	@$(SIGNOFF_STEP) scan-top         $(MAKE) --no-print-directory scan-sim-top $(OWN_CHECK_CORES)
+	@$(SIGNOFF_STEP) xcheck           $(MAKE) --no-print-directory xcheck $(OWN_CHECK_CORES)
+	@$(SIGNOFF_STEP) port-clocks      $(MAKE) --no-print-directory port-clocks-tile port-clocks-top $(OWN_CHECK_CORES)
+	@$(SIGNOFF_STEP) flat-timing      $(MAKE) --no-print-directory flat-timing $(OWN_CHECK_CORES)
+	@$(SIGNOFF_STEP) clock-relation   $(MAKE) --no-print-directory clock-relation $(OWN_CHECK_CORES)
+	@$(SIGNOFF_STEP) vt-shares        $(MAKE) --no-print-directory vt-shares
+
+# After the recovery: flat timing, the mix, the leakage report and the
+# hand-off views. The recovery keeps places and wires, so the floorplan,
+# scan and port clock checks of the closed levels stand for it.
+signoff-eco-checks: signoff-top-eco-layout signoff-own-checks
+	@$(SIGNOFF_STEP) flat-timing-eco  $(MAKE) --no-print-directory flat-timing-eco $(OWN_CHECK_CORES)
+	@$(SIGNOFF_STEP) vt-shares-eco    $(MAKE) --no-print-directory vt-shares-eco
+	@$(SIGNOFF_STEP) vt-report        $(MAKE) --no-print-directory vt-report
+	@$(SIGNOFF_STEP) handoff          $(MAKE) --no-print-directory handoff $(OWN_CHECK_CORES)
+
+# Hand-off views of both recovered levels, in build/handoff
+handoff: vt-eco-views-tile vt-eco-views-top
+	@$(MAKE) --no-print-directory LEVEL=tfp_tile stage-handoff
+	@$(MAKE) --no-print-directory LEVEL=tfp_top stage-handoff
+
+# Vt shares and leakage at TT of each partition, before and after the Vt
+# recovery
+VT_REPORT := build/vt_leakage.txt
+
+vt-report: vt-eco-top
+	@set -o pipefail; python3 scripts/vt_leakage.py --lib-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM \
+	    --sram-lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib --sram fakeram_256x128 \
+	    --tile tfp_tile --tile-closed build/tfp_tile/results/7_eco.def \
+	    --tile-recovered build/tfp_tile_eco/results/8_vt_eco.def \
+	    --top-closed build/tfp_top/results/7_eco.def \
+	    --top-recovered build/tfp_top_eco/results/8_vt_eco.def | tee $(VT_REPORT)
 
 # Vt shares of each level's routed logic cells
 vt-shares:
 	set -o pipefail; python3 scripts/vt_shares.py build/tfp_tile/results/7_eco.def | tee build/tfp_tile/reports/eco_vt.txt
 	set -o pipefail; python3 scripts/vt_shares.py build/tfp_top/results/7_eco.def | tee build/tfp_top/reports/eco_vt.txt
+
+# The same after the recovery, held to the mix that it must meet
+vt-shares-eco:
+	set -o pipefail; python3 scripts/vt_shares.py --check build/tfp_tile_eco/results/8_vt_eco.def | \
+	    tee build/tfp_tile_eco/reports/vt_shares.txt
+	set -o pipefail; python3 scripts/vt_shares.py --check build/tfp_top_eco/results/8_vt_eco.def | \
+	    tee build/tfp_top_eco/reports/vt_shares.txt
 
 check-floorplan:
 	@$(MAKE) --no-print-directory LEVEL=tfp_tile stage-check
@@ -132,6 +187,16 @@ check-floorplan:
 pictures:
 	@$(MAKE) --no-print-directory LEVEL=tfp_tile stage-picture
 	@$(MAKE) --no-print-directory LEVEL=tfp_top stage-picture
+
+# The top's floorplan from its placed database, without supply grid or wires,
+# drawn by a Python that has the klayout module
+PYTHON_EXE ?= python3
+CELL_LEFS := $(foreach flavour,R L SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+
+floorplan-picture:
+	$(PINNED) $(PYTHON_EXE) scripts/floorplan_picture.py --def build/tfp_top/results/4_place.def $(CELL_LEFS) \
+	    --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef --lef build/tfp_tile/views/tfp_tile.lef \
+	    --block tfp_tile --sram fakeram_256x128 --image doc/images/tfp_top_floorplan.png --width 360
 
 ifdef LEVEL
 include flow/$(LEVEL).mk
@@ -174,7 +239,7 @@ REPAIR_SCRIPTS   := flow/read_corners.tcl flow/stage_procs.tcl
 .PHONY: stage-synth stage-floorplan stage-scan stage-pdn stage-place stage-cts stage-route \
         stage-eco stage-gds stage-views \
         stage-early stage-equivalence stage-vt-trial stage-check stage-picture \
-        stage-vt-eco stage-vt-eco-gds stage-vt-eco-views
+        stage-vt-eco stage-vt-eco-gds stage-vt-eco-views stage-handoff
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -299,22 +364,32 @@ ECO_BUILD     := $(BUILD)_eco
 ECO_RESULTS   := $(ECO_BUILD)/results
 ECO_REPORTS   := $(ECO_BUILD)/reports
 ECO_LOGS      := $(ECO_BUILD)/logs
-VT_ECO_VALUES := $(call values,DESIGN_NAME MACRO_LEFS MACRO_LIBS_SS MACRO_LIBS_FF VT_SETUP_MARGIN VT_HOLD_MARGIN)
+
+# A level that holds blocks reads their recovered views in its own ECO.
+ECO_MACRO_LEFS    ?= $(MACRO_LEFS)
+ECO_MACRO_LIBS_SS ?= $(MACRO_LIBS_SS)
+ECO_MACRO_LIBS_TT ?= $(MACRO_LIBS_TT)
+ECO_MACRO_LIBS_FF ?= $(MACRO_LIBS_FF)
+ECO_GDS_MACROS    ?= $(GDS_MACROS)
+ECO_MACRO_FILES   := $(ECO_MACRO_LEFS) $(ECO_MACRO_LIBS_SS) $(ECO_MACRO_LIBS_TT) $(ECO_MACRO_LIBS_FF)
+ECO_MACRO_ENV     := MACRO_LEFS=\"$(ECO_MACRO_LEFS)\" MACRO_LIBS_SS=\"$(ECO_MACRO_LIBS_SS)\" \
+                     MACRO_LIBS_TT=\"$(ECO_MACRO_LIBS_TT)\" MACRO_LIBS_FF=\"$(ECO_MACRO_LIBS_FF)\"
+VT_ECO_VALUES := $(call values,DESIGN_NAME ECO_MACRO_LEFS ECO_MACRO_LIBS_SS ECO_MACRO_LIBS_FF VT_SETUP_MARGIN VT_HOLD_MARGIN)
 
 stage-vt-eco: stage-eco
 	@$(STAGE) $(ECO_BUILD)/vt_eco.stamp $(ECO_RESULTS)/8_vt_eco.odb $(ECO_LOGS)/8_vt_eco.log \
 	    "$(RESULTS)/7_eco.odb $(RESULTS)/7_eco.def flow/vt_recover.tcl flow/stage_procs.tcl $(SDC_FILES) \
-	    $(MACRO_FILES) $(SETTINGS)" "$(VT_ECO_VALUES)" \
+	    $(ECO_MACRO_FILES) $(SETTINGS)" "$(VT_ECO_VALUES)" \
 	    INPUT_DB=$(RESULTS)/7_eco.odb START_DEF=$(RESULTS)/7_eco.def RESULTS=$(ECO_RESULTS) \
-	    REPORTS=$(ECO_REPORTS) $(LAYOUT) flow/vt_recover.tcl
+	    REPORTS=$(ECO_REPORTS) $(ECO_MACRO_ENV) $(LAYOUT) flow/vt_recover.tcl
 	@cat $(ECO_REPORTS)/vt_eco.txt
 	@set -o pipefail; python3 scripts/vt_shares.py --check $(ECO_RESULTS)/8_vt_eco.def | tee $(ECO_REPORTS)/vt_shares.txt
 
 stage-vt-eco-gds: stage-vt-eco
 	@$(STAGE) $(ECO_BUILD)/gds.stamp $(ECO_BUILD)/final.gds $(ECO_LOGS)/9_gds.log \
-	    "$(ECO_RESULTS)/8_vt_eco.def flow/stream_gds.py $(MACRO_LEFS) $(GDS_MACROS) $(SETTINGS)" "" \
+	    "$(ECO_RESULTS)/8_vt_eco.def flow/stream_gds.py $(ECO_MACRO_LEFS) $(ECO_GDS_MACROS) $(SETTINGS)" "" \
 	    $(STREAM) -rd def_file=$(ECO_RESULTS)/8_vt_eco.def -rd gds_file=$(ECO_BUILD)/final.gds \
-	    -rd top_name=$(DESIGN_NAME) -rd macro_lefs=\"$(MACRO_LEFS)\" -rd macro_gds=\"$(GDS_MACROS)\" \
+	    -rd top_name=$(DESIGN_NAME) -rd macro_lefs=\"$(ECO_MACRO_LEFS)\" -rd macro_gds=\"$(ECO_GDS_MACROS)\" \
 	    -rd allow_empty=\"$(GDS_ALLOW_EMPTY)\" -r flow/stream_gds.py
 	@grep -h "^stream_gds:" $(ECO_LOGS)/9_gds.log
 
@@ -322,10 +397,40 @@ stage-vt-eco-views: stage-vt-eco-gds
 	@for corner in SS TT FF; do \
 	    $(STAGE) $(ECO_BUILD)/views_$$corner.stamp $(ECO_BUILD)/views/$(DESIGN_NAME)_$$corner.lib \
 	        $(ECO_LOGS)/10_views_$$corner.log \
-	        "$(ECO_RESULTS)/8_vt_eco.odb flow/write_views.tcl flow/stage_procs.tcl $(SDC_FILES) $(SETTINGS)" "" \
+	        "$(ECO_RESULTS)/8_vt_eco.odb flow/write_views.tcl flow/stage_procs.tcl $(SDC_FILES) \
+	        $(ECO_MACRO_FILES) $(SETTINGS)" "" \
 	        INPUT_DB=$(ECO_RESULTS)/8_vt_eco.odb CORNER=$$corner VIEWS=$(ECO_BUILD)/views \
-	        $(LAYOUT) flow/write_views.tcl || exit 1; \
+	        $(ECO_MACRO_ENV) $(LAYOUT) flow/write_views.tcl || exit 1; \
 	done
+
+# ------------------------------------------------------------------------------
+# Hand-off views of the recovered level for chip integration
+# ------------------------------------------------------------------------------
+
+# Liberty and the abstract come from the recovered views, each Liberty
+# written in a session with one corner. The kit has one extraction rule set,
+# so each corner's SPEF is the one extraction, as in sign-off. Each mode's
+# constraints are resolved on the routed database into a file that sources
+# nothing.
+HANDOFF := build/handoff/$(LEVEL)
+
+stage-handoff: stage-vt-eco-views
+	@for mode in func shift; do \
+	    $(STAGE) $(ECO_BUILD)/sdc_$$mode.stamp $(HANDOFF)/$(DESIGN_NAME).$$mode.sdc \
+	        $(ECO_LOGS)/11_sdc_$$mode.log \
+	        "$(ECO_RESULTS)/8_vt_eco.odb flow/write_sdc.tcl flow/stage_procs.tcl $(SDC_FILES) \
+	        $(ECO_MACRO_FILES) $(SETTINGS)" "" \
+	        INPUT_DB=$(ECO_RESULTS)/8_vt_eco.odb MODE_SDC=constraints/$(DESIGN_NAME).$$mode.sdc \
+	        WORK=$(ECO_BUILD) OUTPUT=$(HANDOFF)/$(DESIGN_NAME).$$mode.sdc \
+	        $(ECO_MACRO_ENV) $(LAYOUT) flow/write_sdc.tcl || exit 1; \
+	done
+	@cp $(ECO_BUILD)/final.gds $(HANDOFF)/$(DESIGN_NAME).gds
+	@cp $(ECO_BUILD)/views/$(DESIGN_NAME).lef $(ECO_BUILD)/views/$(DESIGN_NAME).v $(HANDOFF)/
+	@for corner in SS TT FF; do \
+	    cp $(ECO_BUILD)/views/$(DESIGN_NAME)_$$corner.lib $(HANDOFF)/ && \
+	    cp $(ECO_BUILD)/views/$(DESIGN_NAME).spef $(HANDOFF)/$(DESIGN_NAME)_$$corner.spef || exit 1; \
+	done
+	@python3 scripts/check_handoff.py $(HANDOFF) $(DESIGN_NAME)
 
 # ------------------------------------------------------------------------------
 # Checks

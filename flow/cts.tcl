@@ -130,7 +130,6 @@ report_cts -out_file $::env(REPORTS)/cts.rpt
 # that the pin sits one buffer below the same branch as that register.
 # Joined to the register's leaf net instead, one BUFx4 drove two SRAMs and
 # twelve flops at 161 ps of slew at TT (top_signoff_02).
-set units [$block getDbUnitsPerMicron]
 foreach entry $detached {
     lassign $entry iterm net registers
     set macro_buffer [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)]

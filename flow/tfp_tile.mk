@@ -110,6 +110,8 @@ ECO_HOLD_MARGIN  = 5
 ECO_LIFT_CASE =
 
 # Worst slacks in ps that the Vt recovery keeps, setup at SS and hold at FF
-# in both modes, as derived in the project plan, Vt plan.
-VT_SETUP_MARGIN = 3
+# in both modes, as derived in the project plan, Vt plan. The tile keeps
+# 12 ps more setup than the top: recovered to 3 ps, its paths read up to
+# 11.4 ps lower inside the top's flat timing (top_vt_eco_01).
+VT_SETUP_MARGIN = 15
 VT_HOLD_MARGIN  = 5

@@ -176,6 +176,24 @@ GDS_MACROS      = build/tfp_tile/final.gds
 GDS_ALLOW_EMPTY = fakeram_256x128
 
 # ------------------------------------------------------------------------------
+# Vt recovery
+# ------------------------------------------------------------------------------
+
+# Worst slacks in ps that the Vt recovery keeps, setup at SS and hold at FF,
+# in the flow's timer (project plan, Vt plan)
+VT_SETUP_MARGIN = 3
+VT_HOLD_MARGIN  = 5
+
+# The recovery of the top reads the recovered tile's views and streams its
+# layout.
+ECO_TILE_VIEWS    = build/tfp_tile_eco/views
+ECO_MACRO_LEFS    = $(SRAM_DIR)/lef/fakeram_256x128.lef $(ECO_TILE_VIEWS)/tfp_tile.lef
+ECO_MACRO_LIBS_SS = $(SRAM_DIR)/lib/NLDM/fakeram_256x128.lib $(ECO_TILE_VIEWS)/tfp_tile_SS.lib
+ECO_MACRO_LIBS_TT = $(SRAM_DIR)/lib/NLDM/fakeram_256x128.lib $(ECO_TILE_VIEWS)/tfp_tile_TT.lib
+ECO_MACRO_LIBS_FF = $(SRAM_DIR)/lib/NLDM/fakeram_256x128.lib $(ECO_TILE_VIEWS)/tfp_tile_FF.lib
+ECO_GDS_MACROS    = build/tfp_tile_eco/final.gds
+
+# ------------------------------------------------------------------------------
 # Pictures
 # ------------------------------------------------------------------------------
 

@@ -3,7 +3,7 @@
 # Flat timing and port register clocks
 # ==============================================================================
 
-.PHONY: flat-timing flat-timing-tile port-clocks-tile port-clocks-top stage-port-clocks \
+.PHONY: flat-timing flat-timing-eco flat-timing-tile port-clocks-tile port-clocks-top stage-port-clocks \
         clock-relation stage-clock-relation exceptions exceptions-tile
 
 # ------------------------------------------------------------------------------
@@ -47,6 +47,13 @@ flat-timing:
 	    FLAT_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SPEF=$(FLAT_TOP_SPEF) FLAT_BLOCK=tfp_tile \
 	    FLAT_BLOCK_NETLIST=$(FLAT_TILE_NETLIST) FLAT_BLOCK_SPEF=$(FLAT_TILE_SPEF) \
 	    FLAT_MACRO_LIBS="$(FLAT_SRAM_LIB)")
+
+# The recovered top with its recovered tiles, on the views' netlists and wires
+flat-timing-eco:
+	$(call flat_timing_runs,tfp_top,build/tfp_top_eco/flat_timing,\
+	    FLAT_NETLIST=build/tfp_top_eco/views/tfp_top.v FLAT_SPEF=build/tfp_top_eco/views/tfp_top.spef \
+	    FLAT_BLOCK=tfp_tile FLAT_BLOCK_NETLIST=build/tfp_tile_eco/views/tfp_tile.v \
+	    FLAT_BLOCK_SPEF=build/tfp_tile_eco/views/tfp_tile.spef FLAT_MACRO_LIBS="$(FLAT_SRAM_LIB)")
 
 # The tile alone, from the same files as its copies at the top
 flat-timing-tile:
