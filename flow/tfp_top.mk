@@ -180,9 +180,13 @@ GDS_ALLOW_EMPTY = fakeram_256x128
 # ------------------------------------------------------------------------------
 
 # Worst slacks in ps that the Vt recovery keeps, setup at SS and hold at FF,
-# in the flow's timer (project plan, Vt plan)
-VT_SETUP_MARGIN = 3
-VT_HOLD_MARGIN  = 5
+# in the flow's timer (project plan, Vt plan). Recovered to 3 ps, the top's
+# own paths read up to 3.7 ps lower in flat timing, and its paths into the
+# tiles up to 11.1 ps lower (top_vt_eco_02): those keep 9 ps more.
+VT_SETUP_MARGIN       = 5
+VT_HOLD_MARGIN        = 5
+VT_BLOCK              = tfp_tile
+VT_BLOCK_SETUP_EXTRA  = 9
 
 # The recovery of the top reads the recovered tile's views and streams its
 # layout.

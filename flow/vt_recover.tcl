@@ -59,12 +59,54 @@ read_spef -name routed $results/8_vt_eco_start.spef
 # propagated while the constraints are read.
 set ::clock_tree_built 1
 set modes {func shift}
+# Paths that end in a hardened block (VT_BLOCK) read up to about 11 ps lower
+# in flat timing, with the block's own gates and wires, than by its timing
+# view. Those paths keep VT_BLOCK_SETUP_EXTRA ps of setup beyond the floor:
+# in this session the block's clock pins take that much more setup
+# uncertainty than their clock (project plan, Vt plan).
+proc setup_uncertainty {mode} {
+    set file $::results/vt_eco_$mode.sdc
+    write_sdc $file
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set values {}
+    foreach {match value clock} [regexp -all -inline {set_clock_uncertainty -setup ([0-9.]+) \{?(\w+)\}?\n} $text] {
+        dict set values $clock $value
+    }
+    return $values
+}
+
+set block_pins 0
 foreach mode $modes {
     set_mode $mode
     foreach corner {SS FF} {
         define_scene ${mode}_$corner -mode $mode -liberty [dict get $libraries $corner] -spef routed
     }
     read_sdc constraints/$::env(DESIGN_NAME).$mode.sdc
+    if {[info exists ::env(VT_BLOCK)] && $::env(VT_BLOCK) ne ""} {
+        set base [setup_uncertainty $mode]
+        set block_pins 0
+        foreach cell [get_cells -filter "ref_name == $::env(VT_BLOCK)"] {
+            foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+                if {![sta::is_clock $pin]} continue
+                set clocks [get_property $pin clocks]
+                if {[llength $clocks] != 1} {
+                    error "vt_recover: [get_full_name $pin] is reached by [llength $clocks] clocks"
+                }
+                set clock [get_name $clocks]
+                if {![dict exists $base $clock]} {
+                    error "vt_recover: no setup uncertainty of $clock in mode $mode"
+                }
+                set_clock_uncertainty -setup [expr {[dict get $base $clock] + $::env(VT_BLOCK_SETUP_EXTRA)}] $pin
+                incr block_pins
+            }
+        }
+        if {!$block_pins} {
+            error "vt_recover: no clock pin of $::env(VT_BLOCK) found"
+        }
+        puts "vt_recover: mode $mode, $block_pins clock pins of $::env(VT_BLOCK) keep $::env(VT_BLOCK_SETUP_EXTRA) ps more setup"
+    }
 }
 report_parasitic_annotation
 
@@ -490,6 +532,10 @@ set lines {}
 lappend lines [format "%-26s %s" design $::env(DESIGN_NAME)]
 lappend lines [format "%-26s %s" start $::env(INPUT_DB)]
 lappend lines [format "%-26s %.1f ps setup at SS, %.1f ps hold at FF" floors $setup_floor $hold_floor]
+if {$block_pins} {
+    lappend lines [format "%-26s %.1f ps more setup on paths into %s" block_margin \
+        $::env(VT_BLOCK_SETUP_EXTRA) $::env(VT_BLOCK)]
+}
 lappend lines [format "%-26s %d s" run_time [expr {[clock seconds] - $started}]]
 lappend lines ""
 lappend lines [format "%-26s %8s %8s %8s %8s" "Vt shares, logic cells" cells SLVT LVT RVT]
