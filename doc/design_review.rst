@@ -223,3 +223,12 @@ cases below. Each changed the plan.
      - The margins that the closed levels keep and the recovery may spend
        are derived from the timers' differences (project plan, Vt plan).
      - sign-off slack check, ``make flat-timing``
+   * - 23
+     - Recovered to 3 ps of setup, the tile's own register paths read up to
+       11.4 ps lower inside the top's flat timing than in the tile alone,
+       and missed setup there by 8.4 ps in every copy, while the top's
+       sign-off, which times the tiles by their views, cannot see it.
+     - high
+     - The tile's recovery keeps 15 ps of setup (project plan, Vt plan), and
+       the recovered top is held to flat timing in both modes at SS and FF.
+     - ``make flat-timing-eco`` (runs/top_vt_eco_01.rst, top_vt_eco_02)

@@ -186,28 +186,57 @@ VDD   6.471 + 25 i, i = 0..11      12.82 + 50 j, i + j even     72
 VSS   3.871 + 25 i, i = 0..11      12.82 + 50 j, i + j odd      72
 ===== ============================ ============================ =======
 
+The static drop at sign-off, on the workload at TT, fed from these bumps, is
+given below for each level. The tile is fed over its M6 pins, and its own
+drop comes on top of the top's where a tile sits.
+
+========== =========== =========== =========== ===========================
+Level      Share       VDD         VSS         Run
+========== =========== =========== =========== ===========================
+tfp_tile   0.5%        0.30%       0.30%       signoff_make_01
+tfp_top    2.5%        1.23%       1.23%       signoff_make_01
+tile, ECO  0.5%        0.29%       0.30%       tile_eco_signoff_01
+========== =========== =========== =========== ===========================
+
 8 Views
 =======
 
-Both levels are routed. The state of each view is given below.
+``make handoff`` builds the views that chip integration takes, for both
+levels, from the databases after the Vt recovery (``tfp_tile_eco`` and
+``tfp_top_eco``), into ``build/handoff/tfp_tile`` and
+``build/handoff/tfp_top``. The top's views are those of the block; the
+tile's serve a flat check of the top and an integration that places the
+tile alone.
 
-============================ ============================================ =========================================
-View                         Tile                                         Top
-============================ ============================================ =========================================
-GDS                          from the ECO database, signed off            from the ECO database, with the tile's
-                                                                          GDS and an empty SRAM cell
-LEF                          abstract of the routed tile                  open
-Liberty (SS, TT, FF)         timing views of the routed tile              open
-Netlist                      routed netlist with scan chains              routed netlist (``7_eco.v``)
-SPEF                         extracted from the routed tile               extracted by the flow (``7_eco.spef``)
-SDC                          ``func`` and ``shift`` constraints, and the  ``func`` and ``shift`` constraints
-                             SDC that the views were written from
-============================ ============================================ =========================================
+============================ ==========================================================================
+View                         How it is made
+============================ ==========================================================================
+GDS                          streamed from the recovered routed DEF with the kit's cell layouts; the
+                             top's holds the recovered tile's GDS and an empty cell for each SRAM,
+                             since the kit has no drawn SRAM
+LEF                          abstract of the recovered routed level, its pins and its blockages on
+                             every layer that it uses
+Liberty at SS, TT and FF     timing model of the recovered routed level, with extracted wires and the
+                             tree's clock arrival; each corner written in a session of its own, with
+                             only that corner's libraries loaded, from a copy of the functional
+                             constraints without ``set_driving_cell``
+Netlist                      the recovered routed netlist, with scan chains, fill and taps
+SPEF at SS, TT and FF        the extraction of the routed wires; the kit gives one set of extraction
+                             rules, so each corner's file holds the same extraction, as at sign-off
+SDC, ``func`` and ``shift``  each mode's constraints resolved by the timer on the routed database into
+                             one file that sources nothing: the port budgets, which the project's files
+                             place at the mean clock arrival through the sign-off's helper, are
+                             written as delays against a named reference register
+============================ ==========================================================================
 
-The top is routed with the tile's views, and the SRAM has only a typical
-view, so its figures on the SRAMs' paths are estimates. The tile is signed
-off (tile_signoff_03). The top is not: its static drop exceeds 2.5% on both
-rails in the west margin strip (top_signoff_02, top_ir_01).
+``scripts/check_handoff.py`` checks each level's set: every file is there
+and names the level (``MACRO``, ``module``, ``library`` and ``cell``,
+``*DESIGN``, a GDS header), the three Liberty files differ, and each SDC
+holds a clock, sources no file, calls no procedure of an installed tool and
+names no path of one. It writes ``MANIFEST.txt`` with each file's size and
+SHA-256, and fails on any fault (tests/test_check_handoff.py shows each
+fault failing it). The views' figures and their run are given in the
+project's README.
 
 9 Timing exceptions
 ===================
@@ -267,3 +296,18 @@ top, and to none at the tile. The reset bounds are met with at least
 the top would miss setup in ``func`` by up to 579.3 ps (SS). The chip must
 hold ``scan_en`` and ``test_mode`` low in functional operation and must not
 use ``scan_out`` there.
+
+10 What rests on estimates
+==========================
+
+- The SRAM ``fakeram_256x128`` has a single typical timing view and no
+  drawn layout. Its paths are timed with that view at every corner, with a
+  10% derate, and its power and leakage come from it too, so both are
+  estimates. Its GDS cell is empty.
+- DRC runs on sampled windows of the top (the sign-off's drc check), not on
+  the whole die.
+- LVS traces metal to the cells' pins; the SRAMs and the tiles are taken as
+  their LEF pins at the top, since the kit has no LVS deck for these views.
+- Leakage is the TT Liberty's unconditional leakage of each cell, the mean
+  over its input states, not a simulation of the workload.
+

@@ -1369,16 +1369,100 @@ which covers the 0.8 ps by which flat timing reads lower at FF, and at SS
 the hold repair's 10 ps covers the 5.4 ps there. The recovery keeps the
 hold at FF of the closed level, and at least 5 ps.
 
+The recovered levels showed that 3 ps is not enough on paths that flat
+timing reads lower than the views do, which the closed levels hid under
+their larger slack:
+
+- Recovered to 3 ps, the tile's own register paths read up to 11.4 ps lower
+  inside the top's flat timing than in the tile alone, in the same timer on
+  the same netlist and wires (top_vt_eco_01: -8.4 ps in every copy). The
+  tile's recovery keeps the 3 ps plus those 11.4 ps, rounded up: 15 ps.
+- With that tile, the top recovered to 3 ps read up to 11.1 ps lower in flat
+  timing on its paths into the tiles (the doublet broadcast into the two
+  northern tiles, -8.0 ps) and up to 3.7 ps lower on its own paths (the east
+  archive stage's outputs, -0.7 ps) (top_vt_eco_02). The top's recovery
+  keeps 5 ps, the 3.7 ps rounded up with a picosecond to spare, and 9 ps more
+  on paths that end in a tile, which then keep 14 ps against the 11.1 ps.
+
 ================================= =========== ===========================
 Margin                            Value       Measured in
 ================================= =========== ===========================
-Setup kept at SS by the recovery  3 ps        flow's timer, extracted wires
+Setup kept at SS, tile            15 ps       flow's timer, extracted wires
+Setup kept at SS, top             5 ps        flow's timer, extracted wires,
+                                              tiles by their views
+Setup kept at SS, top, into tiles 14 ps       as above
 Hold kept at FF by the recovery   5 ps        flow's timer, extracted wires
 Hold of a closed level at FF      5 ps        flow's timer (ECO margin)
 ================================= =========== ===========================
 
 Figures on the SRAMs' paths rest on the SRAM's single typical view, so they
 are estimates.
+
+9.4 Vt recovery
+---------------
+
+The recovery is an ECO stage of its own on each closed routed database
+(``make vt-eco-tile``, ``make vt-eco-top``), in a build folder of its own,
+and leaves the closed databases as make rebuilds them. The top's recovery
+reads the recovered tile's views, written again after the tile's recovery.
+Each logic cell of SLVT or LVT is a candidate for the next flavour up with
+the same footprint, and the candidates are taken in order of leakage saved
+(TT Liberty) per picosecond of setup slack spent through the cell at SS,
+with extracted wires, in both modes. A swap stays only while setup at SS and
+hold at FF keep the margins of section 9.3 in both modes; registers, clock
+gates, clock buffers and every cell with a pin on a clock network keep
+their flavour. A swapped cell keeps its place, and the stage compares the
+wiring of the start and final DEFs net by net. The top's recovery keeps
+its extra 9 ps on paths into the tiles by giving the tiles' clock pins that
+much more setup uncertainty in its own session. The results are given below
+(tile_vt_eco_03 and top_vt_eco_03).
+
+============================== ======================= =======================
+Figure                         Tile                    Top, own logic
+============================== ======================= =======================
+Setup floor at SS              15 ps                   5 ps, 14 ps into tiles
+Cells changed                  12,116 of 31,871        10,883 of 71,305
+LVT to RVT                     6,964                   4,898
+SLVT to LVT                    2,344                   2,240
+SLVT to RVT                    2,808                   3,745
+Nets routed again              0                       0
+SLVT / LVT / RVT, closed       18.2 / 31.3 / 50.5%     9.5 / 10.7 / 79.8%
+SLVT / LVT / RVT, recovered    2.0 / 16.8 / 81.2%      1.1 / 6.9 / 91.9%
+Leakage at TT, closed          107.7 uW                137.4 uW
+Leakage at TT, recovered       38.5 uW                 45.1 uW
+Setup WNS at SS (flow's timer) +71.9 to +15.0 ps       +9.3 to +5.0 ps
+Hold WNS at FF (flow's timer)  +7.8 to +7.7 ps         +9.0 to +8.7 ps
+Flat timing, func SS setup     (in the top)            +0.7 ps, +4.0 ps in the
+                                                       tile copies
+============================== ======================= =======================
+
+The tile's recovery stopped on setup in the chi-square unit's phi terms and
+in the curvature unit's delay line and products; the top's in the west
+archive stage, the hit writer's queues, the linker's lanes and on the
+doublet buses into the tiles. 4,756 cells in the tile and 4,365 in the top
+were not tried, because their own worst path would have fallen below the
+floor. What leakage is left lies mostly in the cells that keep their
+flavour: the tile's registers and clock cells hold 28.5 of its 38.5 uW,
+the top's 25.3 of its 45.1 uW.
+
+``make vt-report`` gives the shares and leakage of each partition, before
+and after, from the four routed DEFs and the TT Liberty (vt_leakage_01).
+Taps, fill and decaps are left out. The SRAMs' leakage is the single
+typical view's ``cell_leakage_power`` (128.9 uW each) and is an estimate.
+
+=============================== ======== ===================== ============ ============
+Partition                       Cells    SLVT / LVT / RVT      Leakage,     Leakage,
+                                         recovered             closed       recovered
+=============================== ======== ===================== ============ ============
+Tile (each of 12)               31,871   2.0 / 16.8 / 81.2%    107.7 uW     38.5 uW
+Top's own logic                 71,305   1.1 / 6.9 / 91.9%     137.4 uW     45.1 uW
+SRAMs (8), estimate             8 macros none                  1,031.2 uW   1,031.2 uW
+Block (12 tiles, top, 8 SRAMs)  453,757  1.9 / 15.2 / 82.9%    2,460.5 uW   1,538.6 uW
+=============================== ======== ===================== ============ ============
+
+The block's logic cells were 16.8 / 28.0 / 55.1% SLVT / LVT / RVT when
+closed. Their leakage fell from 1,429.3 to 507.4 uW (64.5%); with the SRAMs'
+estimate the block's fell by 37.5%.
 
 10 RTL freeze and outlines
 ==========================

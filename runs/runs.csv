@@ -26,3 +26,9 @@ top_route_04,tfp_top,ECO (grid; SRAM clocks; axi_clk balance),3.5,0.0,9.0,0,0,11
 top_ir_03,tfp_top,sign-off ir only (drop 1.23% / 1.23%),,,,,,11503.3,71325
 signoff_make_01,tfp_tile,sign-off (PASS; make signoff),73.7,0.0,7.8,0,0,4731.0,31871
 signoff_make_01,tfp_top,sign-off (PASS; make signoff),19.1,0.0,7.9,0,0,11503.3,71325
+tile_vt_eco_02,tfp_tile,ECO (Vt recovery at 3 ps),3.0,0.0,7.6,,,4731.0,31871
+top_vt_eco_01,tfp_top,ECO (Vt recovery; flat FAIL -8.4 in tiles),3.0,0.0,8.7,,,11503.3,71325
+tile_vt_eco_03,tfp_tile,ECO (Vt recovery at 15 ps),15.0,0.0,7.7,,,4731.0,31871
+top_vt_eco_02,tfp_top,ECO (Vt recovery; flat FAIL -8.0 into tiles),3.0,0.0,8.7,,,11503.3,71325
+tile_eco_signoff_01,tfp_tile_eco,sign-off (PASS),17.6,0.0,7.7,0,0,4731.0,31871
+top_vt_eco_03,tfp_top,ECO (Vt recovery; flat PASS +0.7),5.0,0.0,8.7,,,11503.3,71325

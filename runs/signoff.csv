@@ -12,6 +12,19 @@ tfp_tile,setup_slack_ns,0.073661
 tfp_tile,synth_cells,29306
 tfp_tile,timed_endpoints,18558
 tfp_tile,wire_length_um,117513
+tfp_tile_eco,bench_tile_latency_cycles,21
+tfp_tile_eco,cell_area_um2,4731.02
+tfp_tile_eco,core_area_um2,7612.22
+tfp_tile_eco,die_area_um2,7812.84
+tfp_tile_eco,excepted_endpoints,0
+tfp_tile_eco,exceptions,2
+tfp_tile_eco,hold_slack_ns,0.007651
+tfp_tile_eco,period_ns,1
+tfp_tile_eco,power_mw,13.1971
+tfp_tile_eco,setup_slack_ns,0.017613
+tfp_tile_eco,synth_cells,29306
+tfp_tile_eco,timed_endpoints,18558
+tfp_tile_eco,wire_length_um,117513
 tfp_top,bench_fit_rate_end_to_end_gfps,11.22
 tfp_top,bench_fit_rate_gfps,11.534
 tfp_top,cell_area_um2,11503.3
