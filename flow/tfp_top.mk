@@ -181,9 +181,12 @@ GDS_ALLOW_EMPTY = fakeram_256x128
 
 # Worst slacks in ps that the Vt recovery keeps, setup at SS and hold at FF,
 # in the flow's timer (project plan, Vt plan). Recovered to 3 ps, the top's
-# own paths read up to 3.7 ps lower in flat timing, and its paths into the
-# tiles up to 11.1 ps lower (top_vt_eco_02): those keep 9 ps more.
-VT_SETUP_MARGIN       = 5
+# paths into the tiles read up to 11.1 ps lower in flat timing
+# (top_vt_eco_02): those keep 9 ps more. Recovered to 5 ps, the top missed
+# setup in sign-off by 2.1 ps (top_eco_signoff_01), so it keeps 9 ps, as
+# near as the closed top's start of +9.3 ps allows; sign-off still reads
+# -0.9 ps there (top_vt_eco_04).
+VT_SETUP_MARGIN       = 9
 VT_HOLD_MARGIN        = 5
 VT_BLOCK              = tfp_tile
 VT_BLOCK_SETUP_EXTRA  = 9
