@@ -1388,12 +1388,21 @@ their larger slack:
 Margin                            Value       Measured in
 ================================= =========== ===========================
 Setup kept at SS, tile            15 ps       flow's timer, extracted wires
-Setup kept at SS, top             5 ps        flow's timer, extracted wires,
+Setup kept at SS, top             9 ps        flow's timer, extracted wires,
                                               tiles by their views
-Setup kept at SS, top, into tiles 14 ps       as above
+Setup kept at SS, top, into tiles 18 ps       as above
 Hold kept at FF by the recovery   5 ps        flow's timer, extracted wires
 Hold of a closed level at FF      5 ps        flow's timer (ECO margin)
 ================================= =========== ===========================
+
+The sign-off then read the top recovered to 5 ps at -2.1 ps of setup, on a
+path of the frame scheduler (top_eco_signoff_01), and the top recovered to
+9 ps at -0.9 ps, on the archive bus (top_vt_eco_04). The two timers differ
+by up to about 10 ps either way depending on the path (on the closed top the
+sign-off read +19.1 ps against the flow's +9.3 ps), and the recovery cannot
+keep more than the closed top's +9.3 ps, so no floor in the flow's timer
+bounds the sign-off's reading. The top keeps 9 ps for now; its recovery is
+not closed.
 
 Figures on the SRAMs' paths rest on the SRAM's single typical view, so they
 are estimates.
@@ -1415,7 +1424,9 @@ their flavour. A swapped cell keeps its place, and the stage compares the
 wiring of the start and final DEFs net by net. The top's recovery keeps
 its extra 9 ps on paths into the tiles by giving the tiles' clock pins that
 much more setup uncertainty in its own session. The results are given below
-(tile_vt_eco_03 and top_vt_eco_03).
+(tile_vt_eco_03, and top_vt_eco_03 at the top's earlier 5 ps floor, the
+database of top_eco_signoff_01; at 9 ps the top changes 10,731 cells, holds
+1.2 / 7.1 / 91.7% and leaks 46.1 uW, top_vt_eco_04).
 
 ============================== ======================= =======================
 Figure                         Tile                    Top, own logic

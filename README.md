@@ -42,7 +42,7 @@ uncertainty, built clock trees and extracted wires.
 |---|---|---|---|
 | Sign-off, closed tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks | signoff_make_01 |
 | Sign-off, closed top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | signoff_make_01 |
-| Sign-off, recovered tile and top | SIGNOFF PASS | tile: SIGNOFF PASS, 28 checks; top: whole run in progress at this commit | tile_eco_signoff_01 |
+| Sign-off, recovered tile and top | SIGNOFF PASS | tile: SIGNOFF PASS, 28 checks; top: SIGNOFF FAIL, 29 checks passed, setup -2.1 ps at SS at a 5 ps recovery floor; -0.9 ps in the slack check at the 9 ps floor now set | tile_eco_signoff_01, top_eco_signoff_01, top_vt_eco_04 |
 | `make signoff` wall time | well inside a session | 7,019 s for the two closed levels and the own checks; with the two recovered levels, not yet measured | signoff_make_01 |
 | Setup / hold, tile | met | +73.7 ps at SS / +7.8 ps at FF, 0 TNS | signoff_make_01 |
 | Setup / hold, top | met | +19.1 ps at SS / +7.9 ps at FF, 0 TNS | signoff_make_01 |
@@ -108,8 +108,16 @@ Closed:
 
 Open:
 
-- The recovered top has no verdict yet: its whole sign-off run was in
-  progress at this commit.
+- The recovered top is not signed off. Its whole run failed only on setup
+  at SS, by 2.1 ps on two endpoints, at a recovery floor of 5 ps in the
+  flow's timer (top_eco_signoff_01). At the 9 ps floor now set (the most
+  that the closed top's +9.3 ps allows) the sign-off's slack check still
+  reads -0.9 ps on one archive bus endpoint (top_vt_eco_04), and that
+  database has had no whole run. The sign-off and the flow's timer differ
+  by up to about 10 ps either way depending on the path, so the next
+  attempt must judge the swaps by the sign-off's timer or take back the
+  swaps on the paths that it reads short. The recovered figures in the
+  table are those of top_vt_eco_03 (5 ps floor).
 - `make signoff` now rebuilds and signs off all four levels, the recovered
   ones included, but has not been run whole in that form; from the closed
   run (7,019 s, of which 6,298 s the top's sign-off) it should take about
@@ -145,7 +153,8 @@ It runs the model's and the hand-off check's self-checks, sign-off's lock,
 design, bench, coverage and mutant checks on both levels, the tile through
 placement with strict checks on constraints, macros and supplies, the
 tile's equivalence proof, early sign-off on both levels and the floorplan
-check. It passed in 1,548 s in a clean clone at commit 370c50c.
+check. It passed in 1,118 s in a clean clone at commit d7be43e, beside a
+whole sign-off run on cores 0 to 13.
 Other targets are listed below.
 
 | Target | What it builds or runs |
