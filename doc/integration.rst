@@ -225,7 +225,7 @@ SPEF at SS, TT and FF        the extraction of the routed wires; the kit gives o
                              rules, so each corner's file holds the same extraction, as at sign-off
 SDC, ``func`` and ``shift``  each mode's constraints resolved by the timer on the routed database into
                              one file that sources nothing: the port budgets, which the project's files
-                             place at the mean clock arrival through the sign-off's helper, are
+                             place at the mean clock arrival through the sign-off's procedures, are
                              written as delays against a named reference register
 ============================ ==========================================================================
 
