@@ -153,8 +153,8 @@ It runs the model's and the hand-off check's self-checks, sign-off's lock,
 design, bench, coverage and mutant checks on both levels, the tile through
 placement with strict checks on constraints, macros and supplies, the
 tile's equivalence proof, early sign-off on both levels and the floorplan
-check. It passed in 1,118 s in a clean clone at commit d7be43e, beside a
-whole sign-off run on cores 0 to 13.
+check. It passed in 849 s in a clean clone at commit d156041 on an idle
+machine.
 Other targets are listed below.
 
 | Target | What it builds or runs |
