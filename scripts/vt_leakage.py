@@ -19,8 +19,8 @@ import re
 import sys
 from collections import Counter
 
-FLAVOURS = (("SL", "SLVT"), ("L", "LVT"), ("R", "RVT"))
-PHYSICAL = re.compile(r"^(TAPCELL|FILLER|FILLERxp5|DECAP)")
+from vt_shares import FLAVOURS, PHYSICAL, flavour, masters_from_def
+
 CELL = re.compile(r'\scell\s*\(\s*"?([^")\s]+)"?\s*\)')
 PLAIN_LEAKAGE = re.compile(r"leakage_power\s*\(\s*\)\s*\{\s*value\s*:\s*([-0-9.eE+]+)\s*;\s*related_pg_pin\s*:\s*\w+\s*;\s*\}")
 
@@ -61,16 +61,7 @@ def macro_leakage_uw(path, name):
 
 
 def components(path):
-    text = open(path).read()
-    block = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
-    if not block:
-        sys.exit(f"vt_leakage: no COMPONENTS in {path}")
-    return re.findall(r"^\s*-\s+\S+\s+(\S+)", block.group(1), re.M)
-
-
-def flavour(master):
-    match = re.search(r"_ASAP7_75t_(SL|L|R)$", master)
-    return match.group(1) if match else None
+    return masters_from_def(open(path).read())
 
 
 class Partition:
