@@ -92,7 +92,7 @@ TILE_SIGNOFF     := taskset -c 8-14 $(SIGNOFF) run -j 6 --record
 TOP_SIGNOFF      := taskset -c 0-13 $(SIGNOFF) run -j 8 --record
 OWN_CHECK_CORES  := THREADS=1 CPUS=14
 
-.PHONY: signoff-steps signoff-tile-layout signoff-top-layout signoff-tile-eco-layout signoff-top-eco-layout \
+.PHONY: signoff-verdicts signoff-steps signoff-tile-layout signoff-top-layout signoff-tile-eco-layout signoff-top-eco-layout \
         signoff-tile signoff-tile-eco signoff-top signoff-top-eco signoff-own-checks signoff-eco-checks
 
 signoff:
@@ -103,7 +103,18 @@ signoff:
 	@echo "---- summary"
 	@cat $(SIGNOFF_RUN)/summary.txt
 	@echo "signoff: wall time $$(( $$(date +%s) - $$(cat $(SIGNOFF_RUN)/start) )) s"
+	@$(MAKE) --no-print-directory signoff-verdicts
+
+# A sign-off run that ends OPEN exits 0, so its step reads PASS in the
+# summary: each level's verdict line is printed, and all four must be PASS.
+SIGNOFF_LOGS := $(foreach level,tile tile-eco top top-eco,$(SIGNOFF_RUN)/logs/$(level)-signoff.log)
+
+signoff-verdicts:
+	@grep -h "^SIGNOFF" $(SIGNOFF_LOGS) || true
 	@! grep -q "^FAIL" $(SIGNOFF_RUN)/summary.txt
+	@for log in $(SIGNOFF_LOGS); do \
+	    grep -q "^SIGNOFF PASS" $$log 2>/dev/null || { echo "signoff: no SIGNOFF PASS in $$log"; exit 1; }; \
+	done
 
 signoff-steps: signoff-tile signoff-tile-eco signoff-top signoff-top-eco signoff-own-checks signoff-eco-checks
 
