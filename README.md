@@ -118,6 +118,8 @@ Open:
   attempt must judge the swaps by the sign-off's timer or take back the
   swaps on the paths that it reads short. The recovered figures in the
   table are those of top_vt_eco_03 (5 ps floor).
+  signoff/pending holds this miss as its one row
+  (`tfp_top_eco:slack:setup/func/SS`), with both figures and the cause.
 - `make signoff` now rebuilds and signs off all four levels, the recovered
   ones included, but has not been run whole in that form; from the closed
   run (7,019 s, of which 6,298 s the top's sign-off) it should take about
