@@ -29,6 +29,7 @@ SYNTHESIZE  := $(PINNED) $(GATESYN) tools/synth.tcl
 EQUIVALENCE := $(PINNED) python3 tools/eqcheck.py --threads $(THREADS) --budget $(EQUIVALENCE_BUDGET_S)
 LAYOUT      := $(PINNED) $(LAYPNR) -no_splash -threads $(THREADS) -exit
 PICTURE     := QT_QPA_PLATFORM=offscreen $(PINNED) $(OPENROAD) -no_splash -threads $(THREADS) -exit
+EXTRACT     := $(PINNED) $(OPENROAD) -no_splash -threads $(THREADS) -exit
 STREAM      := $(PINNED) $(KLAYOUT) -zz
 
 # ------------------------------------------------------------------------------
