@@ -88,8 +88,10 @@ ci:
 SIGNOFF_RUN      := build/signoff_run
 SIGNOFF_STEP     := KEEP_GOING=1 scripts/ci_step.sh $(SIGNOFF_RUN)
 LAYOUT_CORES     := THREADS=8 CPUS=0-7
-TILE_SIGNOFF     := taskset -c 8-14 $(SIGNOFF) run -j 6 --record
-TOP_SIGNOFF      := taskset -c 0-13 $(SIGNOFF) run -j 8 --record
+# SIGNOFF_FLAGS = --release runs each level's release bars as well.
+SIGNOFF_FLAGS    ?=
+TILE_SIGNOFF     := taskset -c 8-14 $(SIGNOFF) run -j 6 --record $(SIGNOFF_FLAGS)
+TOP_SIGNOFF      := taskset -c 0-13 $(SIGNOFF) run -j 8 --record $(SIGNOFF_FLAGS)
 OWN_CHECK_CORES  := THREADS=1 CPUS=14
 
 .PHONY: signoff-verdicts signoff-steps signoff-tile-layout signoff-top-layout signoff-tile-eco-layout signoff-top-eco-layout \
@@ -155,12 +157,14 @@ signoff-own-checks: signoff-top-layout signoff-tile
 
 # After the recovery: flat timing, the mix, the leakage report and the
 # hand-off views. The recovery keeps places and wires, so the floorplan,
-# scan and port clock checks of the closed levels stand for it.
+# scan and port clock checks of the closed levels stand for it. The
+# hand-off's stages follow the layouts' stamps, so they take the layouts'
+# threads and cores.
 signoff-eco-checks: signoff-top-eco-layout signoff-own-checks
 	@$(SIGNOFF_STEP) flat-timing-eco  $(MAKE) --no-print-directory flat-timing-eco $(OWN_CHECK_CORES)
 	@$(SIGNOFF_STEP) vt-shares-eco    $(MAKE) --no-print-directory vt-shares-eco
 	@$(SIGNOFF_STEP) vt-report        $(MAKE) --no-print-directory vt-report
-	@$(SIGNOFF_STEP) handoff          $(MAKE) --no-print-directory handoff $(OWN_CHECK_CORES)
+	@$(SIGNOFF_STEP) handoff          $(MAKE) --no-print-directory handoff $(LAYOUT_CORES)
 
 # Hand-off views of both recovered levels, in build/handoff
 handoff: vt-eco-views-tile vt-eco-views-top
@@ -168,10 +172,10 @@ handoff: vt-eco-views-tile vt-eco-views-top
 	@$(MAKE) --no-print-directory LEVEL=tfp_top stage-handoff
 
 # Vt shares and leakage at TT of each partition, before and after the Vt
-# recovery
+# recovery, from the four routed DEFs, which it does not build
 VT_REPORT := build/vt_leakage.txt
 
-vt-report: vt-eco-top
+vt-report:
 	@set -o pipefail; python3 scripts/vt_leakage.py --lib-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM \
 	    --sram-lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib --sram fakeram_256x128 \
 	    --tile tfp_tile --tile-closed build/tfp_tile/results/7_eco.def \
@@ -250,7 +254,7 @@ REPAIR_SCRIPTS   := flow/read_corners.tcl flow/stage_procs.tcl
 .PHONY: stage-synth stage-floorplan stage-scan stage-pdn stage-place stage-cts stage-route \
         stage-eco stage-gds stage-views \
         stage-early stage-equivalence stage-vt-trial stage-check stage-picture \
-        stage-vt-eco stage-vt-eco-gds stage-vt-eco-views stage-handoff
+        stage-vt-spef stage-vt-eco stage-vt-eco-spef stage-vt-eco-gds stage-vt-eco-views stage-handoff
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -388,11 +392,25 @@ ECO_MACRO_ENV     := MACRO_LEFS=\"$(ECO_MACRO_LEFS)\" MACRO_LIBS_SS=\"$(ECO_MACR
 VT_ECO_VALUES := $(call values,DESIGN_NAME ECO_MACRO_LEFS ECO_MACRO_LIBS_SS ECO_MACRO_LIBS_FF VT_SETUP_MARGIN VT_HOLD_MARGIN \
                    VT_BLOCK VT_BLOCK_SETUP_EXTRA)
 
-stage-vt-eco: stage-eco
+# The closed database's wires by the open extractor, with each via's
+# resistance: swaps move no wire (the recovery compares the wiring of both
+# DEFs net by net), so they serve the whole recovery. The recovered level's
+# views take the same extraction of the recovered DEF.
+VT_SPEF  := $(ECO_RESULTS)/7_eco_rc.spef
+ECO_SPEF := $(ECO_RESULTS)/8_vt_eco_rc.spef
+
+stage-vt-spef: stage-eco
+	@$(STAGE) $(ECO_BUILD)/vt_spef.stamp $(VT_SPEF) $(ECO_LOGS)/7_eco_rc.log \
+	    "$(RESULTS)/7_eco.def flow/extract_rc.tcl flow/cut_resistance.tcl $(ECO_MACRO_LEFS) $(SETTINGS)" "" \
+	    INPUT_DEF=$(RESULTS)/7_eco.def OUTPUT=$(VT_SPEF) MACRO_LEFS=\"$(ECO_MACRO_LEFS)\" \
+	    $(EXTRACT) flow/extract_rc.tcl
+	@grep -h "^extract_rc:" $(ECO_LOGS)/7_eco_rc.log
+
+stage-vt-eco: stage-vt-spef
 	@$(STAGE) $(ECO_BUILD)/vt_eco.stamp $(ECO_RESULTS)/8_vt_eco.odb $(ECO_LOGS)/8_vt_eco.log \
-	    "$(RESULTS)/7_eco.odb $(RESULTS)/7_eco.def flow/vt_recover.tcl flow/stage_procs.tcl $(SDC_FILES) \
-	    $(ECO_MACRO_FILES) $(SETTINGS)" "$(VT_ECO_VALUES)" \
-	    INPUT_DB=$(RESULTS)/7_eco.odb START_DEF=$(RESULTS)/7_eco.def RESULTS=$(ECO_RESULTS) \
+	    "$(RESULTS)/7_eco.odb $(RESULTS)/7_eco.def $(VT_SPEF) flow/vt_recover.tcl flow/stage_procs.tcl \
+	    $(SDC_FILES) $(ECO_MACRO_FILES) $(SETTINGS)" "$(VT_ECO_VALUES)" \
+	    INPUT_DB=$(RESULTS)/7_eco.odb START_DEF=$(RESULTS)/7_eco.def VT_SPEF=$(VT_SPEF) RESULTS=$(ECO_RESULTS) \
 	    REPORTS=$(ECO_REPORTS) $(ECO_MACRO_ENV) $(LAYOUT) flow/vt_recover.tcl
 	@cat $(ECO_REPORTS)/vt_eco.txt
 	@set -o pipefail; python3 scripts/vt_shares.py --check $(ECO_RESULTS)/8_vt_eco.def | tee $(ECO_REPORTS)/vt_shares.txt
@@ -405,13 +423,20 @@ stage-vt-eco-gds: stage-vt-eco
 	    -rd allow_empty=\"$(GDS_ALLOW_EMPTY)\" -r flow/stream_gds.py
 	@grep -h "^stream_gds:" $(ECO_LOGS)/9_gds.log
 
-stage-vt-eco-views: stage-vt-eco-gds
+stage-vt-eco-spef: stage-vt-eco
+	@$(STAGE) $(ECO_BUILD)/eco_spef.stamp $(ECO_SPEF) $(ECO_LOGS)/8_vt_eco_rc.log \
+	    "$(ECO_RESULTS)/8_vt_eco.def flow/extract_rc.tcl flow/cut_resistance.tcl $(ECO_MACRO_LEFS) $(SETTINGS)" "" \
+	    INPUT_DEF=$(ECO_RESULTS)/8_vt_eco.def OUTPUT=$(ECO_SPEF) MACRO_LEFS=\"$(ECO_MACRO_LEFS)\" \
+	    $(EXTRACT) flow/extract_rc.tcl
+	@grep -h "^extract_rc:" $(ECO_LOGS)/8_vt_eco_rc.log
+
+stage-vt-eco-views: stage-vt-eco-gds stage-vt-eco-spef
 	@for corner in SS TT FF; do \
 	    $(STAGE) $(ECO_BUILD)/views_$$corner.stamp $(ECO_BUILD)/views/$(DESIGN_NAME)_$$corner.lib \
 	        $(ECO_LOGS)/10_views_$$corner.log \
-	        "$(ECO_RESULTS)/8_vt_eco.odb flow/write_views.tcl flow/stage_procs.tcl $(SDC_FILES) \
-	        $(ECO_MACRO_FILES) $(SETTINGS)" "" \
-	        INPUT_DB=$(ECO_RESULTS)/8_vt_eco.odb CORNER=$$corner VIEWS=$(ECO_BUILD)/views \
+	        "$(ECO_RESULTS)/8_vt_eco.odb $(ECO_SPEF) flow/write_views.tcl flow/stage_procs.tcl \
+	        $(SDC_FILES) $(ECO_MACRO_FILES) $(SETTINGS)" "" \
+	        INPUT_DB=$(ECO_RESULTS)/8_vt_eco.odb CORNER=$$corner VIEWS=$(ECO_BUILD)/views VIEWS_SPEF=$(ECO_SPEF) \
 	        $(ECO_MACRO_ENV) $(LAYOUT) flow/write_views.tcl || exit 1; \
 	done
 

@@ -43,6 +43,11 @@ proc check_annotation {tag} {
     set loaded {}
     foreach name $unannotated_pins {
         set pin [get_pins -quiet [literal [string map {\\ {}} $name]]]
+        if {![llength $pin]} {
+            # An input port whose net has no wire, as the open extractor
+            # leaves an unread input
+            set pin [get_ports -quiet [literal [string map {\\ {}} $name]]]
+        }
         if {[llength $pin] != 1} {
             error "$tag: unannotated driver $name not found"
         }

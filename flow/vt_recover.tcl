@@ -45,11 +45,11 @@ foreach corner {SS FF} {
 read_db $::env(INPUT_DB)
 set block [ord::get_db_block]
 
-# The flow's extraction of the routed wires. Scenes take parasitics by name,
-# so the file is read under one.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/8_vt_eco_start.spef
-read_spef -name routed $results/8_vt_eco_start.spef
+# The routed wires by the open extractor (flow/extract_rc.tcl), as the
+# sign-off extracts them; swaps move no wire, so the closed database's
+# extraction holds throughout. Scenes take parasitics by name, so the file
+# is read under one.
+read_spef -name routed $::env(VT_SPEF)
 
 # ------------------------------------------------------------------------------
 # Modes and corners

@@ -32,8 +32,16 @@ source flow/read_design.tcl
 source flow/stage_procs.tcl
 
 # Port budgets count from the tree's mean arrival, which needs the extracted
-# clock wires, so the constraints are read again after extraction.
-extract_for_timing $platform/rcx_patterns.rules $views/$::env(DESIGN_NAME).spef
+# clock wires, so the constraints are read again after extraction. The
+# recovered levels' views take the open extractor's parasitics (VIEWS_SPEF,
+# flow/extract_rc.tcl); the closed levels' views keep the extraction that
+# closed them.
+if {[info exists ::env(VIEWS_SPEF)] && $::env(VIEWS_SPEF) ne ""} {
+    file copy -force $::env(VIEWS_SPEF) $views/$::env(DESIGN_NAME).spef
+    read_spef $views/$::env(DESIGN_NAME).spef
+} else {
+    extract_for_timing $platform/rcx_patterns.rules $views/$::env(DESIGN_NAME).spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
