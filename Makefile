@@ -88,10 +88,8 @@ ci:
 SIGNOFF_RUN      := build/signoff_run
 SIGNOFF_STEP     := KEEP_GOING=1 scripts/ci_step.sh $(SIGNOFF_RUN)
 LAYOUT_CORES     := THREADS=8 CPUS=0-7
-# SIGNOFF_FLAGS = --release runs each level's release bars as well.
-SIGNOFF_FLAGS    ?=
-TILE_SIGNOFF     := taskset -c 8-14 $(SIGNOFF) run -j 6 --record $(SIGNOFF_FLAGS)
-TOP_SIGNOFF      := taskset -c 0-13 $(SIGNOFF) run -j 8 --record $(SIGNOFF_FLAGS)
+TILE_SIGNOFF     := taskset -c 8-14 $(SIGNOFF) run -j 6 --record
+TOP_SIGNOFF      := taskset -c 0-13 $(SIGNOFF) run -j 8 --record
 OWN_CHECK_CORES  := THREADS=1 CPUS=14
 
 .PHONY: signoff-verdicts signoff-steps signoff-tile-layout signoff-top-layout signoff-tile-eco-layout signoff-top-eco-layout \
@@ -165,6 +163,34 @@ signoff-eco-checks: signoff-top-eco-layout signoff-own-checks
 	@$(SIGNOFF_STEP) vt-shares-eco    $(MAKE) --no-print-directory vt-shares-eco
 	@$(SIGNOFF_STEP) vt-report        $(MAKE) --no-print-directory vt-report
 	@$(SIGNOFF_STEP) handoff          $(MAKE) --no-print-directory handoff $(LAYOUT_CORES)
+
+# ------------------------------------------------------------------------------
+# Release: each level's release bars, where nothing may be open, one whole
+# run at a time on the layouts that make signoff built. The sign-off
+# compares their figures with the record that make signoff wrote
+# (runs/signoff.csv), so a release run records nothing itself.
+# ------------------------------------------------------------------------------
+
+RELEASE_RUN  := build/release_run
+RELEASE_STEP := KEEP_GOING=1 scripts/ci_step.sh $(RELEASE_RUN)
+RELEASE      := taskset -c 0-13 $(SIGNOFF) run -j 8 --release
+
+.PHONY: release
+release:
+	@rm -rf $(RELEASE_RUN)
+	@mkdir -p $(RELEASE_RUN)
+	@date +%s > $(RELEASE_RUN)/start
+	@for level in tfp_tile tfp_tile_eco tfp_top tfp_top_eco; do \
+	    $(RELEASE_STEP) $$level-release $(RELEASE) signoff/$$level.toml --out build/release/$$level; \
+	done
+	@echo "---- summary"
+	@cat $(RELEASE_RUN)/summary.txt
+	@echo "release: wall time $$(( $$(date +%s) - $$(cat $(RELEASE_RUN)/start) )) s"
+	@grep -h "^SIGNOFF" $(RELEASE_RUN)/logs/*-release.log || true
+	@for level in tfp_tile tfp_tile_eco tfp_top tfp_top_eco; do \
+	    grep -q "^SIGNOFF PASS" $(RELEASE_RUN)/logs/$$level-release.log 2>/dev/null || \
+	        { echo "release: no SIGNOFF PASS for $$level"; exit 1; }; \
+	done
 
 # Hand-off views of both recovered levels, in build/handoff
 handoff: vt-eco-views-tile vt-eco-views-top
