@@ -231,4 +231,11 @@ cases below. Each changed the plan.
      - high
      - The tile's recovery keeps 15 ps of setup (project plan, Vt plan), and
        the recovered top is held to flat timing in both modes at SS and FF.
-     - ``make flat-timing-eco`` (runs/top_vt_eco_01.rst, top_vt_eco_02)
+       The recovered top then missed the sign-off's setup twice (-2.1 and
+       -0.9 ps) at floors of 5 and 9 ps: the layout tool's extraction read
+       its long paths up to 24 ps faster than the sign-off's, which gives
+       each via its resistance. The recovery and the recovered views are
+       now timed on OpenROAD's extraction with that resistance, which equals
+       the sign-off's.
+     - ``make flat-timing-eco`` (runs/top_vt_eco_01.rst, top_vt_eco_02),
+       sign-off slack check (top_vt_eco_05: +9.0 ps at SS)

@@ -221,7 +221,9 @@ Liberty at SS, TT and FF     timing model of the recovered routed level, with ex
                              only that corner's libraries loaded, from a copy of the functional
                              constraints without ``set_driving_cell``
 Netlist                      the recovered routed netlist, with scan chains, fill and taps
-SPEF at SS, TT and FF        the extraction of the routed wires; the kit gives one set of extraction
+SPEF at SS, TT and FF        the extraction of the recovered routed wires by OpenROAD's extractor,
+                             each via with the platform's resistance, as the sign-off extracts them;
+                             the Liberty models are timed on it. The kit gives one set of extraction
                              rules, so each corner's file holds the same extraction, as at sign-off
 SDC, ``func`` and ``shift``  each mode's constraints resolved by the timer on the routed database into
                              one file that sources nothing: the port budgets, which the project's files

@@ -1384,25 +1384,31 @@ their larger slack:
   keeps 5 ps, the 3.7 ps rounded up with a picosecond to spare, and 9 ps more
   on paths that end in a tile, which then keep 14 ps against the 11.1 ps.
 
-================================= =========== ===========================
+================================= =========== ===================================
 Margin                            Value       Measured in
-================================= =========== ===========================
-Setup kept at SS, tile            15 ps       flow's timer, extracted wires
-Setup kept at SS, top             9 ps        flow's timer, extracted wires,
+================================= =========== ===================================
+Setup kept at SS, tile            15 ps       flow's timer, sign-off's extraction
+Setup kept at SS, top             9 ps        flow's timer, sign-off's extraction,
                                               tiles by their views
 Setup kept at SS, top, into tiles 18 ps       as above
-Hold kept at FF by the recovery   5 ps        flow's timer, extracted wires
-Hold of a closed level at FF      5 ps        flow's timer (ECO margin)
-================================= =========== ===========================
+Hold kept at FF by the recovery   5 ps        flow's timer, sign-off's extraction
+Hold of a closed level at FF      5 ps        flow's timer (ECO margin), the
+                                              layout tool's extraction
+================================= =========== ===================================
 
 The sign-off then read the top recovered to 5 ps at -2.1 ps of setup, on a
 path of the frame scheduler (top_eco_signoff_01), and the top recovered to
-9 ps at -0.9 ps, on the archive bus (top_vt_eco_04). The two timers differ
-by up to about 10 ps either way depending on the path (on the closed top the
-sign-off read +19.1 ps against the flow's +9.3 ps), and the recovery cannot
-keep more than the closed top's +9.3 ps, so no floor in the flow's timer
-bounds the sign-off's reading. The top keeps 9 ps for now; its recovery is
-not closed.
+9 ps at -0.9 ps, on the archive bus (top_vt_eco_04). The cause was the
+extraction, not the timer: the layout tool's extractor reads the top's long
+paths up to 24 ps faster than the sign-off's extraction of the same wires,
+which gives each via its resistance (top_vt_eco_05). The recovery and the
+recovered levels' views are therefore timed on OpenROAD's extraction with
+the platform's via resistance, whose SPEF equals the sign-off's. On it the
+recovery's start reads +75.7 ps on the tile and +19.0 ps on the top, where
+the sign-off reads +73.7 and +19.1 ps, and the top recovered to 9 ps reads
++9.0 ps in the sign-off's slack check. The floors above stand: 9 ps at the
+top keeps that much against the sign-off's reading, and the tile's 15 ps
+came out at +13.7 ps in its sign-off (tile_vt_eco_04).
 
 Figures on the SRAMs' paths rest on the SRAM's single typical view, so they
 are estimates.
@@ -1417,47 +1423,56 @@ reads the recovered tile's views, written again after the tile's recovery.
 Each logic cell of SLVT or LVT is a candidate for the next flavour up with
 the same footprint, and the candidates are taken in order of leakage saved
 (TT Liberty) per picosecond of setup slack spent through the cell at SS,
-with extracted wires, in both modes. A swap stays only while setup at SS and
+with wires extracted as the sign-off extracts them (OpenROAD's extractor,
+each via with the platform's resistance, ``flow/extract_rc.tcl``), in both
+modes. A swap stays only while setup at SS and
 hold at FF keep the margins of section 9.3 in both modes; registers, clock
 gates, clock buffers and every cell with a pin on a clock network keep
 their flavour. A swapped cell keeps its place, and the stage compares the
 wiring of the start and final DEFs net by net. The top's recovery keeps
 its extra 9 ps on paths into the tiles by giving the tiles' clock pins that
 much more setup uncertainty in its own session. The results are given below
-(tile_vt_eco_03, and top_vt_eco_03 at the top's earlier 5 ps floor, the
-database of top_eco_signoff_01; at 9 ps the top changes 10,731 cells, holds
-1.2 / 7.1 / 91.7% and leaks 46.1 uW, top_vt_eco_04).
+(tile_vt_eco_04 and top_vt_eco_05, the databases of the release run
+signoff_make_02). The two earlier recoveries of the top, timed on the layout
+tool's extraction, are kept in top_vt_eco_03 and top_vt_eco_04.
 
 ============================== ======================= =======================
 Figure                         Tile                    Top, own logic
 ============================== ======================= =======================
-Setup floor at SS              15 ps                   5 ps, 14 ps into tiles
-Cells changed                  12,116 of 31,871        10,883 of 71,305
-LVT to RVT                     6,964                   4,898
-SLVT to LVT                    2,344                   2,240
-SLVT to RVT                    2,808                   3,745
+Setup floor at SS              15 ps                   9 ps, 18 ps into tiles
+Cells changed                  12,231 of 31,871        10,958 of 71,305
+LVT to RVT                     7,077                   4,917
+SLVT to LVT                    2,235                   2,186
+SLVT to RVT                    2,919                   3,855
 Nets routed again              0                       0
 SLVT / LVT / RVT, closed       18.2 / 31.3 / 50.5%     9.5 / 10.7 / 79.8%
-SLVT / LVT / RVT, recovered    2.0 / 16.8 / 81.2%      1.1 / 6.9 / 91.9%
+SLVT / LVT / RVT, recovered    2.0 / 16.1 / 81.9%      1.1 / 6.8 / 92.1%
 Leakage at TT, closed          107.7 uW                137.4 uW
-Leakage at TT, recovered       38.5 uW                 45.1 uW
-Setup WNS at SS (flow's timer) +71.9 to +15.0 ps       +9.3 to +5.0 ps
-Hold WNS at FF (flow's timer)  +7.8 to +7.7 ps         +9.0 to +8.7 ps
-Flat timing, func SS setup     (in the top)            +0.7 ps, +4.0 ps in the
-                                                       tile copies
+Leakage at TT, recovered       38.2 uW                 44.3 uW
+Setup WNS at SS (flow's timer) +75.7 to +15.0 ps       +19.0 to +9.0 ps
+Hold WNS at FF (flow's timer)  +7.8 to +7.6 ps         +8.0 to +7.7 ps
+Sign-off, setup SS / hold FF   +13.7 / +7.6 ps         +9.0 / +7.7 ps (slack
+                                                       check)
+Flat timing, func SS / FF      (in the top)            setup +0.9 / +179.2 ps,
+                                                       hold +23.5 / +4.7 ps
 ============================== ======================= =======================
 
-The tile's recovery stopped on setup in the chi-square unit's phi terms and
-in the curvature unit's delay line and products; the top's in the west
-archive stage, the hit writer's queues, the linker's lanes and on the
-doublet buses into the tiles. 4,756 cells in the tile and 4,365 in the top
+The tile's recovery stopped on setup in the curvature unit's products and
+squares and the kink unit's product; the top's on the doublet buses into
+the tiles, in the linker's lanes and output stage and at the west archive
+stage's clock gate enable. 4,551 cells in the tile and 4,224 in the top
 were not tried, because their own worst path would have fallen below the
 floor. What leakage is left lies mostly in the cells that keep their
-flavour: the tile's registers and clock cells hold 28.5 of its 38.5 uW,
-the top's 25.3 of its 45.1 uW.
+flavour: the tile's registers and clock cells hold 28.5 of its 38.2 uW,
+the top's 25.3 of its 44.3 uW.
+
+Flat timing reads the top's worst path, the frame scheduler's ``loading`` to
+``count_l3_total[5]``, at +0.9 ps where the sign-off reads it at +9.9 ps by
+the views: the flat run times it in the layout tool's timer, which reads its
+full-adder cells slower than OpenSTA (design review, finding 23).
 
 ``make vt-report`` gives the shares and leakage of each partition, before
-and after, from the four routed DEFs and the TT Liberty (vt_leakage_01).
+and after, from the four routed DEFs and the TT Liberty (vt_leakage_02).
 Taps, fill and decaps are left out. The SRAMs' leakage is the single
 typical view's ``cell_leakage_power`` (128.9 uW each) and is an estimate.
 
@@ -1465,15 +1480,15 @@ typical view's ``cell_leakage_power`` (128.9 uW each) and is an estimate.
 Partition                       Cells    SLVT / LVT / RVT      Leakage,     Leakage,
                                          recovered             closed       recovered
 =============================== ======== ===================== ============ ============
-Tile (each of 12)               31,871   2.0 / 16.8 / 81.2%    107.7 uW     38.5 uW
-Top's own logic                 71,305   1.1 / 6.9 / 91.9%     137.4 uW     45.1 uW
+Tile (each of 12)               31,871   2.0 / 16.1 / 81.9%    107.7 uW     38.2 uW
+Top's own logic                 71,305   1.1 / 6.8 / 92.1%     137.4 uW     44.3 uW
 SRAMs (8), estimate             8 macros none                  1,031.2 uW   1,031.2 uW
-Block (12 tiles, top, 8 SRAMs)  453,757  1.9 / 15.2 / 82.9%    2,460.5 uW   1,538.6 uW
+Block (12 tiles, top, 8 SRAMs)  453,757  1.9 / 14.6 / 83.5%    2,460.5 uW   1,533.8 uW
 =============================== ======== ===================== ============ ============
 
 The block's logic cells were 16.8 / 28.0 / 55.1% SLVT / LVT / RVT when
-closed. Their leakage fell from 1,429.3 to 507.4 uW (64.5%); with the SRAMs'
-estimate the block's fell by 37.5%.
+closed. Their leakage fell from 1,429.3 to 502.6 uW (64.8%); with the SRAMs'
+estimate the block's fell by 37.7%.
 
 10 RTL freeze and outlines
 ==========================

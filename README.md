@@ -33,8 +33,9 @@ value, with the run that gave it (records in runs/). The closed levels'
 figures come from one `make signoff` in a clean clone of commit 370c50c
 (signoff_make_01), whose layouts equal those of top_route_04 and
 tile_signoff_04 byte for byte. The recovered levels' figures come from the
-Vt recovery stages of commit 405c6e4 on those layouts (tile_vt_eco_03,
-top_vt_eco_03, vt_leakage_01) and from their sign-off runs. Timing is at SS (0.63 V, 100 C) and FF with
+Vt recovery stages of commit 6e137b8 on those layouts (tile_vt_eco_04,
+top_vt_eco_05, vt_leakage_02), timed on the sign-off's extraction, and from
+their sign-off runs. Timing is at SS (0.63 V, 100 C) and FF with
 scan flops, clock gates, 5% OCV derates, 30 ps setup and 8 ps hold
 uncertainty, built clock trees and extracted wires.
 
@@ -42,14 +43,14 @@ uncertainty, built clock trees and extracted wires.
 |---|---|---|---|
 | Sign-off, closed tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks | signoff_make_01 |
 | Sign-off, closed top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | signoff_make_01 |
-| Sign-off, recovered tile and top | SIGNOFF PASS | tile: SIGNOFF PASS, 28 checks; top: SIGNOFF FAIL, 29 checks passed, setup -2.1 ps at SS at a 5 ps recovery floor; -0.9 ps in the slack check at the 9 ps floor now set | tile_eco_signoff_01, top_eco_signoff_01, top_vt_eco_04 |
+| Sign-off, recovered tile and top | SIGNOFF PASS | tile: SIGNOFF PASS, 29 checks, setup +13.7 ps at SS, hold +7.6 ps at FF; top: slack check passed, setup +9.0 ps at SS, hold +7.7 ps at FF; whole runs in `make signoff` at 9a8bd96 not yet finished | tile_vt_eco_04, top_vt_eco_05 |
 | `make signoff` wall time | well inside a session | 7,019 s for the two closed levels and the own checks; with the two recovered levels, not yet measured | signoff_make_01 |
 | Setup / hold, tile | met | +73.7 ps at SS / +7.8 ps at FF, 0 TNS | signoff_make_01 |
 | Setup / hold, top | met | +19.1 ps at SS / +7.9 ps at FF, 0 TNS | signoff_make_01 |
 | Flat timing, closed top, func SS / FF | met | setup +9.3 / +190.1 ps, hold +6.9 / +7.8 ps, TNS 0 | signoff_make_01 (`make flat-timing`) |
 | Flat timing, closed top, shift SS / FF | met | setup +3,715 / +3,955 ps, hold +6.9 / +7.8 ps, TNS 0 | signoff_make_01 |
-| Flat timing, recovered top, func SS / FF | met | setup +0.7 / +183.0 ps, hold +23.6 / +7.7 ps, TNS 0 | top_vt_eco_03 (`make flat-timing-eco`) |
-| Flat timing, recovered top, shift SS / FF | met | setup +3,606 / +3,955 ps, hold +23.6 / +7.7 ps, TNS 0 | top_vt_eco_03 |
+| Flat timing, recovered top, func SS / FF | met | setup +0.9 / +179.2 ps, hold +23.5 / +4.7 ps, TNS 0 | top_vt_eco_05 (`make flat-timing-eco`) |
+| Flat timing, recovered top, shift SS / FF | met | setup +3,619 / +3,956 ps, hold +23.5 / +4.7 ps, TNS 0 | top_vt_eco_05 |
 | Port register clocks, from their mean | at most 50 ps | sign-off: top 46.7 ps (SS), 42.4 ps (FF); own check: tile 5.2 ps, top `clk` 38.7 / 39.3 ps, `axi_clk` 2.1 ps | signoff_make_01 |
 | Clock slew at the sinks, top | at most 60 ps at TT | 41.6 ps | signoff_make_01 |
 | `axi_clk` at its pin against `clk` | as wide as the paths allow | 98 ps early to 66 ps late | top_route_04 (`make clock-relation`) |
@@ -62,9 +63,9 @@ uncertainty, built clock trees and extracted wires.
 | Cells, tile (synthesized / routed) | 54,000 planned | 29,306 / 31,871 | signoff_make_01 |
 | Cells, top (synthesized / routed) | 34,000 planned, 51,000 at most | 42,790 / 71,325, of which 16,443 hold buffers | top_route_04 (`make cell-breakdown`) |
 | DRC, LVS, routing | clean | both levels clean (DRC on 348 of the top's 1,740 windows, LVS traced to cell pins), 0 router violations | signoff_make_01 |
-| Vt mix of logic cells after the recovery, tile | at most 35% SLVT, at least 30% RVT | 2.0 / 16.8 / 81.2% SLVT / LVT / RVT (closed 18.2 / 31.3 / 50.5%) | tile_vt_eco_03 |
-| Vt mix of logic cells after the recovery, top | same | 1.1 / 6.9 / 91.9% (closed 9.5 / 10.7 / 79.8%); block 1.9 / 15.2 / 82.9% | top_vt_eco_03, vt_leakage_01 |
-| Leakage at TT, closed / recovered | recovered by the ECO | tile 107.7 to 38.5 uW, top's own logic 137.4 to 45.1 uW, SRAMs 1,031.2 uW (estimate from their typical view), block 2,460.5 to 1,538.6 uW | vt_leakage_01 (`make vt-report`) |
+| Vt mix of logic cells after the recovery, tile | at most 35% SLVT, at least 30% RVT | 2.0 / 16.1 / 81.9% SLVT / LVT / RVT (closed 18.2 / 31.3 / 50.5%), 12,231 cells changed | tile_vt_eco_04 |
+| Vt mix of logic cells after the recovery, top | same | 1.1 / 6.8 / 92.1% (closed 9.5 / 10.7 / 79.8%), 10,958 cells changed; block 1.9 / 14.6 / 83.5% | top_vt_eco_05, vt_leakage_02 |
+| Leakage at TT, closed / recovered | recovered by the ECO | tile 107.7 to 38.2 uW, top's own logic 137.4 to 44.3 uW, SRAMs 1,031.2 uW (estimate from their typical view), block 2,460.5 to 1,533.8 uW | vt_leakage_02 (`make vt-report`) |
 | Coverage, tile / top | 90% lines and branches | 98.3% / 99.4% lines, 98.8% / 99.3% branches | signoff_make_01 |
 | Mutants caught, tile / top | 26 of 30 and 14 of 20 | 29 and 20 / 29 and 20 | signoff_make_01 |
 
@@ -97,34 +98,31 @@ Closed:
   clocks, clock relation, floorplan and channels, scan shift through all 32
   chains, four-state reset, Vt shares), the pending list empty.
 - The Vt recovery stage on both levels (`make vt-eco-tile`,
-  `make vt-eco-top`), swaps in place with no net routed again, and the
-  per-partition report (`make vt-report`, doc/plan.rst section 9.4).
+  `make vt-eco-top`), swaps in place with no net routed again, timed on
+  OpenROAD's extraction with each via's resistance, which equals the
+  sign-off's (runs/top_vt_eco_05.rst), and the per-partition report
+  (`make vt-report`, doc/plan.rst section 9.4).
 - Hand-off views of both recovered levels (`make handoff`, doc/integration.rst
   section 8), checked for completeness and for SDC that stands alone.
-- The recovered tile, signed off with SIGNOFF PASS (tile_eco_signoff_01):
-  the closed tile's logic, placement, tree, pins and outline kept, 12,116
-  cells swapped, latency 21 cycles, setup +17.6 ps at SS, hold +7.7 ps at
-  FF.
+- The recovered tile passes a whole sign-off run (SIGNOFF PASS, 29 checks;
+  tile_vt_eco_04): the closed tile's logic, placement, tree, pins and
+  outline kept, 12,231 cells swapped, latency 21 cycles, setup +13.7 ps at
+  SS, hold +7.6 ps at FF.
+- The recovered top passes the sign-off's slack check (setup +9.0 ps at SS,
+  hold +7.7 ps at FF, top_vt_eco_05) and flat timing in both modes; the
+  pending list is empty.
 
 Open:
 
-- The recovered top is not signed off. Its whole run failed only on setup
-  at SS, by 2.1 ps on two endpoints, at a recovery floor of 5 ps in the
-  flow's timer (top_eco_signoff_01). At the 9 ps floor now set (the most
-  that the closed top's +9.3 ps allows) the sign-off's slack check still
-  reads -0.9 ps on one archive bus endpoint (top_vt_eco_04), and that
-  database has had no whole run. The sign-off and the flow's timer differ
-  by up to about 10 ps either way depending on the path, so the next
-  attempt must judge the swaps by the sign-off's timer or take back the
-  swaps on the paths that it reads short. The recovered figures in the
-  table are those of top_vt_eco_03 (5 ps floor).
-  signoff/pending holds this miss as its one row
-  (`tfp_top_eco:slack:setup/func/SS`), with both figures and the cause.
-- `make signoff` now rebuilds and signs off all four levels, the recovered
-  ones included, but has not been run whole in that form; from the closed
-  run (7,019 s, of which 6,298 s the top's sign-off) it should take about
-  four hours, since each top's sign-off takes about 105 minutes and they run
-  one after the other. The release (1.0) is not made.
+- The four-level `make signoff` from a clean checkout of commit 9a8bd96
+  (signoff_make_02) has no record yet; until it has, the recovered top
+  has no whole sign-off run of its own, and the figures of its earlier
+  whole run (top_eco_signoff_01, failed at -2.1 ps of setup before the
+  extraction was traced) are superseded. Its estimated time is about four
+  hours, since each top's sign-off takes about 105 minutes and they run one
+  after the other.
+- The release (1.0) is not made: `make release` runs each level's release
+  bars on the layouts of `make signoff`, after its record is committed.
 - The paths from `axi_clk` to `clk` still carry 1,087 hold buffers, since
   the delay chain balances the crossings at SS only. The `clk` insertion at
   the port registers is about 650 ps at SS (the first four levels of the
@@ -141,9 +139,15 @@ Open:
 - DRC runs on sampled windows, and LVS traces metal to cell pins, since the
   kit has no LVS deck for these views.
 - The flow's timer reads some of the recovered tile's register paths up to
-  12.7 ps slower inside the top than in the tile alone, and OpenSTA reads
-  them faster than the flow's timer; the cause was not traced, and the tile
-  keeps 15 ps of setup for it (runs/top_vt_eco_01.rst).
+  12.7 ps slower inside the top than in the tile alone, and reads full-adder
+  and majority cells slower than OpenSTA; the cause was not traced, and the
+  tile keeps 15 ps of setup for it (runs/top_vt_eco_01.rst). Flat timing
+  runs in that timer and reads the recovered top's worst path at +0.9 ps,
+  where the sign-off reads +9.9 ps by the views (top_vt_eco_05).
+- The closed levels and their flat timing keep the layout tool's
+  extraction, which leaves out via resistance and reads long paths faster
+  than the sign-off does; they were signed off on the sign-off's own
+  extraction.
 
 ## Building and testing
 
@@ -162,6 +166,7 @@ Other targets are listed below.
 | Target | What it builds or runs |
 |---|---|
 | `make signoff` | all four levels (closed tile and top, recovered tile and top) rebuilt to GDS, the sign-off command on each, one whole run at a time, and every own check below; fails if any step fails |
+| `make release` | each level's release bars (`signoff run --release`), one whole run at a time, on the layouts of `make signoff`, after its record is committed |
 | `make place-tile`, `make place-top` | each level through placement, stage by stage |
 | `make gds-tile`, `make gds-top` | each level through clock tree, routing, ECO stage and GDS |
 | `make views-tile` | the routed tile's LEF, Liberty, netlist, SPEF and SDC for the top |
