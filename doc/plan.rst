@@ -1432,7 +1432,7 @@ their flavour. A swapped cell keeps its place, and the stage compares the
 wiring of the start and final DEFs net by net. The top's recovery keeps
 its extra 9 ps on paths into the tiles by giving the tiles' clock pins that
 much more setup uncertainty in its own session. The results are given below
-(tile_vt_eco_04 and top_vt_eco_05, the databases of the release run
+(tile_vt_eco_04 and top_vt_eco_05, the databases that make signoff rebuilds,
 signoff_make_02). The two earlier recoveries of the top, timed on the layout
 tool's extraction, are kept in top_vt_eco_03 and top_vt_eco_04.
 
