@@ -18,10 +18,10 @@ tfp_tile_eco,core_area_um2,7612.22
 tfp_tile_eco,die_area_um2,7812.84
 tfp_tile_eco,excepted_endpoints,0
 tfp_tile_eco,exceptions,2
-tfp_tile_eco,hold_slack_ns,0.007651
+tfp_tile_eco,hold_slack_ns,0.007641
 tfp_tile_eco,period_ns,1
-tfp_tile_eco,power_mw,13.1971
-tfp_tile_eco,setup_slack_ns,0.017613
+tfp_tile_eco,power_mw,13.1925
+tfp_tile_eco,setup_slack_ns,0.013656
 tfp_tile_eco,synth_cells,29306
 tfp_tile_eco,timed_endpoints,18558
 tfp_tile_eco,wire_length_um,117513
@@ -50,8 +50,8 @@ tfp_top_eco,exceptions,10
 tfp_top_eco,hold_slack_ns,0.007699
 tfp_top_eco,max_delays_ns,6
 tfp_top_eco,period_ns,1
-tfp_top_eco,power_mw,238.567
-tfp_top_eco,setup_slack_ns,-0.002122
+tfp_top_eco,power_mw,238.507
+tfp_top_eco,setup_slack_ns,0.008979
 tfp_top_eco,synth_cells,42790
 tfp_top_eco,timed_endpoints,77518
 tfp_top_eco,wire_length_um,1.14561e+06

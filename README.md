@@ -31,7 +31,7 @@ its die's width and height as goals:
 The table gives each target of the specification against its latest measured
 value, with the run that gave it (records in runs/). The closed levels'
 figures come from one `make signoff` in a clean clone of commit 370c50c
-(signoff_make_01), whose layouts equal those of top_route_04 and
+(signoff_make_01), reproduced at 9a8bd96 (signoff_make_02), whose layouts equal those of top_route_04 and
 tile_signoff_04 byte for byte. The recovered levels' figures come from the
 Vt recovery stages of commit 6e137b8 on those layouts (tile_vt_eco_04,
 top_vt_eco_05, vt_leakage_02), timed on the sign-off's extraction, and from
@@ -43,8 +43,8 @@ uncertainty, built clock trees and extracted wires.
 |---|---|---|---|
 | Sign-off, closed tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks | signoff_make_01 |
 | Sign-off, closed top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | signoff_make_01 |
-| Sign-off, recovered tile and top | SIGNOFF PASS | tile: SIGNOFF PASS, 29 checks, setup +13.7 ps at SS, hold +7.6 ps at FF; top: slack check passed, setup +9.0 ps at SS, hold +7.7 ps at FF; whole runs in `make signoff` at 9a8bd96 not yet finished | tile_vt_eco_04, top_vt_eco_05 |
-| `make signoff` wall time | well inside a session | 7,019 s for the two closed levels and the own checks; with the two recovered levels, not yet measured | signoff_make_01 |
+| Sign-off, recovered tile and top | SIGNOFF PASS | tile: SIGNOFF PASS, 28 checks, setup +13.7 ps at SS, hold +7.6 ps at FF; top: SIGNOFF PASS, 30 checks, setup +9.0 ps at SS, hold +7.7 ps at FF, drop 1.23%, 238.5 mW | signoff_make_02 |
+| `make signoff` wall time | well inside a session | 13,808 s for all four levels and every own check (7,019 s for the closed levels alone, signoff_make_01) | signoff_make_02 |
 | Setup / hold, tile | met | +73.7 ps at SS / +7.8 ps at FF, 0 TNS | signoff_make_01 |
 | Setup / hold, top | met | +19.1 ps at SS / +7.9 ps at FF, 0 TNS | signoff_make_01 |
 | Flat timing, closed top, func SS / FF | met | setup +9.3 / +190.1 ps, hold +6.9 / +7.8 ps, TNS 0 | signoff_make_01 (`make flat-timing`) |
@@ -104,25 +104,22 @@ Closed:
   (`make vt-report`, doc/plan.rst section 9.4).
 - Hand-off views of both recovered levels (`make handoff`, doc/integration.rst
   section 8), checked for completeness and for SDC that stands alone.
-- The recovered tile passes a whole sign-off run (SIGNOFF PASS, 29 checks;
-  tile_vt_eco_04): the closed tile's logic, placement, tree, pins and
-  outline kept, 12,231 cells swapped, latency 21 cycles, setup +13.7 ps at
-  SS, hold +7.6 ps at FF.
-- The recovered top passes the sign-off's slack check (setup +9.0 ps at SS,
-  hold +7.7 ps at FF, top_vt_eco_05) and flat timing in both modes; the
-  pending list is empty.
+- All four levels signed off by one `make signoff` from a clean checkout
+  of commit 9a8bd96 (signoff_make_02, 13,808 s): SIGNOFF PASS on
+  `tfp_tile`, `tfp_tile_eco`, `tfp_top` and `tfp_top_eco`, every own check
+  passed, the pending list empty. The recovered tile changes 12,231 cells
+  and keeps its 21-cycle latency (setup +13.7 ps at SS, hold +7.6 ps at FF);
+  the recovered top changes 10,958 cells (setup +9.0 ps, hold +7.7 ps);
+  both kept logic, placement, clock tree, pins and outline, and no net was
+  routed again.
 
 Open:
 
-- The four-level `make signoff` from a clean checkout of commit 9a8bd96
-  (signoff_make_02) has no record yet; until it has, the recovered top
-  has no whole sign-off run of its own, and the figures of its earlier
-  whole run (top_eco_signoff_01, failed at -2.1 ps of setup before the
-  extraction was traced) are superseded. Its estimated time is about four
-  hours, since each top's sign-off takes about 105 minutes and they run one
-  after the other.
-- The release (1.0) is not made: `make release` runs each level's release
-  bars on the layouts of `make signoff`, after its record is committed.
+- The release (1.0) is not made. The sign-off compares a release run's
+  figures with the record, and refuses `--release` together with
+  `--record`, so `make release` runs each level's release bars after
+  signoff_make_02's record (runs/signoff.csv, committed after 9a8bd96);
+  its four runs take about four hours and have not been run.
 - The paths from `axi_clk` to `clk` still carry 1,087 hold buffers, since
   the delay chain balances the crossings at SS only. The `clk` insertion at
   the port registers is about 650 ps at SS (the first four levels of the
@@ -159,8 +156,8 @@ It runs the model's and the hand-off check's self-checks, sign-off's lock,
 design, bench, coverage and mutant checks on both levels, the tile through
 placement with strict checks on constraints, macros and supplies, the
 tile's equivalence proof, early sign-off on both levels and the floorplan
-check. It passed in 849 s in a clean clone at commit d156041 on an idle
-machine.
+check. It passed in 879 s in a clean clone at commit c30ca08, beside a
+running `make signoff`.
 Other targets are listed below.
 
 | Target | What it builds or runs |
