@@ -168,7 +168,10 @@ signoff-eco-checks: signoff-top-eco-layout signoff-own-checks
 # Release: each level's release bars, where nothing may be open, one whole
 # run at a time on the layouts that make signoff built. The sign-off
 # compares their figures with the record that make signoff wrote
-# (runs/signoff.csv), so a release run records nothing itself.
+# (runs/signoff.csv), so a release run records nothing itself. Each level's
+# release report takes the place of its sign-off report in build/signoff,
+# so the recovered top's levels check reads the recovered tile's release
+# verdict, and the release needs no earlier report in the build folder.
 # ------------------------------------------------------------------------------
 
 RELEASE_RUN  := build/release_run
@@ -181,7 +184,7 @@ release:
 	@mkdir -p $(RELEASE_RUN)
 	@date +%s > $(RELEASE_RUN)/start
 	@for level in tfp_tile tfp_tile_eco tfp_top tfp_top_eco; do \
-	    $(RELEASE_STEP) $$level-release $(RELEASE) signoff/$$level.toml --out build/release/$$level; \
+	    $(RELEASE_STEP) $$level-release $(RELEASE) signoff/$$level.toml --out build/signoff/$$level; \
 	done
 	@echo "---- summary"
 	@cat $(RELEASE_RUN)/summary.txt

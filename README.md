@@ -163,7 +163,7 @@ Other targets are listed below.
 | Target | What it builds or runs |
 |---|---|
 | `make signoff` | all four levels (closed tile and top, recovered tile and top) rebuilt to GDS, the sign-off command on each, one whole run at a time, and every own check below; fails if any step fails |
-| `make release` | each level's release bars (`signoff run --release`), one whole run at a time, on the layouts of `make signoff`, after its record is committed |
+| `make release` | each level's release bars (`signoff run --release`), one whole run at a time, on the layouts of `make signoff`, after its record is committed; each release report replaces that level's report in build/signoff |
 | `make place-tile`, `make place-top` | each level through placement, stage by stage |
 | `make gds-tile`, `make gds-top` | each level through clock tree, routing, ECO stage and GDS |
 | `make views-tile` | the routed tile's LEF, Liberty, netlist, SPEF and SDC for the top |
