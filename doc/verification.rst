@@ -431,3 +431,13 @@ budget of 600 s on three threads without an answer, so the proof of the
 mutated copy was stopped after about 270 s. Neither is a pass. The sign-off's
 own rule for a RAM's idle pins does not finish on the top either, so the
 mutant stays a survivor, invisible at the ports by the argument above.
+
+A bench check was also tried. The SRAM model recorded each edge's chip and
+write enables in a package, and the bench failed any edge at which an SRAM
+was enabled with no frame of its buffer in flight (specification, section
+5.3). It passed every run on the RTL, failed all twelve runs at cycle 12
+with ``sram_ce[1]`` or ``sram_ce[6]`` held at 1, and the top's mutant check
+on the default draw then caught 30 of 30 (2,327 s on one thread). It is not
+part of the bench, since it observes pins inside the design, which the
+sign-off's rule for benches excludes, and a channel from the model to the
+bench would only hide that.
