@@ -34,3 +34,7 @@ tile_eco_signoff_01,tfp_tile_eco,sign-off (PASS),17.6,0.0,7.7,0,0,4731.0,31871
 top_vt_eco_03,tfp_top,ECO (Vt recovery; flat PASS +0.7),5.0,0.0,8.7,,,11503.3,71325
 top_eco_signoff_01,tfp_top_eco,sign-off (FAIL: slack -2.1 ps),-2.1,-3.0,7.7,0,0,11503.3,71325
 top_vt_eco_04,tfp_top,ECO (Vt recovery at 9 ps; sign-off slack -0.9),9.0,0.0,8.7,,,11503.3,71325
+release_01,tfp_tile,release (PASS; make release at d17e481),73.7,0.0,7.8,0,0,4731.0,31871
+release_01,tfp_tile_eco,release (PASS; make release at d17e481),13.7,0.0,7.6,0,0,4731.0,31871
+release_01,tfp_top,release (PASS; make release at d17e481),19.1,0.0,7.9,0,0,11503.3,71325
+release_01,tfp_top_eco,release (PASS; make release at d17e481),9.0,0.0,7.7,0,0,11503.3,71325

@@ -35,12 +35,14 @@ figures come from one `make signoff` in a clean clone of commit 370c50c
 tile_signoff_04 byte for byte. The recovered levels' figures come from the
 Vt recovery stages of commit 6e137b8 on those layouts (tile_vt_eco_04,
 top_vt_eco_05, vt_leakage_02), timed on the sign-off's extraction, and from
-their sign-off runs. Timing is at SS (0.63 V, 100 C) and FF with
+their sign-off runs. The release runs of commit d17e481 (release_01)
+reproduced every recorded figure on layouts equal byte for byte. Timing is at SS (0.63 V, 100 C) and FF with
 scan flops, clock gates, 5% OCV derates, 30 ps setup and 8 ps hold
 uncertainty, built clock trees and extracted wires.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
+| Release 1.0, every level under `--release` | SIGNOFF PASS, nothing open | commit d17e481: `tfp_tile` 28 checks, `tfp_tile_eco` 29, `tfp_top` 30, `tfp_top_eco` 31; `make release` 14,948 s | release_01 |
 | Sign-off, closed tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks | signoff_make_01 |
 | Sign-off, closed top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | signoff_make_01 |
 | Sign-off, recovered tile and top | SIGNOFF PASS | tile: SIGNOFF PASS, 28 checks, setup +13.7 ps at SS, hold +7.6 ps at FF; top: SIGNOFF PASS, 30 checks, setup +9.0 ps at SS, hold +7.7 ps at FF, drop 1.23%, 238.5 mW | signoff_make_02 |
@@ -113,13 +115,18 @@ Closed:
   both kept logic, placement, clock tree, pins and outline, and no net was
   routed again.
 
+- Release 1.0 is commit d17e481 (release_01). From a clean clone of it,
+  the four layouts were rebuilt, byte for byte as in signoff_make_02, and
+  `make release` gave SIGNOFF PASS at every level with nothing open, in
+  14,948 s; every own check of `make signoff` passed in the same build.
+  CI passed at d17e481 in 946 s.
+
 Open:
 
-- The release (1.0) is not made. The sign-off compares a release run's
-  figures with the record, and refuses `--release` together with
-  `--record`, so `make release` runs each level's release bars after
-  signoff_make_02's record (runs/signoff.csv, committed after 9a8bd96);
-  its four runs take about four hours and have not been run.
+- `make signoff` ran as one command at 9a8bd96 (signoff_make_02), not at
+  the release commit d17e481, which differs from it only in documents, run
+  records and the release target; at d17e481 its steps were run one by one
+  (release_01).
 - The paths from `axi_clk` to `clk` still carry 1,087 hold buffers, since
   the delay chain balances the crossings at SS only. The `clk` insertion at
   the port registers is about 650 ps at SS (the first four levels of the
@@ -127,12 +134,17 @@ Open:
 - The port register skew reads 46.7 ps at SS in sign-off against 50 ps.
 - The functional false path to `scan_out` rests on the integration rule
   that `scan_out` is not used in functional operation; it has no proof or
-  bench assertion.
+  bench assertion. Without it, flat timing of the recovered top at func SS
+  misses at 29 of the 32 ports, by up to 757 ps (`scan_out[23]`), so the
+  exception is needed as the chains end today; gating each chain's end with
+  `scan_en` would remove it, at the cost of new layouts.
 - The SRAM has only a typical timing view, so the SRAMs' paths, power and
   leakage are estimates at SS and FF.
 - Surviving mutants and their status are listed in doc/verification.rst,
   section 5: the top's `u_sram[1].ce` stuck at 1 survives, and its
-  equivalence proof was undecided.
+  equivalence proof was undecided. A bench check that caught it looked at
+  the macro's pins, which the sign-off's rule for benches (no reaching
+  inside the design) excludes, so it is not in the bench.
 - DRC runs on sampled windows, and LVS traces metal to cell pins, since the
   kit has no LVS deck for these views.
 - The flow's timer reads some of the recovered tile's register paths up to
@@ -156,8 +168,8 @@ It runs the model's and the hand-off check's self-checks, sign-off's lock,
 design, bench, coverage and mutant checks on both levels, the tile through
 placement with strict checks on constraints, macros and supplies, the
 tile's equivalence proof, early sign-off on both levels and the floorplan
-check. It passed in 879 s in a clean clone at commit c30ca08, beside a
-running `make signoff`.
+check. It passed in 946 s in a clean clone at commit d17e481 (release 1.0),
+beside the release's layout builds.
 Other targets are listed below.
 
 | Target | What it builds or runs |
