@@ -35,10 +35,11 @@ figures come from one `make signoff` in a clean clone of commit 370c50c
 tile_signoff_04 byte for byte. The recovered levels' figures come from the
 Vt recovery stages of commit 6e137b8 on those layouts (tile_vt_eco_04,
 top_vt_eco_05, vt_leakage_02), timed on the sign-off's extraction, and from
-their sign-off runs. The release runs of commit d17e481 (release_01)
-reproduced every recorded figure on layouts equal byte for byte. Timing is at SS (0.63 V, 100 C) and FF with
-scan flops, clock gates, 5% OCV derates, 30 ps setup and 8 ps hold
-uncertainty, built clock trees and extracted wires.
+their sign-off runs. The release runs of commit d17e481 (release_01), on
+layouts equal byte for byte, passed the sign-off's comparison with that
+record at every level. Timing is at SS (0.63 V, 100 C) and FF with scan
+flops, clock gates, 5% OCV derates, 30 ps setup and 8 ps hold uncertainty,
+built clock trees and extracted wires.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
