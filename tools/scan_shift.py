@@ -20,7 +20,7 @@ CELL_MODELS = [
     "empty.v",
 ]
 
-STITCH_LINE = re.compile(r"^scan_stitch: chain (\d+) on (\S+), (\d+) flops")
+STITCH_LINE = re.compile(r"^scan_(?:stitch|order): chain (\d+) on (\S+), (\d+) flops")
 
 
 # ------------------------------------------------------------------------------
@@ -153,6 +153,8 @@ class Module:
             elif cell.startswith("SDFH"):
                 flops += 1
                 bit = expand(pins["SI"], self.widths)[0]
+            elif cell.startswith("DLL"):
+                bit = expand(pins["D"], self.widths)[0]
             elif cell.startswith(("INV", "CKINV")):
                 inverters += 1
                 bit = expand(pins["A"], self.widths)[0]
