@@ -350,11 +350,11 @@ def report_scan(report, level, settings, components, nets_block):
         return None
 
     def source(net):
-        # the flop or port behind a net, through the buffers and inverters
-        # that the flow adds
+        # the flop or port behind a net, through the buffers, inverters and
+        # lock-up latches that the flow adds
         for _ in range(64):
             drivers = [(owner, pin) for owner, pin in net_pins.get(net, [])
-                       if (owner == "PIN" and pin.startswith("scan_in")) or pin in ("Y", "QN")]
+                       if (owner == "PIN" and pin.startswith("scan_in")) or pin in ("Y", "QN", "Q")]
             if not drivers:
                 return None
             owner, pin = drivers[0]
@@ -362,9 +362,12 @@ def report_scan(report, level, settings, components, nets_block):
                 return pin
             if pin == "QN":
                 return owner
-            if not components[owner][0].startswith(("BUF", "INV", "CKINV")):
+            if components[owner][0].startswith("DLL"):
+                net = pin_net.get((owner, "D"))
+            elif components[owner][0].startswith(("BUF", "INV", "CKINV")):
+                net = pin_net.get((owner, "A"))
+            else:
                 return None
-            net = pin_net.get((owner, "A"))
         return None
 
     following = {}
