@@ -13,7 +13,7 @@ STAGE := scripts/run_stage.sh
         synth-top floorplan-top scan-top pdn-top place-top cts-top route-top eco-top gds-top \
         early early-tile early-top ci ci-flow signoff vt-shares equivalence-tile vt-trial-tile \
         vt-eco-tile vt-eco-gds-tile vt-eco-views-tile vt-eco-top vt-eco-gds-top vt-eco-views-top \
-        handoff vt-report vt-shares-eco check-floorplan pictures floorplan-picture
+        handoff vt-report vt-shares-eco check-floorplan pictures floorplan-picture clock-picture
 
 all: place-tile place-top
 
@@ -242,6 +242,13 @@ floorplan-picture:
 	    --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef --lef build/tfp_tile/views/tfp_tile.lef \
 	    --block tfp_tile --sram fakeram_256x128 --image doc/images/tfp_top_floorplan.png --width 360
 
+# The top's clock structure over its floorplan: trunk, branches, taps, the
+# regions' lines and the scan lock-up latches
+clock-picture:
+	$(PINNED) $(PYTHON_EXE) scripts/clock_picture.py --def build/tfp_top/results/7_eco.def $(CELL_LEFS) \
+	    --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef --lef build/tfp_tile/views/tfp_tile.lef \
+	    --block tfp_tile --sram fakeram_256x128 --image doc/images/tfp_top_clock.png --width 360
+
 ifdef LEVEL
 include flow/$(LEVEL).mk
 export
@@ -271,14 +278,20 @@ PLACE_VALUES     := $(call values,SDC_FILE MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX
                       PLACE_DENSITY PLACE_PADDED PLACE_PADDING CELL_PAD PLACE_REPAIR_TIMING SETUP_MARGIN SCAN_CHAINS SCAN_BAND \
                       SCAN_SYNC_STAGES)
 CTS_VALUES       := $(call values,SDC_FILE MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER \
-                      CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_MAX_SLEW \
-                      CTS_REGISTER_TREE_PINS CTS_MACRO_BUFFER CTS_BALANCE_CLOCKS CTS_DELAY_BUFFER CTS_GATE_REACH \
-                      PORT_BUFFER SETUP_MARGIN HOLD_MARGIN)
+                      CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_MAX_SLEW CTS_CLUSTER_SPAN \
+                      CTS_REGISTER_TREE_PINS CTS_MACRO_BUFFER CTS_MACRO_LEAD_PS CTS_BALANCE_CLOCKS CTS_DELAY_BUFFER \
+                      CTS_CLOCK_OFFSET_PS CTS_GATE_REACH CTS_GATE_SPLIT_REACH CTS_TRUNK_ROOT_Y CTS_TRUNK_TAPS \
+                      CTS_TRUNK_PITCH CTS_TRUNK_BUFFER CTS_TRUNK_LAYER CTS_OTHER_CLOCKS SCAN_CHAINS SCAN_SYNC_STAGES \
+                      SCAN_LINK_MARGIN CTS_MARGIN_FEED CTS_SPINE_REACH PORT_BUFFER SETUP_MARGIN HOLD_MARGIN \
+                      REPAIR_KEEP_DONT_USE)
 ROUTE_VALUES     := $(call values,SDC_FILE MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER \
-                      ROUTE_ADJUSTMENT FILL_CELLS SETUP_MARGIN HOLD_MARGIN)
+                      ROUTE_ADJUSTMENT FILL_CELLS SETUP_MARGIN HOLD_MARGIN SCAN_CHAINS SCAN_LINK_MARGIN \
+                      REPAIR_KEEP_DONT_USE)
 ECO_VALUES       := $(call values,SDC_FILE MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER \
-                      FILL_CELLS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_LIFT_CASE)
+                      FILL_CELLS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_LIFT_CASE SCAN_CHAINS SCAN_LINK_MARGIN \
+                      REPAIR_KEEP_DONT_USE)
 REPAIR_SCRIPTS   := flow/read_corners.tcl flow/stage_procs.tcl
+CTS_SCRIPTS      := flow/clock_trunk.tcl flow/clock_gate_split.tcl flow/scan_order.tcl
 
 .PHONY: stage-synth stage-floorplan stage-scan stage-pdn stage-place stage-cts stage-route \
         stage-eco stage-gds stage-views \
@@ -342,7 +355,7 @@ stage-place: stage-pdn
 
 stage-cts: stage-place
 	@$(STAGE) $(BUILD)/cts.stamp $(RESULTS)/5_cts.odb $(LOGS)/5_cts.log \
-	    "$(RESULTS)/4_place.odb flow/cts.tcl $(REPAIR_SCRIPTS) $(SDC_FILES) $(SETTINGS)" "$(CTS_VALUES)" \
+	    "$(RESULTS)/4_place.odb flow/cts.tcl $(CTS_SCRIPTS) $(REPAIR_SCRIPTS) $(SDC_FILES) $(SETTINGS)" "$(CTS_VALUES)" \
 	    INPUT_DB=$(RESULTS)/4_place.odb RESULTS=$(RESULTS) REPORTS=$(REPORTS) $(LAYOUT) flow/cts.tcl
 	@cat $(REPORTS)/cts_summary.txt
 	@$(STAGE) $(BUILD)/cts_slew.stamp $(REPORTS)/cts_clock_slew_TT.txt $(LOGS)/5_clock_slew.log \
@@ -353,13 +366,13 @@ stage-cts: stage-place
 
 stage-route: stage-cts
 	@$(STAGE) $(BUILD)/route.stamp $(RESULTS)/6_route.odb $(LOGS)/6_route.log \
-	    "$(RESULTS)/5_cts.odb flow/route.tcl $(REPAIR_SCRIPTS) $(SDC_FILES) $(SETTINGS)" "$(ROUTE_VALUES)" \
+	    "$(RESULTS)/5_cts.odb flow/route.tcl flow/scan_order.tcl $(REPAIR_SCRIPTS) $(SDC_FILES) $(SETTINGS)" "$(ROUTE_VALUES)" \
 	    INPUT_DB=$(RESULTS)/5_cts.odb RESULTS=$(RESULTS) REPORTS=$(REPORTS) $(LAYOUT) flow/route.tcl
 	@cat $(REPORTS)/route_summary.txt
 
 stage-eco: stage-route
 	@$(STAGE) $(BUILD)/eco.stamp $(RESULTS)/7_eco.odb $(LOGS)/7_eco.log \
-	    "$(RESULTS)/6_route.odb flow/eco.tcl $(REPAIR_SCRIPTS) $(SDC_FILES) $(SETTINGS)" "$(ECO_VALUES)" \
+	    "$(RESULTS)/6_route.odb flow/eco.tcl flow/scan_order.tcl flow/clock_trunk.tcl $(REPAIR_SCRIPTS) $(SDC_FILES) $(SETTINGS)" "$(ECO_VALUES)" \
 	    INPUT_DB=$(RESULTS)/6_route.odb RESULTS=$(RESULTS) REPORTS=$(REPORTS) $(LAYOUT) flow/eco.tcl
 	@grep -h "^eco:" $(LOGS)/7_eco.log
 	@$(STAGE) $(BUILD)/eco_slew.stamp $(REPORTS)/eco_clock_slew_TT.txt $(LOGS)/7_clock_slew.log \
@@ -515,7 +528,7 @@ stage-equivalence: stage-place
 	    --remove "$(EQUIVALENCE_REMOVED)" --libs "$(MACRO_LIBS_SS)" $(RTL_FILES)
 
 stage-check:
-	python3 scripts/check_floorplan.py --level $(LEVEL) --def $(RESULTS)/4_place.def \
+	python3 scripts/check_floorplan.py --level $(LEVEL) --def $(RESULTS)/$(or $(CHECK_STAGE),4_place).def \
 	    --settings flow/$(LEVEL).mk
 
 stage-picture:

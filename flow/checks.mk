@@ -7,21 +7,23 @@ include tools/checks.mk
 
 CHECKS_DIR := build/checks
 
-.PHONY: scan-sim-tile scan-sim-top xcheck cell-breakdown mutant-proof-chi2 ir-map
+.PHONY: scan-sim-tile scan-sim-top xcheck cell-breakdown power-breakdown mutant-proof-chi2 ir-map
 
 # ------------------------------------------------------------------------------
-# Scan shift on the placed netlists
+# Scan shift
 # ------------------------------------------------------------------------------
 
-# Expected chain lengths come from the stitch lines in each level's placement
-# log. The top simulates every tile instance with the placed tile netlist.
+# Expected chain lengths come from the stitch lines in each level's logs. The
+# tile's chains stand as stitched at placement. The top's are stitched again
+# after its clock tree, with lock-up latches, so the routed netlist after the
+# ECO stage is simulated, every tile instance with the placed tile netlist.
 scan-sim-tile:
 	$(SCAN_SHIFT) --level tfp_tile --netlist build/tfp_tile/results/4_place.v \
 	    --stitch-log build/tfp_tile/logs/4_place.log --work $(CHECKS_DIR)/scan_tfp_tile
 
 scan-sim-top:
-	$(SCAN_SHIFT) --level tfp_top --netlist build/tfp_top/results/4_place.v \
-	    --stitch-log build/tfp_top/logs/4_place.log \
+	$(SCAN_SHIFT) --level tfp_top --netlist build/tfp_top/results/7_eco.v \
+	    --stitch-log build/tfp_top/logs/5_cts.log \
 	    --tile-netlist build/tfp_tile/results/4_place.v \
 	    --tile-stitch-log build/tfp_tile/logs/4_place.log --work $(CHECKS_DIR)/scan_tfp_top
 
@@ -31,6 +33,15 @@ scan-sim-top:
 
 xcheck:
 	$(XCHECK) --design design.json --work $(CHECKS_DIR)/xcheck
+
+# ------------------------------------------------------------------------------
+# Power of the top's own cells by kind, from a sign-off run's power check
+# ------------------------------------------------------------------------------
+
+power-breakdown:
+	@mkdir -p $(CHECKS_DIR)
+	set -o pipefail; $(PINNED) python3 scripts/power_breakdown.py --signoff $(or $(SIGNOFF_DIR),build/signoff/tfp_top) \
+	    $(BREAKDOWN_LEFS) | tee $(CHECKS_DIR)/power_breakdown_tfp_top.txt
 
 # ------------------------------------------------------------------------------
 # Load and static drop of the top in squares, from a sign-off run's output

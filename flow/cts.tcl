@@ -56,6 +56,19 @@ foreach master_pin $register_tree_pins {
 }
 
 # ------------------------------------------------------------------------------
+# Clock gates split by the extent of their registers
+# ------------------------------------------------------------------------------
+
+if {[info exists ::env(CTS_GATE_SPLIT_REACH)] && $::env(CTS_GATE_SPLIT_REACH) ne ""} {
+    source flow/clock_gate_split.tcl
+    if {[split_clock_gates ICG* $::env(CTS_GATE_SPLIT_REACH)]} {
+        detailed_placement
+        if {[merge_far_copies $::env(CTS_GATE_SPLIT_REACH)]} { detailed_placement }
+        check_placement -verbose
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Clock gates beside their registers
 # ------------------------------------------------------------------------------
 
@@ -117,19 +130,81 @@ puts "cts: $moved clock gates moved to their registers"
 # which also holds the port registers near the mean arrival that the top is
 # budgeted against. A tile's clock pin is a sink like a register's, balanced
 # by the insertion delay of the tile's timing view.
-clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-    {*}$::env(CTS_OPTIONS)
+set trunk_built {}
+if {[info exists ::env(CTS_TRUNK_ROOT_Y)] && $::env(CTS_TRUNK_ROOT_Y) ne ""} {
+    source flow/clock_trunk.tcl
+    lassign [build_clock_trunk clk $::env(TILE_MASTER) $::env(CTS_TRUNK_ROOT_Y) \
+                 $::env(CTS_TRUNK_TAPS) $::env(CTS_TRUNK_PITCH) $::env(CTS_TRUNK_BUFFER) \
+                 $::env(CTS_TRUNK_LAYER) $::env(CTS_ROOT_BUFFER) $::env(CTS_MARGIN_FEED) \
+                 $::env(CTS_SPINE_REACH)] \
+        tap_nets tap_buffers trunk_built region_nets region_roots
+
+    # The builder resizes the cells of earlier trees from every library, so
+    # only RVT stays usable until the last tree stands.
+    set fast_cells [get_lib_cells {*/*_ASAP7_75t_L */*_ASAP7_75t_SL}]
+    set_dont_use $fast_cells
+
+    # Trees below the taps and the regions' roots only. A net behind a clock
+    # gate gets a tree only if it is named, and a tree is balanced by the
+    # time behind its gates and roots only once their own trees stand, so
+    # the gated nets go first, then the regions, then the taps.
+    set gated {}
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net ne "NULL"} { lappend gated [$net getName] }
+    }
+    puts "cts: [llength $gated] gated nets, then [llength $region_nets] regions, then the taps"
+    set roots [lmap net $tap_nets { $net getName }]
+    foreach clock $::env(CTS_OTHER_CLOCKS) {
+        lappend roots [[[$block findBTerm $clock] getNet] getName]
+    }
+    # Clusters spanning less than CTS_CLUSTER_SPAN put each leaf buffer near
+    # its registers, also where the fences of the margin strips leave it no
+    # room among them.
+    foreach nets [list $gated [lmap net $region_nets { $net getName }] $roots] {
+        clock_tree_synthesis -clk_nets [get_nets $nets] -root_buf $::env(CTS_ROOT_BUFFER) \
+            -buf_list $::env(CTS_BUFFERS) -sink_clustering_max_diameter $::env(CTS_CLUSTER_SPAN) \
+            {*}$::env(CTS_OPTIONS)
+    }
+    unset_dont_use $fast_cells
+    set_dont_use $::flow_dont_use
+
+    # region delays
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC_FILE)
+    estimate_parasitics -placement
+    foreach root $region_roots {
+        delay_region clk $root $region_roots $::env(CTS_ROOT_BUFFER)
+    }
+} else {
+    clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+        {*}$::env(CTS_OPTIONS)
+}
 report_cts -out_file $::env(REPORTS)/cts.rpt
 
 # ------------------------------------------------------------------------------
 # Macro clock drivers
 # ------------------------------------------------------------------------------
 
-# Each detached clock pin gets a buffer of its own beside the pin, driven from
-# the net above the leaf buffer of the nearest register on its clock net, so
-# that the pin sits one buffer below the same branch as that register.
-# Joined to the register's leaf net instead, one BUFx4 drove two SRAMs and
-# twelve flops at 161 ps of slew at TT (top_signoff_02).
+# Each detached clock pin gets a buffer of its own beside the pin, driven
+# from the net above the leaf buffer of the nearest register on its clock
+# net. Where CTS_MACRO_LEAD_PS is set, the buffer is driven from higher up
+# the tree until the macro is clocked that much before the register, so that
+# its hold of about 50 ps is met by the clock rather than by buffers. Joined
+# to the register's leaf net instead, one BUFx4 drove two SRAMs and twelve
+# flops at 161 ps of slew at TT (top_signoff_02).
+
+# the net above a tree buffer's output, or the net itself at the tree's top
+proc parent_net {net} {
+    foreach load [$net getITerms] {
+        if {[$load isOutputSignal] && [string match clkbuf_* [[$load getInst] getName]]} {
+            return [[[$load getInst] findITerm A] getNet]
+        }
+    }
+    return $net
+}
+
 foreach entry $detached {
     lassign $entry iterm net registers
     set macro_buffer [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)]
@@ -147,13 +222,7 @@ foreach entry $detached {
             set nearest $register
         }
     }
-    set leaf [[$nearest findITerm CLK] getNet]
-    set branch $leaf
-    foreach load [$leaf getITerms] {
-        if {[$load isOutputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]]} {
-            set branch [[[$load getInst] findITerm A] getNet]
-        }
-    }
+    set branch [parent_net [[$nearest findITerm CLK] getNet]]
 
     set name [string map {\\ "" [ "" ] "" . _} [$macro getName]]
     set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$name]
@@ -173,9 +242,28 @@ foreach entry $detached {
     }
     $buffer setLocation $bx $y
     $buffer setPlacementStatus PLACED
-    puts [format "cts: %s/%s driven by %s from %s, %.1f um from %s" [$macro getName] \
+
+    # up the tree until the macro leads its register by CTS_MACRO_LEAD_PS
+    # at the slow corner, where the timer stands already
+    set lead 0.0
+    if {[info exists ::env(CTS_MACRO_LEAD_PS)] && $::env(CTS_MACRO_LEAD_PS) ne ""} {
+        set register_pin [get_pins [$nearest getName]/CLK]
+        set macro_pin [get_pins [$macro getName]/[[$iterm getMTerm] getName]]
+        estimate_parasitics -placement
+        set lead [expr {[get_property $register_pin arrival_max_rise] - [get_property $macro_pin arrival_max_rise]}]
+        while {$lead < $::env(CTS_MACRO_LEAD_PS)} {
+            set up [parent_net $branch]
+            if {$up eq $branch} break
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect $up
+            set branch $up
+            estimate_parasitics -placement
+            set lead [expr {[get_property $register_pin arrival_max_rise] - [get_property $macro_pin arrival_max_rise]}]
+        }
+    }
+    puts [format "cts: %s/%s driven by %s from %s, %.1f um from %s, %.1f ps ahead of it" [$macro getName] \
               [[$iterm getMTerm] getName] [$buffer getName] [$branch getName] \
-              [expr {$best / double($units)}] [$nearest getName]]
+              [expr {$best / double($units)}] [$nearest getName] $lead]
 }
 
 # ------------------------------------------------------------------------------
@@ -186,68 +274,102 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
+if {[llength $trunk_built]} {
+    write_trunk_report cts_tree clk $tap_buffers
+    write_db $::env(RESULTS)/5_1_tree.odb
+}
+
 # ------------------------------------------------------------------------------
 # Clock balance at the crossings
 # ------------------------------------------------------------------------------
 
-# The second clock's tree is short, so its registers were clocked about
-# 450 ps before those of clk at SS, and every crossing from it took a chain
-# of hold buffers (top_signoff_02). A chain of buffers at its root delays the
-# whole tree until its crossing registers meet the mean arrival of the
-# registers that they exchange data with.
-proc crossing_arrivals {reference delayed} {
+# The second clock's tree is short, so it reaches its registers long before
+# the registers of clk that they exchange data with. Buffers of the clock
+# tree's own type at its root delay it until its crossing registers stand
+# offset from their partners at the fast corner, later where more crossing
+# paths end on clk and earlier where more end on the second clock. The two
+# clocks enter on separate pins, so on-chip variation on both latencies and
+# the hold uncertainty fall on every crossing, and the offset covers them on
+# the side with more endpoints.
+proc crossing_registers {from to} {
     set block [ord::get_db_block]
-    set own   {}
-    set other {}
+    set launch  {}
+    set capture {}
     foreach pin [get_pins -hierarchical * -filter "is_register_clock==1"] {
         set clocks [get_property $pin clocks]
-        if {![llength $clocks] || [get_property [lindex $clocks 0] name] ne $delayed} continue
+        if {![llength $clocks] || [get_property [lindex $clocks 0] name] ne $from} continue
         set cell [get_cells -of_objects $pin]
         set crossed 0
-        set far [concat [get_fanout -from [get_pins -of_objects $cell -filter "direction==output"] -endpoints_only] \
-                        [get_fanin -to [get_pins -of_objects $cell -filter "direction==input"] -startpoints_only]]
-        foreach end $far {
+        foreach end [get_fanout -from [get_pins -of_objects $cell -filter "direction==output"] -endpoints_only] {
             if {[get_property $end is_port]} continue
             set inst [$block findInst [get_full_name [get_cells -of_objects $end]]]
             if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
             set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "is_register_clock==1"]
             if {![llength $clock_pin]} continue
             set far_clocks [get_property $clock_pin clocks]
-            if {![llength $far_clocks] || [get_property [lindex $far_clocks 0] name] ne $reference} continue
-            dict set other [get_full_name $clock_pin] [get_property $clock_pin arrival_max_rise]
+            if {![llength $far_clocks] || [get_property [lindex $far_clocks 0] name] ne $to} continue
+            dict set capture [get_full_name $clock_pin] 1
             set crossed 1
         }
-        if {$crossed} { dict set own [get_full_name $pin] [get_property $pin arrival_max_rise] }
+        if {$crossed} { dict set launch [get_full_name $pin] 1 }
     }
-    set mean_own   [expr {[tcl::mathop::+ {*}[dict values $own]] / double([dict size $own])}]
-    set mean_other [expr {[tcl::mathop::+ {*}[dict values $other]] / double([dict size $other])}]
-    return [list $mean_own $mean_other [dict size $own] [dict size $other]]
+    return [list [dict keys $launch] [dict keys $capture]]
+}
+
+# Mean early arrival of pins in ps: the fast corner's in a session with both
+proc early_mean {pins} {
+    set values [lmap pin $pins { get_property [get_pins $pin] arrival_min_rise }]
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
 if {[info exists ::env(CTS_BALANCE_CLOCKS)] && $::env(CTS_BALANCE_CLOCKS) ne ""} {
     lassign $::env(CTS_BALANCE_CLOCKS) reference delayed
-    lassign [crossing_arrivals $reference $delayed] own other own_count other_count
-    puts [format "cts: %d %s registers cross to %d %s registers, at %.1f and %.1f ps" \
-              $own_count $delayed $other_count $reference $own $other]
+    lassign [crossing_registers $delayed $reference] delayed_launch reference_capture
+    lassign [crossing_registers $reference $delayed] reference_launch delayed_capture
+    set delayed_pins   [lsort -unique [concat $delayed_launch $delayed_capture]]
+    set reference_pins [lsort -unique [concat $reference_launch $reference_capture]]
+    set offset [expr {[llength $reference_capture] >= [llength $delayed_capture] ? \
+                      $::env(CTS_CLOCK_OFFSET_PS) : -$::env(CTS_CLOCK_OFFSET_PS)}]
+    puts [format "cts: %d %s endpoints from %s, %d %s endpoints from %s: %s offset by %+.0f ps" \
+              [llength $reference_capture] $reference $delayed [llength $delayed_capture] $delayed \
+              $reference $delayed $offset]
+    set own   [early_mean $delayed_pins]
+    set other [early_mean $reference_pins]
     set stages 0
     set step 0
-    while {$other - $own > $step / 2.0 && $stages < 64} {
-        set port_net [[[$block findBTerm $delayed] getNet] getName]
+    set port [$block findBTerm $delayed]
+    lassign [$port getFirstPinLocation] found px py
+    while {$other + $offset - $own > $step / 2.0 && $stages < 64} {
+        set port_net [[$port getNet] getName]
         insert_buffer -net $port_net -buffer_cell $::env(CTS_DELAY_BUFFER) \
+            -location [list [expr {$px / 1000.0}] [expr {2.0 + 1.5 * $stages}]] \
             -buffer_name clkdelay_${stages}_$delayed -net_name clkdelay_net_${stages}_$delayed
         # the tool adds a number to the names, so the buffer is found by the port
-        set delay_buffer [[lindex [[[$block findBTerm $delayed] getNet] getITerms] 0] getInst]
+        set delay_buffer [[lindex [[$port getNet] getITerms] 0] getInst]
         foreach iterm [$delay_buffer getITerms] {
             if {[$iterm getSigType] eq "SIGNAL"} { [$iterm getNet] setSigType CLOCK }
         }
         incr stages
         estimate_parasitics -placement
         set before $own
-        lassign [crossing_arrivals $reference $delayed] own other
+        set own   [early_mean $delayed_pins]
+        set other [early_mean $reference_pins]
         set step [expr {$own - $before}]
     }
-    puts [format "cts: %d delay buffers at the root of %s, crossings at %.1f and %.1f ps" \
-              $stages $delayed $own $other]
+    puts [format "cts: %d delay buffers at the root of %s: %d crossing registers at %.1f ps, %d of %s at %.1f ps, fast corner" \
+              $stages $delayed [llength $delayed_pins] $own [llength $reference_pins] $reference $other]
+    set late_own   [expr {[tcl::mathop::+ {*}[lmap pin $delayed_pins { get_property [get_pins $pin] arrival_max_rise }]] / double([llength $delayed_pins])}]
+    set late_other [expr {[tcl::mathop::+ {*}[lmap pin $reference_pins { get_property [get_pins $pin] arrival_max_rise }]] / double([llength $reference_pins])}]
+    puts [format "cts: at the slow corner, %.1f and %.1f ps" $late_own $late_other]
+}
+
+# ------------------------------------------------------------------------------
+# Scan order on the built tree
+# ------------------------------------------------------------------------------
+
+if {[info exists ::env(SCAN_LINK_MARGIN)] && $::env(SCAN_LINK_MARGIN) ne ""} {
+    source flow/scan_order.tcl
+    order_scan_chains cts $::env(SCAN_LINK_MARGIN)
 }
 
 # ------------------------------------------------------------------------------

@@ -62,36 +62,43 @@ proc limit_misses {} {
 set ::unpadded_neighbours {}
 proc remove_spare_hold_buffers {setup_margin hold_margin} {
     set block [ord::get_db_block]
-    set removed {}
+
+    # candidates first, since a removal deletes pins that later paths hold
+    set candidates {}
     foreach path [find_timing_paths -path_delay max -group_path_count 1000 -slack_max $setup_margin] {
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
             if {[get_property $pin direction] ne "output"} continue
-            set cell [get_cells -of_objects $pin]
-            set name [get_full_name $cell]
-            if {![string match hold* $name] || $name in $removed} continue
-            set inst [$block findInst $name]
-            if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} continue
-            set input [get_pins -of_objects $cell -filter "direction==input"]
-            set delay [expr {[get_property $pin arrival_max_rise] - [get_property $input arrival_max_rise]}]
-            if {[get_property $pin slack_min] - $delay < $hold_margin} continue
-
-            # the wires on both sides are routed again as one net
-            set nets {}
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} { lappend nets $net }
-            }
-            set neighbours {}
-            foreach net $nets {
-                foreach iterm [$net getITerms] {
-                    if {[$iterm getInst] ne $inst} { lappend neighbours [[$iterm getInst] getName] }
-                }
-            }
-            remove_buffers [list $cell]
-            lappend removed $name
-            lappend ::unpadded_neighbours {*}$neighbours
+            set name [get_full_name [get_cells -of_objects $pin]]
+            if {[string match hold* $name] && $name ni $candidates} { lappend candidates $name }
         }
+    }
+
+    set removed {}
+    foreach name $candidates {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} continue
+        set cell   [get_cells $name]
+        set pin    [get_pins $name/Y]
+        set input  [get_pins $name/A]
+        set delay [expr {[get_property $pin arrival_max_rise] - [get_property $input arrival_max_rise]}]
+        if {[get_property $pin slack_min] - $delay < $hold_margin} continue
+
+        # the wires on both sides are routed again as one net
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} { lappend nets $net }
+        }
+        set neighbours {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {[$iterm getInst] ne $inst} { lappend neighbours [[$iterm getInst] getName] }
+            }
+        }
+        remove_buffers [list $cell]
+        lappend removed $name
+        lappend ::unpadded_neighbours {*}$neighbours
     }
     return $removed
 }
@@ -192,3 +199,15 @@ extract_for_timing $rules $::env(RESULTS)/7_eco.spef
 puts [format "eco: after, setup %.1f ps, hold %.1f ps, %d limit violations" \
           [worst max] [worst min] [limit_misses]]
 write_summary eco
+
+# Clock arrivals at the taps and registers on extracted wires
+if {[$block findInst clktrunk_clk_0] ne "NULL"} {
+    source flow/clock_trunk.tcl
+    write_trunk_report eco clk [trunk_taps clk]
+}
+
+# Scan links on extracted wires
+if {[info exists ::env(SCAN_LINK_MARGIN)] && $::env(SCAN_LINK_MARGIN) ne ""} {
+    source flow/scan_order.tcl
+    check_scan_links eco $::env(SCAN_LINK_MARGIN)
+}

@@ -48,10 +48,11 @@ if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
     eval $::env(LAYOUT_SETTINGS)
 }
 
-set_dont_use {
+set ::flow_dont_use {
     DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_*
     DHLx*_ASAP7_75t_* DLLx*_ASAP7_75t_*
     *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
 }
+set_dont_use $::flow_dont_use
 
 set block [ord::get_db_block]

@@ -86,4 +86,10 @@ write_verilog $::env(RESULTS)/6_route.v
 
 extract_for_timing $platform/rcx_patterns.rules $::env(RESULTS)/6_route.spef
 write_summary route
+
+# Scan links on extracted wires
+if {[info exists ::env(SCAN_LINK_MARGIN)] && $::env(SCAN_LINK_MARGIN) ne ""} {
+    source flow/scan_order.tcl
+    check_scan_links route $::env(SCAN_LINK_MARGIN)
+}
 puts "route: [check_antennas -report_file $::env(REPORTS)/antenna_route.rpt] antenna violations"

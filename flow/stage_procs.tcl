@@ -4,12 +4,16 @@
 # ==============================================================================
 
 # Hold cells come from the RVT library alone, so only RVT stays usable while
-# hold is repaired.
+# hold is repaired. Lifting the mark also frees the faster flavours of the
+# cells that the flow never adds; REPAIR_KEEP_DONT_USE marks those again.
 proc repair_hold_rvt {margin} {
     set fast_cells [get_lib_cells {*/*_ASAP7_75t_L */*_ASAP7_75t_SL}]
     set_dont_use $fast_cells
     repair_timing -hold -hold_margin $margin
     unset_dont_use $fast_cells
+    if {[info exists ::env(REPAIR_KEEP_DONT_USE)] && $::env(REPAIR_KEEP_DONT_USE)} {
+        set_dont_use $::flow_dont_use
+    }
 }
 
 # The timer takes extracted parasitics only through a SPEF file.

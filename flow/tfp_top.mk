@@ -124,27 +124,67 @@ SETUP_MARGIN        = 0
 # Clock tree
 # ------------------------------------------------------------------------------
 
-# The tree builder balances each tile's clock pin by the insertion delay of
-# its timing view. Tapped from the built tree by hand instead, the tiles'
-# pins loaded inner tree nets with 10 fF each, and the port registers below
-# them were clocked up to 143 ps after the mean (top_route_03). Each SRAM's
-# clock pin gets its own buffer after the tree is built, on the branch of its
-# nearest register.
+# A trunk of strong RVT buffers runs from the clock pin up the spine on M7 to
+# the root at the array's centre height, and three branches of equal wire
+# and cells lead to the taps between the rows of each pair of tile rows. The
+# builder grows trees only below the taps and the regions' roots.
+CTS_TRUNK_ROOT_Y = 328.86
+CTS_TRUNK_TAPS   = 178.74 328.86 478.98
+CTS_TRUNK_PITCH  = 120
+CTS_TRUNK_BUFFER = BUFx12f_ASAP7_75t_R
+CTS_TRUNK_LAYER  = M7
+CTS_OTHER_CLOCKS = axi_clk
+
+# Sinks more than CTS_SPINE_REACH from the spine's axis, in the channels and
+# the margin strips, hang on roots of their own beside them, fed along lines
+# of buffers from the trunk below the root. The south band's root is fed
+# from the spine's foot. Buffers ahead of each such root bring its registers
+# to the mean of those below the taps.
+CTS_SPINE_REACH  = 70
+CTS_MARGIN_FEED  = root
+
+# A tile's clock pin is a sink like a register's, balanced by the insertion
+# delay of its timing view. Each SRAM's clock pin gets its own buffer after
+# the tree is built, high enough up the tree that the SRAM is clocked 40 ps
+# before its nearest register at SS.
 CTS_WIRE_LAYER         = M5
 CTS_ROOT_BUFFER        = BUFx12f_ASAP7_75t_R
 CTS_BUFFERS            = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 CTS_MAX_SKEW           = 20
 CTS_MAX_SLEW           = 60
+CTS_CLUSTER_SPAN       = 30
 CTS_REGISTER_TREE_PINS = fakeram_256x128/clk
 CTS_MACRO_BUFFER       = BUFx6f_ASAP7_75t_R
-CTS_GATE_REACH         = 20
+CTS_MACRO_LEAD_PS      = 40
 
-# axi_clk's tree is delayed at its root to the arrival of the clk registers
-# that its registers exchange data with.
-CTS_BALANCE_CLOCKS     = clk axi_clk
-CTS_DELAY_BUFFER       = BUFx2_ASAP7_75t_R
-PORT_BUFFER            = BUFx4_ASAP7_75t_R
-HOLD_MARGIN            = 10
+# Gates farther than CTS_GATE_REACH from their registers' centre move beside
+# them; a gate whose registers span more than CTS_GATE_SPLIT_REACH is copied
+# for each part of them.
+CTS_GATE_REACH       = 20
+CTS_GATE_SPLIT_REACH = 40
+
+# axi_clk's tree is delayed at its root by buffers of the tree's type until
+# its crossing registers stand 32 ps after their clk partners at FF.
+CTS_BALANCE_CLOCKS  = clk axi_clk
+CTS_DELAY_BUFFER    = BUFx12f_ASAP7_75t_R
+CTS_CLOCK_OFFSET_PS = 32
+PORT_BUFFER         = BUFx4_ASAP7_75t_R
+HOLD_MARGIN         = 10
+
+# Hold repair lifts its RVT-only mark from the faster flavours, and with it
+# the flow's own bar on delay cells, latches and fractional sizes there.
+# Lifted in the same way after the tree, that bar let repair take HB1xp67
+# delay cells, so the top marks those cells again. The tile keeps its
+# release 1.0 flow, so that its layout stays byte for byte as it is.
+REPAIR_KEEP_DONT_USE = 1
+
+# Chains are stitched again once the tree stands, in its order. A link left
+# with less hold slack than this takes a lock-up latch.
+SCAN_LINK_MARGIN = 10
+
+# The chains are stitched again after the tree, so the floorplan and scan
+# check reads the layout after the ECO stage.
+CHECK_STAGE = 7_eco
 
 # ------------------------------------------------------------------------------
 # Routing
