@@ -239,3 +239,57 @@ cases below. Each changed the plan.
        the sign-off's.
      - ``make flat-timing-eco`` (runs/top_vt_eco_01.rst, top_vt_eco_02),
        sign-off slack check (top_vt_eco_05: +9.0 ps at SS)
+
+4 Findings on the clock structure of release 1.1
+================================================
+
+The plan for the top's new clock structure and scan order was reviewed
+before it was built. The three faults below were found in it and fixed in
+the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 24
+     - Six tile rows give three pairs centred at 178.74, 328.86 and
+       478.98 um. A root at the array's centre height split north and south
+       reaches the outer taps over 150 um more wire than the middle one,
+       45 to 70 ps at SS, which the issue registers and the track merge
+       take as skew.
+     - high
+     - Three branches of equal wire and equal buffers from the root, the
+       middle one folded inside the spine, so each tap sits one identical
+       branch below the root. The taps must arrive within 15 ps at SS and
+       FF.
+     - the tap arrivals in the clock tree and ECO stages' trunk reports
+       (within 1 ps at SS and FF on extracted wires, top_route_05), sign-off
+       slack check
+   * - 25
+     - Scan chains ordered by clock arrival alone put groups about 1 ps
+       apart next to each other whose clocks part at the root, where 5% OCV
+       on the non-common latency and the 8 ps uncertainty reverse the order
+       at FF on extracted wires.
+     - high
+     - Groups on a leaf net follow the tree depth first, siblings adjacent.
+       A link still short of the hold margin takes a lock-up latch clocked
+       by the launching group. The order is checked again after routing.
+     - the scan order report of the clock tree stage and the scan link
+       reports of the routing and ECO stages (top_route_05), ``make
+       scan-sim-top``
+   * - 26
+     - The two clocks enter on separate pins, so no common path removes
+       on-chip variation: matching mean arrivals leaves 32 ps on every
+       crossing at FF, and 212 endpoints at two to four buffers each exceed
+       the budget.
+     - medium
+     - The crossing registers stand about 32 ps apart at FF toward the
+       direction with more endpoints, and the worst register pair is
+       bounded rather than the means.
+     - ``make clock-relation``, ``make cell-breakdown`` (hold buffers on
+       paths between the two clocks, both directions)

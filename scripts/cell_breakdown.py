@@ -26,12 +26,14 @@ PHYSICAL = (("taps", re.compile(r"^TAPCELL")),
 # that is neither synthesized nor matched here stops the script, so that the
 # cells of a new step are named here before they are counted.
 ADDED_KINDS = (
-    ("clock tree", re.compile(r"^(clkbuf_|clkload\d|clkdelay_)")),
+    ("clock tree", re.compile(r"^(clkbuf_|clkload\d|clkdelay_|clktrunk_|clkbranch_|clkregion_)")),
+    ("clock gate copies", re.compile(r"^\S+_part\d+$")),
+    ("scan lock-up latches", re.compile(r"^scan_lockup_\d+$")),
     ("hold buffers", re.compile(r"^hold\d+$")),
     ("port buffers", re.compile(r"^(input|output)\d+$")),
     ("scan enable buffers", re.compile(r"^scan_en_port_buffer\d*$")),
     ("setup repair buffers", re.compile(r"^rebuffer\d+$")),
-    ("slew and load buffers", re.compile(r"^load_slew\d+$")),
+    ("slew and load buffers", re.compile(r"^(load_slew|max_cap)\d+$")),
     ("restructured logic", re.compile(r"^remap\d+$")),
 )
 # Repair buffers on the scan enable tree are counted with it.
@@ -40,7 +42,7 @@ SCAN_TREE_KINDS = ("setup repair buffers", "slew and load buffers", "port buffer
 KIND_ORDER = (
     "synthesized logic", "synthesized flops", "synthesized clock gates", "synthesized tie cells",
     "restructured logic", "setup repair buffers", "slew and load buffers", "port buffers",
-    "scan enable buffers", "tie cells", "clock tree", "hold buffers",
+    "scan enable buffers", "tie cells", "clock tree", "clock gate copies", "scan lock-up latches", "hold buffers",
 )
 BLOCK_KINDS = ("hardened blocks", "SRAM macros")
 PHYSICAL_KINDS = tuple(name for name, _ in PHYSICAL)
