@@ -145,6 +145,16 @@ if {$setup_before < $::env(ECO_SETUP_MARGIN) || $hold_before < $::env(ECO_HOLD_M
         repair_hold_rvt $::env(ECO_HOLD_MARGIN)
     }
 
+    # Hold buffers of that repair can take the setup back on port paths with
+    # a narrow window, so setup is repaired once more where it is short.
+    if {[worst max] < $::env(ECO_SETUP_MARGIN)} {
+        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+        if {[worst max] < $::env(ECO_SETUP_MARGIN)} {
+            set unpadded [remove_spare_hold_buffers $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)]
+            puts "eco: [llength $unpadded] more hold buffers taken out after hold repair"
+        }
+    }
+
     detailed_placement
     check_placement -verbose
 

@@ -202,7 +202,11 @@ FILL_CELLS       = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L F
 # ECO and GDS
 # ------------------------------------------------------------------------------
 
-ECO_SETUP_MARGIN = 5
+# The repairs time global routes, and the archive input paths, whose window
+# between the input budget and the hold buffers is narrow, then read up to
+# 8 ps slower on the extracted wires. Aimed at 5 ps, the ECO stage ended at
+# -3.3 ps at SS; aimed at 15 ps, at +11.1 ps (top_route_05).
+ECO_SETUP_MARGIN = 15
 ECO_HOLD_MARGIN  = 5
 
 # Ports whose case analysis is lifted while limits are repaired, with their
