@@ -93,7 +93,8 @@ TOP_SIGNOFF      := taskset -c 0-13 $(SIGNOFF) run -j 8 --record
 OWN_CHECK_CORES  := THREADS=1 CPUS=14
 
 .PHONY: signoff-verdicts signoff-steps signoff-tile-layout signoff-top-layout signoff-tile-eco-layout signoff-top-eco-layout \
-        signoff-tile signoff-tile-eco signoff-top signoff-top-eco signoff-own-checks signoff-eco-checks
+        signoff-tile signoff-tile-eco signoff-top signoff-top-eco signoff-own-checks signoff-eco-checks \
+        signoff-power
 
 signoff:
 	@rm -rf $(SIGNOFF_RUN)
@@ -116,7 +117,8 @@ signoff-verdicts:
 	    grep -q "^SIGNOFF PASS" $$log 2>/dev/null || { echo "signoff: no SIGNOFF PASS in $$log"; exit 1; }; \
 	done
 
-signoff-steps: signoff-tile signoff-tile-eco signoff-top signoff-top-eco signoff-own-checks signoff-eco-checks
+signoff-steps: signoff-tile signoff-tile-eco signoff-top signoff-top-eco signoff-own-checks signoff-eco-checks \
+               signoff-power
 
 signoff-tile-layout:
 	@$(SIGNOFF_STEP) tile-layout      $(MAKE) --no-print-directory views-tile $(LAYOUT_CORES)
@@ -152,6 +154,7 @@ signoff-own-checks: signoff-top-layout signoff-tile
 	@$(SIGNOFF_STEP) flat-timing      $(MAKE) --no-print-directory flat-timing $(OWN_CHECK_CORES)
 	@$(SIGNOFF_STEP) clock-relation   $(MAKE) --no-print-directory clock-relation $(OWN_CHECK_CORES)
 	@$(SIGNOFF_STEP) vt-shares        $(MAKE) --no-print-directory vt-shares
+	@$(SIGNOFF_STEP) clock-targets    $(MAKE) --no-print-directory clock-targets $(OWN_CHECK_CORES)
 
 # After the recovery: flat timing, the mix, the leakage report and the
 # hand-off views. The recovery keeps places and wires, so the floorplan,
@@ -163,6 +166,11 @@ signoff-eco-checks: signoff-top-eco-layout signoff-own-checks
 	@$(SIGNOFF_STEP) vt-shares-eco    $(MAKE) --no-print-directory vt-shares-eco
 	@$(SIGNOFF_STEP) vt-report        $(MAKE) --no-print-directory vt-report
 	@$(SIGNOFF_STEP) handoff          $(MAKE) --no-print-directory handoff $(LAYOUT_CORES)
+
+# The top's power by kind, from each top's sign-off run
+signoff-power: signoff-top-eco
+	@$(SIGNOFF_STEP) power-top        $(MAKE) --no-print-directory power-breakdown SIGNOFF_DIR=build/signoff/tfp_top $(OWN_CHECK_CORES)
+	@$(SIGNOFF_STEP) power-top-eco    $(MAKE) --no-print-directory power-breakdown SIGNOFF_DIR=build/signoff/tfp_top_eco $(OWN_CHECK_CORES)
 
 # ------------------------------------------------------------------------------
 # Release: each level's release bars, where nothing may be open, one whole

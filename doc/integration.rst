@@ -42,29 +42,29 @@ committed configuration is copied into a frame's snapshot (``axi_clk`` to
 ``clk``). A late ``axi_clk`` takes slack from the hold of the first group and
 from the setup of the second. An early ``axi_clk`` takes it from the setup of
 the first and from the hold of the second. The worst slacks of the routed top
-(top_route_04, ``make clock-relation``) are given below, with 30 ps of setup
+(top_route_05, ``make clock-relation``) are given below, with 30 ps of setup
 and 8 ps of hold uncertainty, 5% derates, both clock trees and extracted
 wires, the tiles timed by their views.
 
 =========================== ======= ========== ========== =================
 Paths                       Check   SS         FF         Reduced by
 =========================== ======= ========== ========== =================
-``clk`` to ``axi_clk``      setup   +509.7 ps  +693.0 ps  early ``axi_clk``
-``clk`` to ``axi_clk``      hold    +66.4 ps   +75.3 ps   late ``axi_clk``
-``axi_clk`` to ``clk``      setup   +221.9 ps  +668.5 ps  late ``axi_clk``
-``axi_clk`` to ``clk``      hold    +340.3 ps  +98.7 ps   early ``axi_clk``
+``clk`` to ``axi_clk``      setup   +475.4 ps  +730.4 ps  early ``axi_clk``
+``clk`` to ``axi_clk``      hold    +158.7 ps  +73.5 ps   late ``axi_clk``
+``axi_clk`` to ``clk``      setup   +529.5 ps  +756.9 ps  late ``axi_clk``
+``axi_clk`` to ``clk``      hold    +93.3 ps   +34.2 ps   early ``axi_clk``
 =========================== ======= ========== ========== =================
 
-``axi_clk`` may therefore arrive at its pin at most 98 ps before ``clk``, a
+``axi_clk`` may therefore arrive at its pin at most 34 ps before ``clk``, a
 bound set by hold at FF on the copy of the committed configuration into the
 frame snapshot (``u_config.committed`` to ``u_config.snap_0``), and at most
-66 ps after it, a bound set by hold at SS on the read of the frame counter
+73 ps after it, a bound set by hold at FF on the read of the frame counter
 (``u_hit_writer.frames_accepted`` to ``u_config.read_data``). Inside the block
-a chain of 21 buffers at the root of ``axi_clk`` balances its crossing
-registers to the ``clk`` registers that they exchange data with at SS. At
-FF the chain is relatively faster than the ``clk`` tree's long wires, so the
-paths from ``axi_clk`` to ``clk`` still carry 1,087 hold buffers, about half
-as many as before the balance (``make cell-breakdown``).
+24 ``BUFx12f`` at the root of ``axi_clk``, the clock tree's own buffer type,
+hold its crossing registers 32 ps after the ``clk`` registers that they
+exchange data with at FF, toward the 196 ``clk`` endpoints that take data
+from ``axi_clk`` (16 take it the other way). The paths between the two
+clocks carry 244 hold buffers (``make cell-breakdown``).
 
 In shift mode both clocks run at 100 MHz from their pins. Chain 31 holds the
 configuration registers and shifts on ``axi_clk``, every other chain on
@@ -145,10 +145,15 @@ clock-gated by the valid bit, so ``arc_out_data`` holds its last word while
 
 The block has 32 scan chains, which shift at 100 MHz with ``scan_en`` and
 ``test_mode`` high. ASAP7's scan flops have only an inverting output, so a
-chain inverts its data when its flops and the inverters that placement
-repair put on it add up to an odd number. The chains of the placed netlists,
-as the scan shift simulation measured them, are given below. A chain of
-length L returns at ``scan_out`` the bit shifted in L edges earlier.
+chain inverts its data when its flops and the inverters that repair put on
+it add up to an odd number. The top's own chains are stitched again after
+its clock tree, in the tree's order, and 58 links carry a lock-up latch
+(``DLLx1``, open while the launching flop's clock is low), which holds the
+bit through the clock's high phase and adds no stage to the chain. The
+chains, as the scan shift simulation measured them on the placed tile
+netlist and the top's netlist after its ECO stage, are given below. A
+chain of length L returns at ``scan_out`` the bit shifted in L edges
+earlier.
 
 ========================= ================================================= ======== =========
 Chains                    Contents                                          Length   Output

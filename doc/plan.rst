@@ -1086,37 +1086,97 @@ The tile routes signals on M2 to M6 and its clock on M4 to M6. Global routing
 holds back 25% of every layer, and the routed tile uses 22% of the tracks,
 with 117,500 um of wire and no router violation.
 
-The top's tree is built over its own registers and the tiles' clock pins
-from the same RVT buffers, with its trunk from the clock pin up the spine.
-The tree builder takes each tile's pin as a sink and balances it by the
-insertion delay of the tile's slow view (208 ps at a 40 ps slew). Before the
-tree is built, every clock gate that placement left more than 20 um from the
-centre of its registers is moved beside the register nearest that centre
-(121 of 468 gates), so that no gated branch starts with a long wire. The
-SRAMs are kept off the builder, which would put them on one macro tree with
-the tiles. Afterwards each SRAM's clock pin gets a ``BUFx6f`` of its own,
-driven from the branch above the leaf of its nearest register, so that it
-arrives with the registers around it at a slew of about 53 ps at SS.
+The top's clock is built in two parts. A trunk, placed by script, carries
+``clk`` from its pin to one tap for each pair of tile rows, and the tree
+builder grows trees only below the taps and below a few regional roots.
+The trunk runs from the pin at x = 185.96 um along the foot of the die to
+the spine's axis at x = 149.74 um, then up the spine on M7 to the root at
+the array's centre height (328.86 um), with a ``BUFx12f`` (RVT) at most
+120 um apart: five stages over 363 um. From the root, three branches of two
+``BUFx12f`` and 150 um of M7 each lead to the taps at 178.74, 328.86 and
+478.98 um, between the rows of each pair. The middle branch runs 75 um up
+the spine and back, beside the north one, so the three branches match in
+wire and cells at every corner.
 
-``axi_clk`` clocks only the 265 configuration flops, so its own tree is short
-and reached them about 440 ps before the ``clk`` registers that they
-exchange data with, and every crossing needed a chain of hold buffers. A
-chain of ``BUFx2`` at the ``axi_clk`` root is lengthened, one buffer at a
-time, until the mean arrival of its 114 crossing registers meets that of
-the 212 ``clk`` registers on the other side at SS. At FF the chain is
-relatively faster than the ``clk`` tree's long wires, and 1,087 hold buffers
-remain on the paths from ``axi_clk`` to ``clk``, against about 2,100 before.
-The routed top's arrivals
-are given below, at SS on extracted wires (top_route_04).
+The latency to the taps follows from the wire and the buffers. M7 has
+12.5 ohm and 0.147 fF per um, so 100 um of it hold 1.25 kohm and 14.7 fF,
+and its own delay is 0.5 x 1.25 kohm x 14.7 fF, about 9 ps. A ``BUFx12f``
+at SS drives such a segment and the next buffer in about 30 ps, so each
+stage takes 40 to 55 ps with the 5% derate, 0.35 to 0.45 ps per um.
+The 513 um from the pin to a tap thus take about 350 ps at SS. The taps
+arrive as given below, on extracted wires after the ECO stage
+(top_route_05).
+
+=============== =============================== ===============================
+Corner          Taps (south, middle, north)     Largest difference
+=============== =============================== ===============================
+SS, late        355.6, 357.9, 352.3 ps          5.6 ps
+FF, early       188.6, 190.2, 187.5 ps          2.7 ps
+=============== =============================== ===============================
+
+Each tap drives the tiles' clock pins of its pair of rows and the
+registers within 70 um of the spine's axis in its band. The builder takes
+each tile's pin as a sink and balances it by the insertion delay of the
+tile's slow view (208 ps at a 40 ps slew). The south band, and the sinks in
+the channels and margin strips farther than 70 um from the axis, hang on
+roots of their own beside their sinks, fed along lines of ``BUFx12f``: the
+south band's from the spine's foot, the others from a buffer beside the
+root. Once all trees stand, buffers are added ahead of each such root until
+the mean arrival of its registers meets that of the registers below the
+taps (ten ahead of the south band's root, up to three ahead of the
+others). The builder builds the gated nets first, then the regions, then
+the taps, so that each tree is balanced by the time behind its gates and
+roots. It is held to RVT cells and to clusters under 30 um, which keeps the
+leaf buffers of the archive fences near their registers.
+
+Before the tree is built, a clock gate whose registers span more than
+40 um is copied for each part of them, split in halves along the longer
+side (94 of 468 gates, 583 copies, one merged back where legalizing left it
+far from its registers), and the gates farther than 20 um from the centre
+of their registers are moved beside them. The SRAMs are kept off the
+builder, which would put them on one macro tree with the tiles. Afterwards
+each SRAM's clock pin gets a ``BUFx6f`` of its own, driven from the tree
+above its nearest register, high enough that the SRAM is clocked at least
+40 ps before that register at SS (68 to 83 ps), so that the macro's hold is
+met by the clock.
+
+The mean ``clk`` arrival at the top's registers is 658 ps at SS after the
+ECO stage, against 702 ps in release 1.0 and the 500 ps aimed at. The trunk
+takes about 355 ps of it and the builder's trees below the taps 300 ps, in
+six to eight levels of RVT buffers at 35 to 55 ps each. Trials of three
+structures and of the builder's options (top_cts_01) did not bring the
+trees lower, so the target is listed as open.
+
+``axi_clk`` clocks only the 265 configuration flops, so its own tree is short.
+Buffers of the tree's own type (``BUFx12f``) at its root delay it until its
+114 crossing registers stand about 32 ps after their 212 ``clk`` partners at
+FF. The clocks enter on separate pins, so on-chip variation on both
+latencies and the 8 ps hold uncertainty fall on every crossing. 196 ``clk``
+endpoints take data from ``axi_clk`` and 16 ``axi_clk`` endpoints from
+``clk``, so ``axi_clk`` is the later clock, and the setup of each crossing
+(1 ns and more) absorbs the offset. The routed top's arrivals are given
+below, at SS on extracted wires (top_route_05).
 
 ================================ ===============================
 Pins                             Arrival
 ================================ ===============================
-``clk`` registers                451 to 737 ps, mean 702 ps
-``clk`` port registers           618 to 692 ps
-``axi_clk`` registers            731 to 734 ps (21 delay buffers)
-SRAMs                            702 to 735 ps
+``clk`` registers                634 to 689 ps, mean 658 ps
+``clk`` port registers           590 to 635 ps, between early and late
+``axi_clk`` port registers       683 to 686 ps, between early and late
+
+SRAMs                            68 to 83 ps before their nearest register
 ================================ ===============================
+
+The scan chains, stitched by location at placement, are stitched again
+once the tree stands. The flops on one leaf net form a group, the groups
+follow the tree depth first with siblings next to each other, and the flops
+of a group stand in placement order. Chains keep their clock and their
+lengths, and a synchronizer's first stage stays just before its second. A
+link that still has less than 10 ps of hold slack at FF takes a lock-up
+latch (``DLLx1``, open while its clock is low) clocked by the launching
+flop's leaf net. The top's 58 latches and 2,202 links between groups, of
+16,273, are given in top_route_05; after the ECO stage 113 links carry a
+hold buffer.
 
 The top routes signals on M2 to M7 and its clock on M4 to M7. The tiles
 block M2 to M6 and M7 runs vertically, so horizontal wires cross the array
@@ -1251,6 +1311,54 @@ Several units                   84
 ``u_core_reset``                1
 Total                           19,523
 =============================== ========
+
+Release 1.1 rebuilt the top from its clock tree stage on (top_route_05).
+Release 1.0's own layout (top_route_04) had 16,443 hold buffers, fewer
+than the build above. The table below gives the top's own cells by kind
+after each stage of the release 1.1 flow, from ``make cell-breakdown``.
+
+========================== ======== ========== ======== ========
+Kind                       Placed   Clock tree Routed   ECO
+========================== ======== ========== ======== ========
+Synthesized logic          25,345   25,054     24,897   24,897
+Synthesized flops          16,281   16,281     16,281   16,281
+Synthesized clock gates    468      468        468      468
+Clock gate copies          0        582        582      582
+Tie cells                  67       67         67       67
+Restructured logic         716      1,024      1,215    1,215
+Setup repair buffers       4,025    4,903      5,299    5,683
+Slew and load buffers      3,171    2,792      2,696    2,696
+Port buffers               1,418    1,418      1,418    1,418
+Scan enable buffers        627      710        732      733
+Clock tree                 0        3,585      3,585    3,585
+Scan lock-up latches       0        58         58       58
+Hold buffers               0        4,146      7,885    7,881
+Total                      52,118   61,088     65,183   65,564
+Area (um2)                 9,683.8  11,575.1   11,998.1 12,040.2
+========================== ======== ========== ======== ========
+
+The hold buffers after the ECO stage fall into the groups below, with
+release 1.0's layout beside them.
+
+======================================== ============ ============
+Paths through the buffer                 Release 1.0  Release 1.1
+======================================== ============ ============
+Scan chain links, flop to scan input     9,322        111
+Input ports to ``clk``                   2,734        5,332
+``clk`` to SRAM inputs                   1,521        4
+Between ``axi_clk`` and ``clk``          1,155        244
+Tile outputs to ``clk``                  548          154
+``clk`` to ``clk``                       842          1,299
+Other starts and ends                    321          737
+Total                                    16,443       7,881
+======================================== ============ ============
+
+The scan links and SRAM inputs lost nearly all their buffers and the
+crossings most of theirs. The input ports took more, since the archive
+input registers now stand at the late end of the port registers at FF
+(376 ps against their mean of 357 ps), and the copied gates and the trunk's
+lines add 1,551 clock cells and 981 um2, so the top's own area is 4.7% over
+release 1.0's.
 
 9 Timing budgets and Vt plan
 ============================

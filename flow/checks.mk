@@ -7,7 +7,7 @@ include tools/checks.mk
 
 CHECKS_DIR := build/checks
 
-.PHONY: scan-sim-tile scan-sim-top xcheck cell-breakdown power-breakdown mutant-proof-chi2 ir-map
+.PHONY: scan-sim-tile scan-sim-top xcheck cell-breakdown clock-targets power-breakdown mutant-proof-chi2 ir-map
 
 # ------------------------------------------------------------------------------
 # Scan shift
@@ -35,13 +35,27 @@ xcheck:
 	$(XCHECK) --design design.json --work $(CHECKS_DIR)/xcheck
 
 # ------------------------------------------------------------------------------
+# Clock structure targets of the top after its ECO stage
+# ------------------------------------------------------------------------------
+
+# Hold buffers, scan links with hold buffers, hold buffers on the paths
+# between the two clocks and the taps' spread at SS and FF (project plan,
+# clock tree). The mean arrival and the port register skew are sign-off
+# goals.
+clock-targets: cell-breakdown
+	set -o pipefail; python3 scripts/check_clock_targets.py --breakdown $(CHECKS_DIR)/cell_breakdown_tfp_top.txt \
+	    --links build/tfp_top/reports/eco_scan_links.txt --trunk build/tfp_top/reports/eco_trunk.txt \
+	    --pending signoff/pending --hold-buffers 9700 --scan-links 3300 --crossing-buffers 500 \
+	    --tap-spread-ps 15 | tee $(CHECKS_DIR)/clock_targets_tfp_top.txt
+
+# ------------------------------------------------------------------------------
 # Power of the top's own cells by kind, from a sign-off run's power check
 # ------------------------------------------------------------------------------
 
 power-breakdown:
 	@mkdir -p $(CHECKS_DIR)
-	set -o pipefail; $(PINNED) python3 scripts/power_breakdown.py --signoff $(or $(SIGNOFF_DIR),build/signoff/tfp_top) \
-	    $(BREAKDOWN_LEFS) | tee $(CHECKS_DIR)/power_breakdown_tfp_top.txt
+	set -o pipefail; $(PINNED) python3 scripts/power_breakdown.py --signoff $(SIGNOFF_DIR) \
+	    $(BREAKDOWN_LEFS) | tee $(CHECKS_DIR)/power_breakdown_$(notdir $(SIGNOFF_DIR)).txt
 
 # ------------------------------------------------------------------------------
 # Load and static drop of the top in squares, from a sign-off run's output

@@ -11,8 +11,36 @@ once and placed twelve times, and the top `tfp_top`.
 
 ![Floorplan of the top: twelve tiles (blue) in two columns around the spine, eight SRAMs (orange) in the south band, the archive and port fences (green frames) in the margin strips, the top's own cells in grey, and the pin groups on the edges: hit (red) and archive input (purple) west, track (brown) and archive output (dark purple) east, AXI4-Lite (teal) and clocks, resets and scan (black) south; the supply mesh and wires are left out](doc/images/tfp_top_floorplan.png)
 
-The routed layouts are pictured in doc/images/tfp_top_routed.png and
-doc/images/tfp_tile_routed.png.
+The top's clock structure (trunk, branches, taps, regional lines and scan
+lock-up latches) is pictured over the floorplan in
+doc/images/tfp_top_clock.png, and the routed layouts in
+doc/images/tfp_top_routed.png and doc/images/tfp_tile_routed.png.
+
+## Releases
+
+| Release | Commit | Status | Main figures |
+|---|---|---|---|
+| 1.0 | d17e481 | every level SIGNOFF PASS under `--release` (release_01) | top: 71,305 own cells, 16,443 hold buffers, mean `clk` arrival 679 ps at SS and port register skew 46.7 ps in sign-off, 243.6 mW at TT |
+| 1.1 | in work | the top rebuilt with a new clock structure and scan order; its layouts are built and checked by the flow (top_route_05), its `make signoff` and `make release` have not run yet | see below |
+
+Release 1.1 keeps release 1.0's RTL, synthesized netlist, tile (both
+layouts byte for byte), floorplan, pins and constraints, and rebuilds the
+top from its clock tree stage on (doc/plan.rst, section 8.6). Its targets
+and the figures reached so far are given below; those of the flow come
+from top_route_05 (flow of commit faaf6f8), the clock trials from
+top_cts_01.
+
+| Figure | Release 1.0 | Target | Release 1.1 | Run |
+|---|---|---|---|---|
+| Hold buffers of the top after its ECO stage | 16,443 (19,523 in the plan's older build) | at most 9,700 | 7,881 | top_route_05 (`make cell-breakdown`) |
+| Scan links carrying a hold buffer | 6,795 of 16,273 | at most 3,300 | 113, with 58 lock-up latches | top_route_05 (scan link report) |
+| Hold buffers between `axi_clk` and `clk`, both directions | 1,155 | at most 500 | 244 | top_route_05 (`make cell-breakdown`) |
+| Mean `clk` arrival at the top's registers, SS | 702 ps (679 ps in sign-off) | at most 500 ps | 658 ps, missed (open) | top_route_05 (trunk report), top_cts_01 |
+| Largest difference of the three taps, SS / FF | none | at most 15 ps | 5.6 / 2.7 ps | top_route_05 (trunk report) |
+| Port register skew, SS / FF | 46.7 / 42.4 ps (sign-off) | at most 35 ps | own check 23.9 / 29.7 ps; sign-off not yet run | top_route_05 (`make port-clocks-top`) |
+| Worst crossing pair at FF, hold | not bounded | offset toward the side with more endpoints | `axi_clk` 32 ps late; +34.2 ps from `axi_clk` to `clk`, +73.5 ps back | top_route_05 (`make clock-relation`) |
+| Top's own logic at TT on the workload | 26.12 mW of 243.6 (clock tree and gates 5.98, hold buffers 1.37) | reported | after the sign-off's power check | release_01 (`make power-breakdown`) |
+| Top's own cells / area | 71,305 / 11,503.4 um2 | none | 65,564 / 12,040.2 um2 | top_route_05 |
 
 ## RTL freeze and outlines
 
@@ -63,8 +91,8 @@ built clock trees and extracted wires.
 | Tile latency | at most 36 cycles | 21 cycles, closed and recovered | signoff_make_01, bench test=latency |
 | Tile utilization | 58% | 58% sizing, 59.6% placed, 62.5% routed | tile_place_02, signoff_make_01 |
 | Plain channels between tile rows | at most 12 um | 11.84 to 11.89 um | `make check-floorplan` |
-| Cells, tile (synthesized / routed) | 54,000 planned | 29,306 / 31,871 | signoff_make_01 |
-| Cells, top (synthesized / routed) | 34,000 planned, 51,000 at most | 42,790 / 71,325, of which 16,443 hold buffers | top_route_04 (`make cell-breakdown`) |
+| Cells, tile (synthesized / routed) | requirements' estimate 27,000; the sign-off limits' setting 54,000, of which it allows 1.5 times synthesized (81,000) | 29,306 / 31,871 | signoff_make_01 |
+| Cells, top (synthesized / routed) | requirements' estimate 17,000; the sign-off limits' setting 34,000, of which it allows 1.5 times synthesized (51,000) | 42,790 / 71,325 in release 1.0, of which 16,443 hold buffers | top_route_04 (`make cell-breakdown`) |
 | DRC, LVS, routing | clean | both levels clean (DRC on 348 of the top's 1,740 windows, LVS traced to cell pins), 0 router violations | signoff_make_01 |
 | Vt mix of logic cells after the recovery, tile | at most 35% SLVT, at least 30% RVT | 2.0 / 16.1 / 81.9% SLVT / LVT / RVT (closed 18.2 / 31.3 / 50.5%), 12,231 cells changed | tile_vt_eco_04 |
 | Vt mix of logic cells after the recovery, top | same | 1.1 / 6.8 / 92.1% (closed 9.5 / 10.7 / 79.8%), 10,958 cells changed; block 1.9 / 14.6 / 83.5% | top_vt_eco_05, vt_leakage_02 |
@@ -128,11 +156,17 @@ Open:
   the release commit d17e481, which differs from it only in documents, run
   records and the release target; at d17e481 its steps were run one by one
   (release_01).
-- The paths from `axi_clk` to `clk` still carry 1,087 hold buffers, since
-  the delay chain balances the crossings at SS only. The `clk` insertion at
-  the port registers is about 650 ps at SS (the first four levels of the
-  trunk take 366 ps); a faster trunk was not tried.
-- The port register skew reads 46.7 ps at SS in sign-off against 50 ps.
+- Release 1.1: `make signoff` and `make release` have not yet run on the
+  rebuilt top, so the sign-off figures above are release 1.0's. The mean
+  `clk` arrival at the top's registers stays at about 658 ps at SS against
+  the 500 ps aimed at: three structures of the trunk and its regions and
+  the tree builder's options left its RVT trees below the taps at 300 to
+  330 ps (top_cts_01); the target stands in signoff/pending as a goal of
+  both tops. The hold buffers after the input ports grew from 2,734 to
+  5,332, and the top's own area by 4.7%, mostly in clock cells and gate
+  copies (top_route_05).
+- Release 1.0: the port register skew read 46.7 ps at SS in sign-off
+  against 50 ps.
 - The functional false path to `scan_out` rests on the integration rule
   that `scan_out` is not used in functional operation; it has no proof or
   bench assertion. Without it, flat timing of the recovered top at func SS
@@ -149,11 +183,15 @@ Open:
 - DRC runs on sampled windows, and LVS traces metal to cell pins, since the
   kit has no LVS deck for these views.
 - The flow's timer reads some of the recovered tile's register paths up to
-  12.7 ps slower inside the top than in the tile alone, and reads full-adder
-  and majority cells slower than OpenSTA; the cause was not traced, and the
-  tile keeps 15 ps of setup for it (runs/top_vt_eco_01.rst). Flat timing
-  runs in that timer and reads the recovered top's worst path at +0.9 ps,
-  where the sign-off reads +9.9 ps by the views (top_vt_eco_05).
+  12.7 ps slower inside the top than in the tile alone (runs/top_vt_eco_01.rst).
+  Its flat timing read release 1.0's recovered top at +0.9 ps where the
+  sign-off read +9.0 ps: the layout tool's timer charges a gate whose two
+  inputs share a net about 11 ps more than its Liberty arc on a falling
+  output, where the sign-off charges nothing, so flat timing is the
+  pessimistic reading there. On a rising output through such inputs the
+  charge is real and the sign-off is the optimistic one; the top's 6,692
+  and the tile's 3,102 such gates were not checked against the sign-off's
+  near-critical paths (runs/flat_timing_02.rst).
 - The closed levels and their flat timing keep the layout tool's
   extraction, which leaves out via resistance and reads long paths faster
   than the sign-off does; they were signed off on the sign-off's own
