@@ -273,6 +273,7 @@ foreach entry $detached {
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
+port_budgets_on_wires
 
 if {[llength $trunk_built]} {
     write_trunk_report cts_tree clk $tap_buffers

@@ -14,6 +14,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 
 set rules $platform/rcx_patterns.rules
 extract_for_timing $rules $::env(RESULTS)/7_eco_start.spef
+port_budgets_on_wires
 
 # ------------------------------------------------------------------------------
 # Misses on extracted wires
@@ -206,6 +207,7 @@ write_def     $::env(RESULTS)/7_eco.def
 write_verilog $::env(RESULTS)/7_eco.v
 
 extract_for_timing $rules $::env(RESULTS)/7_eco.spef
+port_budgets_on_wires
 puts [format "eco: after, setup %.1f ps, hold %.1f ps, %d limit violations" \
           [worst max] [worst min] [limit_misses]]
 write_summary eco

@@ -21,6 +21,7 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 # Overflow stops the stage here, with the congestion report left for reading.
 global_route -congestion_report_file $::env(REPORTS)/congestion.rpt -verbose
 estimate_parasitics -global_routing
+port_budgets_on_wires
 write_summary groute
 
 # ------------------------------------------------------------------------------
@@ -37,6 +38,7 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_repair.rpt
 estimate_parasitics -global_routing
+port_budgets_on_wires
 write_summary grepair
 
 # ------------------------------------------------------------------------------
@@ -85,6 +87,7 @@ write_verilog $::env(RESULTS)/6_route.v
 # ------------------------------------------------------------------------------
 
 extract_for_timing $platform/rcx_patterns.rules $::env(RESULTS)/6_route.spef
+port_budgets_on_wires
 write_summary route
 
 # Scan links on extracted wires

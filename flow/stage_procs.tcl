@@ -16,6 +16,19 @@ proc repair_hold_rvt {margin} {
     }
 }
 
+# The port budgets count from a register at the clock's mean arrival, which
+# the constraints pick when they are read. Read before the wires, they pick
+# it by ideal wires: on the top's new tree the ECO stage then read setup at
+# +11.1 ps, and the same database read -64.3 ps with the constraints read on
+# its extracted wires, as the sign-off reads them. PORT_BUDGETS_ON_WIRES
+# reads the constraints again on each new set of parasitics. The tile keeps
+# its release 1.0 flow.
+proc port_budgets_on_wires {} {
+    if {[info exists ::env(PORT_BUDGETS_ON_WIRES)] && $::env(PORT_BUDGETS_ON_WIRES)} {
+        read_sdc $::env(SDC_FILE)
+    }
+}
+
 # The timer takes extracted parasitics only through a SPEF file.
 proc extract_for_timing {rules spef} {
     extract_parasitics -ext_model_file $rules

@@ -177,6 +177,7 @@ HOLD_MARGIN         = 10
 # delay cells, so the top marks those cells again. The tile keeps its
 # release 1.0 flow, so that its layout stays byte for byte as it is.
 REPAIR_KEEP_DONT_USE = 1
+PORT_BUDGETS_ON_WIRES = 1
 
 # Chains are stitched again once the tree stands, in its order. A link left
 # with less hold slack than this takes a lock-up latch.
