@@ -268,7 +268,7 @@ the plan.
        branch below the root. The taps must arrive within 15 ps at SS and
        FF.
      - the tap arrivals in the clock tree and ECO stages' trunk reports
-       (within 1 ps at SS and FF on extracted wires, top_route_05), sign-off
+       (8.6 ps at SS and 5.3 ps at FF on extracted wires, top_route_05), sign-off
        slack check
    * - 25
      - Scan chains ordered by clock arrival alone put groups about 1 ps

@@ -49,22 +49,22 @@ wires, the tiles timed by their views.
 =========================== ======= ========== ========== =================
 Paths                       Check   SS         FF         Reduced by
 =========================== ======= ========== ========== =================
-``clk`` to ``axi_clk``      setup   +475.4 ps  +730.4 ps  early ``axi_clk``
-``clk`` to ``axi_clk``      hold    +158.7 ps  +73.5 ps   late ``axi_clk``
-``axi_clk`` to ``clk``      setup   +529.5 ps  +756.9 ps  late ``axi_clk``
-``axi_clk`` to ``clk``      hold    +93.3 ps   +34.2 ps   early ``axi_clk``
+``clk`` to ``axi_clk``      setup   +541.2 ps  +761.3 ps  early ``axi_clk``
+``clk`` to ``axi_clk``      hold    +101.9 ps  +43.4 ps   late ``axi_clk``
+``axi_clk`` to ``clk``      setup   +524.1 ps  +754.4 ps  late ``axi_clk``
+``axi_clk`` to ``clk``      hold    +98.1 ps   +38.4 ps   early ``axi_clk``
 =========================== ======= ========== ========== =================
 
-``axi_clk`` may therefore arrive at its pin at most 34 ps before ``clk``, a
+``axi_clk`` may therefore arrive at its pin at most 38 ps before ``clk``, a
 bound set by hold at FF on the copy of the committed configuration into the
 frame snapshot (``u_config.committed`` to ``u_config.snap_0``), and at most
-73 ps after it, a bound set by hold at FF on the read of the frame counter
+43 ps after it, a bound set by hold at FF on the read of the frame counter
 (``u_hit_writer.frames_accepted`` to ``u_config.read_data``). Inside the block
 24 ``BUFx12f`` at the root of ``axi_clk``, the clock tree's own buffer type,
 hold its crossing registers 32 ps after the ``clk`` registers that they
 exchange data with at FF, toward the 196 ``clk`` endpoints that take data
 from ``axi_clk`` (16 take it the other way). The paths between the two
-clocks carry 244 hold buffers (``make cell-breakdown``).
+clocks carry 227 hold buffers (``make cell-breakdown``).
 
 In shift mode both clocks run at 100 MHz from their pins. Chain 31 holds the
 configuration registers and shifts on ``axi_clk``, every other chain on

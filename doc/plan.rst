@@ -1110,8 +1110,8 @@ arrive as given below, on extracted wires after the ECO stage
 =============== =============================== ===============================
 Corner          Taps (south, middle, north)     Largest difference
 =============== =============================== ===============================
-SS, late        355.6, 357.9, 352.3 ps          5.6 ps
-FF, early       188.6, 190.2, 187.5 ps          2.7 ps
+SS, late        347.0, 355.6, 347.5 ps          8.6 ps
+FF, early       182.6, 187.8, 183.7 ps          5.3 ps
 =============== =============================== ===============================
 
 Each tap drives the tiles' clock pins of its pair of rows and the
@@ -1140,7 +1140,7 @@ above its nearest register, high enough that the SRAM is clocked at least
 40 ps before that register at SS (68 to 83 ps), so that the macro's hold is
 met by the clock.
 
-The mean ``clk`` arrival at the top's registers is 658 ps at SS after the
+The mean ``clk`` arrival at the top's registers is 653 ps at SS after the
 ECO stage, against 702 ps in release 1.0 and the 500 ps aimed at. The trunk
 takes about 355 ps of it and the builder's trees below the taps 300 ps, in
 six to eight levels of RVT buffers at 35 to 55 ps each. Trials of three
@@ -1160,8 +1160,8 @@ below, at SS on extracted wires (top_route_05).
 ================================ ===============================
 Pins                             Arrival
 ================================ ===============================
-``clk`` registers                634 to 689 ps, mean 658 ps
-``clk`` port registers           590 to 635 ps, between early and late
+``clk`` registers                625 to 690 ps, mean 653 ps
+``clk`` port registers           581 to 636 ps, between early and late
 ``axi_clk`` port registers       683 to 686 ps, between early and late
 
 SRAMs                            68 to 83 ps before their nearest register
@@ -1175,7 +1175,7 @@ lengths, and a synchronizer's first stage stays just before its second. A
 link that still has less than 10 ps of hold slack at FF takes a lock-up
 latch (``DLLx1``, open while its clock is low) clocked by the launching
 flop's leaf net. The top's 58 latches and 2,202 links between groups, of
-16,273, are given in top_route_05; after the ECO stage 113 links carry a
+16,273, are given in top_route_05; after the ECO stage 104 links carry a
 hold buffer.
 
 The top routes signals on M2 to M7 and its clock on M4 to M7. The tiles
@@ -1320,21 +1320,21 @@ after each stage of the release 1.1 flow, from ``make cell-breakdown``.
 ========================== ======== ========== ======== ========
 Kind                       Placed   Clock tree Routed   ECO
 ========================== ======== ========== ======== ========
-Synthesized logic          25,345   25,054     24,897   24,897
+Synthesized logic          25,345   25,054     24,953   24,953
 Synthesized flops          16,281   16,281     16,281   16,281
 Synthesized clock gates    468      468        468      468
 Clock gate copies          0        582        582      582
 Tie cells                  67       67         67       67
-Restructured logic         716      1,024      1,215    1,215
-Setup repair buffers       4,025    4,903      5,299    5,683
-Slew and load buffers      3,171    2,792      2,696    2,696
+Restructured logic         716      1,024      1,188    1,188
+Setup repair buffers       4,025    4,903      5,395    5,395
+Slew and load buffers      3,171    2,792      2,713    2,713
 Port buffers               1,418    1,418      1,418    1,418
 Scan enable buffers        627      710        732      733
 Clock tree                 0        3,585      3,585    3,585
 Scan lock-up latches       0        58         58       58
-Hold buffers               0        4,146      7,885    7,881
-Total                      52,118   61,088     65,183   65,564
-Area (um2)                 9,683.8  11,575.1   11,998.1 12,040.2
+Hold buffers               0        4,146      5,859    5,854
+Total                      52,118   61,088     63,299   63,295
+Area (um2)                 9,683.8  11,575.1   11,765.5 11,765.0
 ========================== ======== ========== ======== ========
 
 The hold buffers after the ECO stage fall into the groups below, with
@@ -1343,22 +1343,22 @@ release 1.0's layout beside them.
 ======================================== ============ ============
 Paths through the buffer                 Release 1.0  Release 1.1
 ======================================== ============ ============
-Scan chain links, flop to scan input     9,322        111
-Input ports to ``clk``                   2,734        5,332
+Scan chain links, flop to scan input     9,322        102
+Input ports to ``clk``                   2,734        3,719
 ``clk`` to SRAM inputs                   1,521        4
-Between ``axi_clk`` and ``clk``          1,155        244
-Tile outputs to ``clk``                  548          154
-``clk`` to ``clk``                       842          1,299
-Other starts and ends                    321          737
-Total                                    16,443       7,881
+Between ``axi_clk`` and ``clk``          1,155        227
+Tile outputs to ``clk``                  548          159
+``clk`` to ``clk``                       842          1,225
+Other starts and ends                    321          418
+Total                                    16,443       5,854
 ======================================== ============ ============
 
 The scan links and SRAM inputs lost nearly all their buffers and the
 crossings most of theirs. The input ports took more, since the archive
-input registers now stand at the late end of the port registers at FF
-(376 ps against their mean of 357 ps), and the copied gates and the trunk's
-lines add 1,551 clock cells and 981 um2, so the top's own area is 4.7% over
-release 1.0's.
+port registers now stand at the late end of the port registers at FF
+(up to 369 ps against their mean of 352 ps). The clock cells and the
+gates and their copies add 1,097 um2, and the hold buffers give back
+885 um2, so the top's own area is 2.3% over release 1.0's.
 
 9 Timing budgets and Vt plan
 ============================

@@ -47,7 +47,8 @@ with copies merged back, regions as above, scan order
 
 The taps stay within 15 ps of each other in every trial with equal
 branches; with the ``BUFx12f`` trunk they lie within 4 ps at SS and FF, and within
-1 ps on extracted wires after routing.
+9 ps on extracted wires after the ECO stage, where the taps' own trees
+differ.
 
 2 Where the latency goes
 ========================
@@ -68,7 +69,7 @@ shortened the gated trees but not the taps' trees, whose depth the builder
 sets by its own balance. Margin roots fed from the root through its own net
 loaded the root with six lines and made the taps 70 ps later.
 
-The mean therefore stays at about 660 ps on estimated wires and 654 ps on
+The mean therefore stays at about 660 ps on estimated wires and 653 ps on
 extracted ones (top_route_05), against the target of 500 ps. Three
 different structures (taps with bands, taps with regions fed from the taps,
 taps with regions fed from the trunk) and the builder's options were tried,

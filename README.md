@@ -27,20 +27,20 @@ Release 1.1 keeps release 1.0's RTL, synthesized netlist, tile (both
 layouts byte for byte), floorplan, pins and constraints, and rebuilds the
 top from its clock tree stage on (doc/plan.rst, section 8.6). Its targets
 and the figures reached so far are given below; those of the flow come
-from top_route_05 (flow of commit faaf6f8), the clock trials from
+from top_route_05 (flow of commit c9c5bab), the clock trials from
 top_cts_01.
 
 | Figure | Release 1.0 | Target | Release 1.1 | Run |
 |---|---|---|---|---|
-| Hold buffers of the top after its ECO stage | 16,443 (19,523 in the plan's older build) | at most 9,700 | 7,881 | top_route_05 (`make cell-breakdown`) |
-| Scan links carrying a hold buffer | 6,795 of 16,273 | at most 3,300 | 113, with 58 lock-up latches | top_route_05 (scan link report) |
-| Hold buffers between `axi_clk` and `clk`, both directions | 1,155 | at most 500 | 244 | top_route_05 (`make cell-breakdown`) |
-| Mean `clk` arrival at the top's registers, SS | 702 ps (679 ps in sign-off) | at most 500 ps | 658 ps, missed (open) | top_route_05 (trunk report), top_cts_01 |
-| Largest difference of the three taps, SS / FF | none | at most 15 ps | 5.6 / 2.7 ps | top_route_05 (trunk report) |
-| Port register skew, SS / FF | 46.7 / 42.4 ps (sign-off) | at most 35 ps | own check 23.9 / 29.7 ps; sign-off not yet run | top_route_05 (`make port-clocks-top`) |
-| Worst crossing pair at FF, hold | not bounded | offset toward the side with more endpoints | `axi_clk` 32 ps late; +34.2 ps from `axi_clk` to `clk`, +73.5 ps back | top_route_05 (`make clock-relation`) |
+| Hold buffers of the top after its ECO stage | 16,443 (19,523 in the plan's older build) | at most 9,700 | 5,854 | top_route_05 (`make cell-breakdown`) |
+| Scan links carrying a hold buffer | 6,795 of 16,273 | at most 3,300 | 104, with 58 lock-up latches | top_route_05 (scan link report) |
+| Hold buffers between `axi_clk` and `clk`, both directions | 1,155 | at most 500 | 227 | top_route_05 (`make cell-breakdown`) |
+| Mean `clk` arrival at the top's registers, SS | 702 ps (679 ps in sign-off) | at most 500 ps | 653 ps, missed (open) | top_route_05 (trunk report), top_cts_01 |
+| Largest difference of the three taps, SS / FF | none | at most 15 ps | 8.6 / 5.3 ps | top_route_05 (trunk report) |
+| Port register skew, SS / FF | 46.7 / 42.4 ps (sign-off) | at most 35 ps | own check 29.9 / 26.6 ps; sign-off not yet run | top_route_05 (`make port-clocks-top`) |
+| Worst crossing pair at FF, hold | not bounded | offset toward the side with more endpoints | `axi_clk` 32 ps late; +38.4 ps from `axi_clk` to `clk`, +43.4 ps back | top_route_05 (`make clock-relation`) |
 | Top's own logic at TT on the workload | 26.12 mW of 243.6 (clock tree and gates 5.98, hold buffers 1.37) | reported | after the sign-off's power check | release_01 (`make power-breakdown`) |
-| Top's own cells / area | 71,305 / 11,503.4 um2 | none | 65,564 / 12,040.2 um2 | top_route_05 |
+| Top's own cells / area | 71,305 / 11,503.4 um2 | none | 63,295 / 11,765.0 um2 | top_route_05 |
 
 ## RTL freeze and outlines
 
@@ -158,13 +158,13 @@ Open:
   (release_01).
 - Release 1.1: `make signoff` and `make release` have not yet run on the
   rebuilt top, so the sign-off figures above are release 1.0's. The mean
-  `clk` arrival at the top's registers stays at about 658 ps at SS against
+  `clk` arrival at the top's registers stays at about 653 ps at SS against
   the 500 ps aimed at: three structures of the trunk and its regions and
   the tree builder's options left its RVT trees below the taps at 300 to
   330 ps (top_cts_01); the target stands in signoff/pending as a goal of
   both tops. The hold buffers after the input ports grew from 2,734 to
-  5,332, and the top's own area by 4.7%, mostly in clock cells and gate
-  copies (top_route_05).
+  3,719, and the top's own area by 2.3%, since the clock cells and gate
+  copies outgrow what the hold buffers gave back (top_route_05).
 - Release 1.0: the port register skew read 46.7 ps at SS in sign-off
   against 50 ps.
 - The functional false path to `scan_out` rests on the integration rule
