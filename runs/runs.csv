@@ -39,3 +39,4 @@ release_01,tfp_tile_eco,release (PASS; make release at d17e481),13.7,0.0,7.6,0,0
 release_01,tfp_top,release (PASS; make release at d17e481),19.1,0.0,7.9,0,0,11503.3,71325
 release_01,tfp_top_eco,release (PASS; make release at d17e481),9.0,0.0,7.7,0,0,11503.3,71325
 top_route_05,tfp_top,ECO stage (release 1.1 clock structure and scan order),12.9,0.0,8.9,,0,11765.0,63295
+top_vt_eco_06,tfp_top,ECO (Vt recovery of the release 1.1 top at 9 ps),9.0,0.0,7.7,,,11765.0,63295

@@ -41,6 +41,8 @@ top_cts_01.
 | Worst crossing pair at FF, hold | not bounded | offset toward the side with more endpoints | `axi_clk` 32 ps late; +38.4 ps from `axi_clk` to `clk`, +43.4 ps back | top_route_05 (`make clock-relation`) |
 | Top's own logic at TT on the workload | 26.12 mW of 243.6 (clock tree and gates 5.98, hold buffers 1.37) | reported | after the sign-off's power check | release_01 (`make power-breakdown`) |
 | Top's own cells / area | 71,305 / 11,503.4 um2 | none | 63,295 / 11,765.0 um2 | top_route_05 |
+| Top's Vt recovery | 10,958 cells changed, 1.1 / 6.8 / 92.1% SLVT / LVT / RVT, leakage 137.4 to 44.3 uW | mix met | 12,186 cells changed, 1.2 / 8.5 / 90.3%, leakage 135.7 to 36.5 uW, setup +9.0 ps at SS and hold +7.7 ps at FF on the sign-off's extraction | top_vt_eco_06 |
+| Flat timing of the closed top, func SS / FF | met | met | setup +17.4 / +202.4 ps, hold +21.1 / +7.8 ps | `make flat-timing` in the release 1.1 `make signoff` |
 
 ## RTL freeze and outlines
 
@@ -207,8 +209,8 @@ It runs the model's and the hand-off check's self-checks, sign-off's lock,
 design, bench, coverage and mutant checks on both levels, the tile through
 placement with strict checks on constraints, macros and supplies, the
 tile's equivalence proof, early sign-off on both levels and the floorplan
-check. It passed in 946 s in a clean clone at commit d17e481 (release 1.0),
-beside the release's layout builds.
+check. It passed in 907 s in a clean clone at commit 0a97dd5, beside that
+commit's layout builds.
 Other targets are listed below.
 
 | Target | What it builds or runs |
@@ -222,7 +224,7 @@ Other targets are listed below.
 | `make port-clocks-tile`, `make port-clocks-top` | clock arrival at each level's port registers |
 | `make clock-relation` | the slacks between `clk` and `axi_clk`, which bound their skew at the pins |
 | `make scan-sim-tile`, `make scan-sim-top`, `make xcheck` | scan shift and four-state reset simulations |
-| `make check-floorplan` | the floorplan and scan checks on both placed levels |
+| `make check-floorplan` | the floorplan and scan checks on the placed tile and on the top after its ECO stage |
 | `make vt-shares` | the Vt shares of both routed levels |
 | `make vt-trial-tile` | the trial Vt swap on the placed tile |
 | `make ir-map` | the load and static drop of a sign-off run in 25 um squares, with pictures |
@@ -233,6 +235,9 @@ Other targets are listed below.
 | `make flat-timing-eco`, `make vt-shares-eco` | flat timing and the Vt mix of the recovered levels |
 | `make handoff` | the views for chip integration of both recovered levels, checked, in build/handoff |
 | `make floorplan-picture` | the top's floorplan picture, without supply mesh and wires |
+| `make clock-picture` | the top's clock structure over its floorplan |
+| `make clock-targets` | the top's hold buffer, scan link, crossing and tap targets after its ECO stage |
+| `make power-breakdown` | the top's own power by cell kind from a sign-off run (`SIGNOFF_DIR`) |
 | `make mutant-proof-chi2` | the equivalence proof that the tile's surviving mutant is invisible at its ports |
 | `make pictures` | layout pictures of both levels |
 
