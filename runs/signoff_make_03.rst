@@ -1,0 +1,110 @@
+.. ============================================================================
+.. signoff_make_03.rst
+.. Release 1.1's make signoff, as far as it ran in one session
+.. ============================================================================
+
+======================================================================
+signoff_make_03: make signoff of release 1.1, as far as the tops went
+======================================================================
+
+A clean clone of commit 0a97dd5, with an empty build folder, ran the
+project's sign-off target once (``make signoff``). It rebuilt all four
+layouts, ran the sign-off command with ``--record`` on each level, one
+whole run at a time, and every own check. This record was written while
+the closed top's run was still going and before the recovered top's had
+started, so it holds what had reported by then, and runs/signoff.csv
+still holds release 1.0's figures. The routed DEFs equal those of top_route_05 and top_vt_eco_06
+byte for byte (closed top ``7f03d92be32a...``, closed and recovered tile
+``e36cbd470204...`` and ``0787eb2b8b1e...``).
+
+1 Steps
+=======
+
+The steps that had ended::
+
+    PASS  tile-layout         90 s
+    PASS  top-layout         358 s
+    PASS  tile-signoff       619 s
+    PASS  floorplan           24 s
+    PASS  scan-tile            2 s
+    PASS  scan-top            21 s
+    PASS  xcheck               1 s
+    PASS  port-clocks         19 s
+    PASS  flat-timing        175 s
+    PASS  clock-relation      12 s
+    PASS  vt-shares            6 s
+    PASS  clock-targets       34 s
+    PASS  tile-eco-layout    557 s
+    PASS  tile-eco-signoff   672 s
+    PASS  top-eco-layout     976 s
+    PASS  flat-timing-eco    244 s
+    PASS  vt-shares-eco        6 s
+    PASS  vt-report           11 s
+    PASS  handoff             66 s
+
+The tiles' verdicts::
+
+    SIGNOFF PASS tfp_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tfp_tile_eco: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+Their figures equal release 1.0's: setup +73.7 and +13.7 ps at SS, hold
++7.8 and +7.6 ps at FF, drop 0.30%, 13.57 and 13.19 mW, 21 cycles.
+
+2 The closed top's run
+======================
+
+The closed top's run had passed 21 checks when this record was written: lock, size, structure, bench, design, coverage, crossings, equiv,
+rtl, gatesim, lvs, mutants, placement, power, grid, drc, electrical,
+parasitics, slack, corners and ir (antenna and frozen not applicable).
+Clocks, sdc, constrained, exceptions, routing, macros, levels, goals and
+record had not reported, nor had the recovered top's run started. Its
+slack check gave the figures below.
+
+====================================== =============== ===============
+Check, func mode                       SS              FF
+====================================== =============== ===============
+Setup (``u_archive_west.g_slice[2]``   +13.9 ps        +204.1 ps
+gate's enable)
+Hold                                   +25.8 ps        +2.1 ps
+Output setup / hold                    +111.2 / +140.8 +233.5 / +59.4
+Lock-up latch setup                    +337.6 ps       +406.5 ps
+Mean ``clk`` arrival (reference        622.1 ps        355.3 ps
+register)
+====================================== =============== ===============
+
+The worst hold at FF, +2.1 ps, is on the archive input
+``u_archive_west.g_slice[1].data_q[60]``. The mean arrival, 622 ps against
+679 ps in release 1.0, misses the goal of 500 ps, which signoff/pending
+lists.
+
+3 Own checks and power
+======================
+
+Every own check that had run passed: the scan shift through all 32 chains
+of the routed netlists, flat timing of the closed top (setup +17.4 ps at
+func SS, hold +7.8 ps at FF) and of the recovered top (setup +2.8 ps, hold
++5.8 ps), port register clocks, the clock relation, the clock targets
+(5,854 hold buffers, 104 scan links with buffers, 227 between the clocks,
+taps within 8.6 ps at SS and 5.3 ps at FF) and the Vt report.
+
+The closed top's power check had written its instance power. Summed by
+the cell kinds of ``scripts/power_breakdown.py`` it gives the table below,
+at TT on the workload, with release 1.0's run beside it. The sign-off's
+totals, against which that script checks the sum, had not been written.
+
+============================ =============== ===============
+Own cells                    Release 1.0     Release 1.1
+============================ =============== ===============
+Clock tree and gates         5.98 mW         12.99 mW
+Hold buffers                 1.37 mW         1.47 mW
+Flops and latches            6.63 mW         6.77 mW
+Other logic                  12.14 mW        12.04 mW
+Total                        26.12 mW        33.26 mW
+============================ =============== ===============
+
+The clock tree's power more than doubled: the builder's separate trees
+below the taps and regions took 3,585 clock cells, mostly ``BUFx12f``,
+against release 1.0's 2,034, mostly ``BUFx6f``, and the gates grew with
+their copies. The hold buffers use slightly more power although they are a
+third as many, since most now sit on the archive input bus, which
+switches every cycle of the workload.

@@ -21,7 +21,7 @@ doc/images/tfp_top_routed.png and doc/images/tfp_tile_routed.png.
 | Release | Commit | Status | Main figures |
 |---|---|---|---|
 | 1.0 | d17e481 | every level SIGNOFF PASS under `--release` (release_01) | top: 71,305 own cells, 16,443 hold buffers, mean `clk` arrival 679 ps at SS and port register skew 46.7 ps in sign-off, 243.6 mW at TT |
-| 1.1 | in work | the top rebuilt with a new clock structure and scan order; its layouts are built and checked by the flow (top_route_05), its `make signoff` and `make release` have not run yet | see below |
+| 1.1 | in work (commit 0a97dd5 for its layouts) | the top rebuilt with a new clock structure and scan order (top_route_05); one `make signoff` of commit 0a97dd5 passed every own check and gave SIGNOFF PASS on both tiles, and the closed top had passed 21 checks, slack among them, when recorded (signoff_make_03); the tops' runs and `make release` are still to run | see below |
 
 Release 1.1 keeps release 1.0's RTL, synthesized netlist, tile (both
 layouts byte for byte), floorplan, pins and constraints, and rebuilds the
@@ -35,14 +35,16 @@ top_cts_01.
 | Hold buffers of the top after its ECO stage | 16,443 (19,523 in the plan's older build) | at most 9,700 | 5,854 | top_route_05 (`make cell-breakdown`) |
 | Scan links carrying a hold buffer | 6,795 of 16,273 | at most 3,300 | 104, with 58 lock-up latches | top_route_05 (scan link report) |
 | Hold buffers between `axi_clk` and `clk`, both directions | 1,155 | at most 500 | 227 | top_route_05 (`make cell-breakdown`) |
-| Mean `clk` arrival at the top's registers, SS | 702 ps (679 ps in sign-off) | at most 500 ps | 653 ps, missed (open) | top_route_05 (trunk report), top_cts_01 |
+| Mean `clk` arrival at the top's registers, SS | 702 ps (679 ps in sign-off) | at most 500 ps | 653 ps (622 ps in sign-off), missed (open) | top_route_05 (trunk report), signoff_make_03, top_cts_01 |
 | Largest difference of the three taps, SS / FF | none | at most 15 ps | 8.6 / 5.3 ps | top_route_05 (trunk report) |
 | Port register skew, SS / FF | 46.7 / 42.4 ps (sign-off) | at most 35 ps | own check 29.9 / 26.6 ps; sign-off not yet run | top_route_05 (`make port-clocks-top`) |
 | Worst crossing pair at FF, hold | not bounded | offset toward the side with more endpoints | `axi_clk` 32 ps late; +38.4 ps from `axi_clk` to `clk`, +43.4 ps back | top_route_05 (`make clock-relation`) |
-| Top's own logic at TT on the workload | 26.12 mW of 243.6 (clock tree and gates 5.98, hold buffers 1.37) | reported | after the sign-off's power check | release_01 (`make power-breakdown`) |
+| Top's own logic at TT on the workload | 26.12 mW of 243.6 (clock tree and gates 5.98, hold buffers 1.37) | reported | 33.26 mW (clock tree and gates 12.99, hold buffers 1.47), up by 7.1 mW | release_01, signoff_make_03 |
 | Top's own cells / area | 71,305 / 11,503.4 um2 | none | 63,295 / 11,765.0 um2 | top_route_05 |
 | Top's Vt recovery | 10,958 cells changed, 1.1 / 6.8 / 92.1% SLVT / LVT / RVT, leakage 137.4 to 44.3 uW | mix met | 12,186 cells changed, 1.2 / 8.5 / 90.3%, leakage 135.7 to 36.5 uW, setup +9.0 ps at SS and hold +7.7 ps at FF on the sign-off's extraction | top_vt_eco_06 |
-| Flat timing of the closed top, func SS / FF | met | met | setup +17.4 / +202.4 ps, hold +21.1 / +7.8 ps | `make flat-timing` in the release 1.1 `make signoff` |
+| Flat timing of the closed top, func SS / FF | met | met | setup +17.4 / +202.4 ps, hold +21.1 / +7.8 ps | signoff_make_03 (`make flat-timing`) |
+| Flat timing of the recovered top, func SS / FF | met | met | setup +2.8 / +184.0 ps, hold +23.5 / +5.8 ps | signoff_make_03 (`make flat-timing-eco`) |
+| Sign-off slack of the closed top, func | met | met | setup +13.9 ps at SS, hold +2.1 ps at FF | signoff_make_03 |
 
 ## RTL freeze and outlines
 
@@ -152,21 +154,38 @@ Closed:
   14,948 s; every own check of `make signoff` passed in the same build.
   CI passed at d17e481 in 946 s.
 
+- Release 1.1's flow for the top (doc/plan.rst, sections 8.6 and 8.7): a
+  trunk, three equal branches and regional roots built by script, trees
+  below them, split clock gates, scan chains stitched again on the tree
+  with 58 lock-up latches, the SRAMs' clocks ahead of their registers and
+  `axi_clk` offset toward its crossings (top_cts_01, top_route_05,
+  top_vt_eco_06). Every own check passed on its layouts in one
+  `make signoff` of commit 0a97dd5, and both tiles kept SIGNOFF PASS
+  (signoff_make_03). CI passed at 0a97dd5 in 907 s.
+
 Open:
 
 - `make signoff` ran as one command at 9a8bd96 (signoff_make_02), not at
   the release commit d17e481, which differs from it only in documents, run
   records and the release target; at d17e481 its steps were run one by one
   (release_01).
-- Release 1.1: `make signoff` and `make release` have not yet run on the
-  rebuilt top, so the sign-off figures above are release 1.0's. The mean
-  `clk` arrival at the top's registers stays at about 653 ps at SS against
-  the 500 ps aimed at: three structures of the trunk and its regions and
-  the tree builder's options left its RVT trees below the taps at 300 to
-  330 ps (top_cts_01); the target stands in signoff/pending as a goal of
-  both tops. The hold buffers after the input ports grew from 2,734 to
-  3,719, and the top's own area by 2.3%, since the clock cells and gate
-  copies outgrow what the hold buffers gave back (top_route_05).
+- Release 1.1 is not signed off. Its `make signoff` (signoff_make_03, commit
+  0a97dd5) was recorded before the closed top's run had ended and before the
+  recovered top's had started, so runs/signoff.csv still holds release
+  1.0's figures, and `make release` has not run. The sign-off figures of the
+  table above are release 1.0's where no 1.1 figure is given.
+- The mean `clk` arrival at the top's registers is 622 ps at SS in
+  sign-off against the 500 ps aimed at: three structures of the trunk and
+  its regions and the tree builder's options left its RVT trees below the
+  taps at 300 to 330 ps (top_cts_01); the target stands in signoff/pending
+  as a goal of both tops.
+- The top's own power at TT rose from 26.12 to 33.26 mW, as its clock
+  tree's cells grew from 2,034 (mostly `BUFx6f`) to 3,585 (mostly
+  `BUFx12f`) and the gates gained 582 copies; its own area rose 2.3%. The
+  hold buffers after the input ports grew from 2,734 to 3,719
+  (top_route_05, signoff_make_03).
+- The closed top holds +2.1 ps of hold at FF in sign-off, on an archive
+  input.
 - Release 1.0: the port register skew read 46.7 ps at SS in sign-off
   against 50 ps.
 - The functional false path to `scan_out` rests on the integration rule
