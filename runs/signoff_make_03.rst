@@ -11,8 +11,8 @@ A clean clone of commit 0a97dd5, with an empty build folder, ran the
 project's sign-off target once (``make signoff``). It rebuilt all four
 layouts, ran the sign-off command with ``--record`` on each level, one
 whole run at a time, and every own check. This record was written while
-the closed top's run was still going and before the recovered top's had
-started, so it holds what had reported by then, and runs/signoff.csv
+the recovered top's run was still going, so it holds what had reported by
+then, and runs/signoff.csv
 still holds release 1.0's figures. The routed DEFs equal those of top_route_05 and top_vt_eco_06
 byte for byte (closed top ``7f03d92be32a...``, closed and recovered tile
 ``e36cbd470204...`` and ``0787eb2b8b1e...``).
@@ -53,12 +53,19 @@ Their figures equal release 1.0's: setup +73.7 and +13.7 ps at SS, hold
 2 The closed top's run
 ======================
 
-The closed top's run had passed 21 checks when this record was written: lock, size, structure, bench, design, coverage, crossings, equiv,
-rtl, gatesim, lvs, mutants, placement, power, grid, drc, electrical,
-parasitics, slack, corners and ir (antenna and frozen not applicable).
-Clocks, sdc, constrained, exceptions, routing, macros, levels, goals and
-record had not reported, nor had the recovered top's run started. Its
-slack check gave the figures below.
+The closed top's run took 6,192 s and ended::
+
+    SIGNOFF FAIL tfp_top (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check passed but the goals, where both clock goals of release 1.1
+missed::
+
+    fail port_skew_ns: 0.037914 (at most 0.035)
+    fail clock_arrival_clk_func_SS_ns: 0.62211 (at most 0.5) [open: ...]
+
+The run read the pending list from the clone at 0a97dd5, which named the
+arrival goal only, so the verdict is FAIL and not OPEN. The port register
+skew is now listed too. Its slack check gave the figures below.
 
 ====================================== =============== ===============
 Check, func mode                       SS              FF
@@ -68,14 +75,18 @@ gate's enable)
 Hold                                   +25.8 ps        +2.1 ps
 Output setup / hold                    +111.2 / +140.8 +233.5 / +59.4
 Lock-up latch setup                    +337.6 ps       +406.5 ps
-Mean ``clk`` arrival (reference        622.1 ps        355.3 ps
-register)
+Mean ``clk`` arrival                   622.1 ps        355.3 ps
 ====================================== =============== ===============
 
 The worst hold at FF, +2.1 ps, is on the archive input
-``u_archive_west.g_slice[1].data_q[60]``. The mean arrival, 622 ps against
-679 ps in release 1.0, misses the goal of 500 ps, which signoff/pending
-lists.
+``u_archive_west.g_slice[1].data_q[60]``. Against release 1.0 the mean
+arrival fell from 679 to 622 ps and the port register skew from 46.7 to
+37.9 ps, both short of their goals of 500 and 35 ps. The clock slew at TT
+is 40.5 ps, the static drop 1.61% and the workload power 250.77 mW
+(243.6 mW). The fit rate stays 11.534 G fits/s.
+
+The recovered top's run started after it and had not ended when this
+record was written.
 
 3 Own checks and power
 ======================
@@ -87,10 +98,9 @@ func SS, hold +7.8 ps at FF) and of the recovered top (setup +2.8 ps, hold
 (5,854 hold buffers, 104 scan links with buffers, 227 between the clocks,
 taps within 8.6 ps at SS and 5.3 ps at FF) and the Vt report.
 
-The closed top's power check had written its instance power. Summed by
-the cell kinds of ``scripts/power_breakdown.py`` it gives the table below,
-at TT on the workload, with release 1.0's run beside it. The sign-off's
-totals, against which that script checks the sum, had not been written.
+``make power-breakdown`` on that run gives the top's own power by kind
+below, at TT on the workload, with release 1.0's run beside it. Its sum
+equals the sign-off's power less the macros in both runs.
 
 ============================ =============== ===============
 Own cells                    Release 1.0     Release 1.1

@@ -21,7 +21,7 @@ doc/images/tfp_top_routed.png and doc/images/tfp_tile_routed.png.
 | Release | Commit | Status | Main figures |
 |---|---|---|---|
 | 1.0 | d17e481 | every level SIGNOFF PASS under `--release` (release_01) | top: 71,305 own cells, 16,443 hold buffers, mean `clk` arrival 679 ps at SS and port register skew 46.7 ps in sign-off, 243.6 mW at TT |
-| 1.1 | in work (commit 0a97dd5 for its layouts) | the top rebuilt with a new clock structure and scan order (top_route_05); one `make signoff` of commit 0a97dd5 passed every own check and gave SIGNOFF PASS on both tiles, and the closed top had passed 21 checks, slack among them, when recorded (signoff_make_03); the tops' runs and `make release` are still to run | see below |
+| 1.1 | in work (commit 0a97dd5 for its layouts) | the top rebuilt with a new clock structure and scan order (top_route_05); one `make signoff` of commit 0a97dd5 passed every own check and gave SIGNOFF PASS on both tiles; the closed top passed every check but its two new clock goals (SIGNOFF FAIL on goals), and the recovered top's run had not ended when recorded (signoff_make_03); `make release` has not run | see below |
 
 Release 1.1 keeps release 1.0's RTL, synthesized netlist, tile (both
 layouts byte for byte), floorplan, pins and constraints, and rebuilds the
@@ -37,14 +37,14 @@ top_cts_01.
 | Hold buffers between `axi_clk` and `clk`, both directions | 1,155 | at most 500 | 227 | top_route_05 (`make cell-breakdown`) |
 | Mean `clk` arrival at the top's registers, SS | 702 ps (679 ps in sign-off) | at most 500 ps | 653 ps (622 ps in sign-off), missed (open) | top_route_05 (trunk report), signoff_make_03, top_cts_01 |
 | Largest difference of the three taps, SS / FF | none | at most 15 ps | 8.6 / 5.3 ps | top_route_05 (trunk report) |
-| Port register skew, SS / FF | 46.7 / 42.4 ps (sign-off) | at most 35 ps | own check 29.9 / 26.6 ps; sign-off not yet run | top_route_05 (`make port-clocks-top`) |
+| Port register skew | 46.7 ps (sign-off) | at most 35 ps | 37.9 ps in sign-off, missed (open); own check 29.9 / 26.6 ps at SS / FF | top_route_05 (`make port-clocks-top`) |
 | Worst crossing pair at FF, hold | not bounded | offset toward the side with more endpoints | `axi_clk` 32 ps late; +38.4 ps from `axi_clk` to `clk`, +43.4 ps back | top_route_05 (`make clock-relation`) |
-| Top's own logic at TT on the workload | 26.12 mW of 243.6 (clock tree and gates 5.98, hold buffers 1.37) | reported | 33.26 mW (clock tree and gates 12.99, hold buffers 1.47), up by 7.1 mW | release_01, signoff_make_03 |
+| Top's own logic at TT on the workload | 26.12 mW of 243.6 (clock tree and gates 5.98, hold buffers 1.37) | reported | 33.26 mW of 250.77 (clock tree and gates 12.99, hold buffers 1.47), up by 7.1 mW | release_01, signoff_make_03 (`make power-breakdown`) |
 | Top's own cells / area | 71,305 / 11,503.4 um2 | none | 63,295 / 11,765.0 um2 | top_route_05 |
 | Top's Vt recovery | 10,958 cells changed, 1.1 / 6.8 / 92.1% SLVT / LVT / RVT, leakage 137.4 to 44.3 uW | mix met | 12,186 cells changed, 1.2 / 8.5 / 90.3%, leakage 135.7 to 36.5 uW, setup +9.0 ps at SS and hold +7.7 ps at FF on the sign-off's extraction | top_vt_eco_06 |
 | Flat timing of the closed top, func SS / FF | met | met | setup +17.4 / +202.4 ps, hold +21.1 / +7.8 ps | signoff_make_03 (`make flat-timing`) |
 | Flat timing of the recovered top, func SS / FF | met | met | setup +2.8 / +184.0 ps, hold +23.5 / +5.8 ps | signoff_make_03 (`make flat-timing-eco`) |
-| Sign-off slack of the closed top, func | met | met | setup +13.9 ps at SS, hold +2.1 ps at FF | signoff_make_03 |
+| Sign-off of the closed top | SIGNOFF PASS | 28 checks passed, goals failed (arrival and port skew); setup +13.9 ps at SS, hold +2.1 ps at FF, drop 1.61%, clock slew 40.5 ps at TT, 11.534 G fits/s | signoff_make_03 |
 
 ## RTL freeze and outlines
 
@@ -170,10 +170,14 @@ Open:
   records and the release target; at d17e481 its steps were run one by one
   (release_01).
 - Release 1.1 is not signed off. Its `make signoff` (signoff_make_03, commit
-  0a97dd5) was recorded before the closed top's run had ended and before the
-  recovered top's had started, so runs/signoff.csv still holds release
-  1.0's figures, and `make release` has not run. The sign-off figures of the
-  table above are release 1.0's where no 1.1 figure is given.
+  0a97dd5) gave SIGNOFF PASS on both tiles and every own check passed, but
+  the closed top failed its two new clock goals, and the recovered top's
+  run had not ended when recorded, so runs/signoff.csv still holds release
+  1.0's figures, and `make release` has not run. The sign-off figures of
+  the table above are release 1.0's where no 1.1 figure is given.
+- The port register skew reads 37.9 ps in sign-off against the 35 ps
+  aimed at (46.7 ps in release 1.0), one structure tried; it stands in
+  signoff/pending.
 - The mean `clk` arrival at the top's registers is 622 ps at SS in
   sign-off against the 500 ps aimed at: three structures of the trunk and
   its regions and the tree builder's options left its RVT trees below the
@@ -186,8 +190,6 @@ Open:
   (top_route_05, signoff_make_03).
 - The closed top holds +2.1 ps of hold at FF in sign-off, on an archive
   input.
-- Release 1.0: the port register skew read 46.7 ps at SS in sign-off
-  against 50 ps.
 - The functional false path to `scan_out` rests on the integration rule
   that `scan_out` is not used in functional operation; it has no proof or
   bench assertion. Without it, flat timing of the recovered top at func SS
