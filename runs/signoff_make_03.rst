@@ -10,9 +10,9 @@ signoff_make_03: make signoff of release 1.1, as far as the tops went
 A clean clone of commit 0a97dd5, with an empty build folder, ran the
 project's sign-off target once (``make signoff``). It rebuilt all four
 layouts, ran the sign-off command with ``--record`` on each level, one
-whole run at a time, and every own check. This record was written while
-the recovered top's run was still going, so it holds what had reported by
-then, and runs/signoff.csv
+whole run at a time, and every own check. The recovered top's run was
+stopped two minutes after it started, since it could not end within the
+session, so this record holds the other three levels and the own checks, and runs/signoff.csv
 still holds release 1.0's figures. The routed DEFs equal those of top_route_05 and top_vt_eco_06
 byte for byte (closed top ``7f03d92be32a...``, closed and recovered tile
 ``e36cbd470204...`` and ``0787eb2b8b1e...``).
@@ -85,8 +85,8 @@ arrival fell from 679 to 622 ps and the port register skew from 46.7 to
 is 40.5 ps, the static drop 1.61% and the workload power 250.77 mW
 (243.6 mW). The fit rate stays 11.534 G fits/s.
 
-The recovered top's run started after it and had not ended when this
-record was written.
+The recovered top's run started after it and was stopped before any of
+its checks had reported.
 
 3 Own checks and power
 ======================

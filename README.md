@@ -21,7 +21,7 @@ doc/images/tfp_top_routed.png and doc/images/tfp_tile_routed.png.
 | Release | Commit | Status | Main figures |
 |---|---|---|---|
 | 1.0 | d17e481 | every level SIGNOFF PASS under `--release` (release_01) | top: 71,305 own cells, 16,443 hold buffers, mean `clk` arrival 679 ps at SS and port register skew 46.7 ps in sign-off, 243.6 mW at TT |
-| 1.1 | in work (commit 0a97dd5 for its layouts) | the top rebuilt with a new clock structure and scan order (top_route_05); one `make signoff` of commit 0a97dd5 passed every own check and gave SIGNOFF PASS on both tiles; the closed top passed every check but its two new clock goals (SIGNOFF FAIL on goals), and the recovered top's run had not ended when recorded (signoff_make_03); `make release` has not run | see below |
+| 1.1 | in work (commit 0a97dd5 for its layouts) | the top rebuilt with a new clock structure and scan order (top_route_05); one `make signoff` of commit 0a97dd5 passed every own check and gave SIGNOFF PASS on both tiles; the closed top passed every check but its two new clock goals (SIGNOFF FAIL on goals), and the recovered top's run was stopped before it ended (signoff_make_03); `make release` has not run | see below |
 
 Release 1.1 keeps release 1.0's RTL, synthesized netlist, tile (both
 layouts byte for byte), floorplan, pins and constraints, and rebuilds the
@@ -172,7 +172,7 @@ Open:
 - Release 1.1 is not signed off. Its `make signoff` (signoff_make_03, commit
   0a97dd5) gave SIGNOFF PASS on both tiles and every own check passed, but
   the closed top failed its two new clock goals, and the recovered top's
-  run had not ended when recorded, so runs/signoff.csv still holds release
+  run was stopped before it ended, so runs/signoff.csv still holds release
   1.0's figures, and `make release` has not run. The sign-off figures of
   the table above are release 1.0's where no 1.1 figure is given.
 - The port register skew reads 37.9 ps in sign-off against the 35 ps
