@@ -104,6 +104,15 @@ proc remove_spare_hold_buffers {setup_margin hold_margin} {
     return $removed
 }
 
+# setup repair, then spare hold buffers out of the paths still short
+proc repair_setup {where} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+    if {[worst max] < $::env(ECO_SETUP_MARGIN)} {
+        set removed [remove_spare_hold_buffers $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)]
+        puts "eco: [llength $removed] hold buffers taken out $where"
+    }
+}
+
 set setup_before  [worst max]
 set hold_before   [worst min]
 set limits_before [limit_misses]
@@ -135,11 +144,7 @@ if {$setup_before < $::env(ECO_SETUP_MARGIN) || $hold_before < $::env(ECO_HOLD_M
         restore_case
     }
     if {$setup_before < $::env(ECO_SETUP_MARGIN)} {
-        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-        if {[worst max] < $::env(ECO_SETUP_MARGIN)} {
-            set unpadded [remove_spare_hold_buffers $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)]
-            puts "eco: [llength $unpadded] hold buffers taken out of paths still short of setup"
-        }
+        repair_setup "of paths still short of setup"
     }
 
     if {[worst min] < $::env(ECO_HOLD_MARGIN)} {
@@ -149,11 +154,7 @@ if {$setup_before < $::env(ECO_SETUP_MARGIN) || $hold_before < $::env(ECO_HOLD_M
     # Hold buffers of that repair can take the setup back on port paths with
     # a narrow window, so setup is repaired once more where it is short.
     if {[worst max] < $::env(ECO_SETUP_MARGIN)} {
-        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-        if {[worst max] < $::env(ECO_SETUP_MARGIN)} {
-            set unpadded [remove_spare_hold_buffers $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)]
-            puts "eco: [llength $unpadded] more hold buffers taken out after hold repair"
-        }
+        repair_setup "after hold repair"
     }
 
     detailed_placement

@@ -9,7 +9,6 @@ import re
 import sys
 
 
-
 def last_column(path, label):
     """Last number of the first row that starts with label, in a column table."""
     with open(path) as handle:
