@@ -88,8 +88,11 @@ axi_rst_n    axi_clk      8 ns         AXI4-Lite slave and configuration registe
 
 The handshakes of each domain are masked from the second rising edge after
 the pin falls, and registers take their reset values on the third. Release
-follows the same two-edge delay. What each reset alone clears and keeps is
-given in the specification, section 2, and the archive bus is not reset.
+follows the same two-edge delay. The hit port, the track port and the rest
+of the core have separate synchronizers of ``rst_n``, far apart on the die,
+so they can enter and leave reset up to one ``clk`` edge apart. What each
+reset alone clears and keeps is given in the specification, section 2, and
+the archive bus is not reset.
 ``test_mode`` bypasses both synchronizers and must be low in functional
 operation. It is high, together with ``scan_en``, only while scan shifts.
 

@@ -62,7 +62,7 @@ scan_out            out   32     --       scan chain outputs
 Registers are 32 bits wide at word-aligned byte addresses. Weights, the cut
 and the window are written into staging registers and take effect only when
 ``COMMIT`` is written. The committed set is copied into a frame's snapshot
-when the frame's start word is accepted.
+when the frame claims its hit buffer (specification, section 5.3).
 
 ======== ============== ====== ============= =================================================
 Address  Name           Access Reset         Meaning
@@ -75,7 +75,7 @@ Address  Name           Access Reset         Meaning
 0x18     W_PHI_234      RW     0             [15:0] staging ``w_phi`` for kind 1
 0x1C     W_THETA_234    RW     0             [15:0] staging ``w_theta`` for kind 1
 0x20     CHI2_CUT       RW     0             [15:0] staging ``chi2_cut``
-0x24     CURV_WINDOW    RW     0             [17:0] staging ``curv_window``
+0x24     CURV_WINDOW    RW     0             [17:0] staging ``curv_window``, unsigned
 0x30     C_W_PHI_123    RO     0             committed values, in the order of 0x10 to 0x24
 0x34     C_W_THETA_123  RO     0
 0x38     C_W_PHI_234    RO     0
@@ -101,8 +101,10 @@ until it moves. ``hit_ready`` comes from a register and does not depend on
 ``hit_valid``.
 
 The AXI4-Lite slave holds one write address and one write data beat, taken in
-either order or on one edge. A write is applied on the first ``axi_clk`` edge
-after both halves are held and the previous write response has been taken, and
+either order or on one edge. ``s_axi_awready`` is high while no write address
+is held and ``s_axi_wready`` while no data beat is held, also while a write
+response waits. A write is applied on the first ``axi_clk`` edge after both
+halves are held and the previous write response has been taken, and
 ``s_axi_bvalid`` rises on that edge. A read address is taken while no read
 response is waiting. ``s_axi_rdata`` carries the register values as they stood
 before the edge that took the address, and ``s_axi_rvalid`` rises on that edge.
@@ -122,7 +124,7 @@ one edge                            write is applied one edge later. A read take
                                     taken after the edge at which ``s_axi_bvalid`` rises
                                     returns the new value.
 Staging write during a frame        No frame is affected until the next COMMIT.
-COMMIT during a frame               Frames whose start word is accepted on or after the ``clk``
+COMMIT during a frame               Frames that claim their buffer on or after the ``clk``
                                     edge that applies the COMMIT use the new set. Frames
                                     already started, and those in the enumerator, tiles and
                                     linker, keep their snapshot.
@@ -134,7 +136,8 @@ Both hit buffers full               Between frames ``hit_ready`` stays low until
                                     buffer is already claimed.
 Write queue of a layer full         ``hit_ready`` falls once the two-word input buffer can
                                     fill, and rises when the queue drains. No hit is lost.
-                                    Both hits of a word in one layer take two cycles there.
+                                    A hit into the upper half of a word takes its layer's
+                                    SRAM port for three cycles (specification, section 5.3).
 Full bin                            The 17th and later hits of a bin in one frame are dropped
                                     and counted in ``hit_drops``. Their indexes stay used.
 Pairing-buffer overflow             Passing results beyond the four entries of a doublet are
@@ -154,11 +157,16 @@ Word outside a frame                Dropped and charged to the next frame's ``ma
                                     count, an end word included.
 ``rst_n`` during a hit transfer     ``hit_ready`` is low from the second ``clk`` edge after
                                     ``rst_n`` falls. Words accepted up to that edge are
-                                    discarded with their frame. ``trk_valid`` falls on the same
-                                    edge.
+                                    discarded with their frame. ``trk_valid`` falls up to one
+                                    edge before or after that edge, because the two ports
+                                    have synchronizers of their own.
 ``axi_rst_n`` during a transfer     Every AXI4-Lite ready and valid is low from the second
                                     ``axi_clk`` edge after ``axi_rst_n`` falls. A held write
-                                    is not applied and its response is not sent. Frames
+                                    is not applied and its response is not sent, except a
+                                    write due on that second edge, which is applied there
+                                    without a response and cleared by the reset on the
+                                    third. If it is a COMMIT, a frame that claims its buffer
+                                    in that ``axi_clk`` cycle takes the committed set. Frames
                                     already started keep their snapshot.
 Archive word during ``rst_n``       Passes unchanged, two cycles after input.
 =================================== ===========================================================

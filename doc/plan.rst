@@ -65,8 +65,12 @@ two-stage reset synchronizer (``tfp_sync``) and is used synchronously inside.
 ready and every outgoing valid of a port is masked by its domain's
 synchronized reset. ``rst_n`` has three such synchronizers: one beside the hit
 port for the hit writer, one beside the track port for the linker, and one for
-the rest of the ``clk`` domain. They are alike and sample the same pin, so they
-assert and release on the same edges.
+the rest of the ``clk`` domain. They sample the asynchronous pin hundreds of
+micrometres apart, and nothing bounds the difference between those paths, so
+their first stages can take one edge of the pin one ``clk`` edge apart. The
+hit port, the track port and the rest of the core then enter and leave reset
+up to one edge apart. No word is lost or doubled, because the first snapshot
+after a release is taken two edges after ``hit_ready`` rises.
 
 The table below gives what each reset alone does.
 
@@ -131,9 +135,10 @@ Tag bits  Field    Meaning
 7:0       reserved must be zero
 ========= ======== ==========================================================
 
-An empty slot (layer code 0) is neither stored nor counted. A hit whose layer
-code is 5 to 7, whose reserved bits are not zero, whose bin already holds 16
-hits, or whose index exceeds 4095 is dropped and counted as a hit drop.
+An empty slot (layer code 0) is neither stored nor counted, whatever its other
+bits. A hit whose layer code is 5 to 7, whose reserved bits are not zero, whose
+bin already holds 16 hits, or whose index exceeds 4095 is dropped and counted
+as a hit drop.
 
 A hit's index is its slot position in its frame: ``2 * beat + slot``, where
 ``beat`` counts the accepted words of the frame from 0 and ``slot`` is 0 for
@@ -329,7 +334,8 @@ one cut ``chi2_cut`` (16 bits unsigned)::
 fitted triplet, and its pass bit.
 
 A track joins a passing 1-2-3 result ``a`` and a passing 2-3-4 result ``b``
-of one doublet when ``|kappa_a - kappa_b| <= curv_window``. Its fields are::
+of one doublet when ``|kappa_a - kappa_b| <= curv_window``, with
+``curv_window`` 18 bits unsigned. Its fields are::
 
     curvature = sat(rnd(kappa_a + kappa_b, 1), 18)
     chi2      = usat(chi2_a + chi2_b, 16)
@@ -478,18 +484,22 @@ enumerator has returned the buffer of frame ``n-2``, which frame ``n`` needs.
 Inside a frame ``hit_ready`` falls only when the hit writer's input buffer of
 two words can fill, which happens while a layer's write queue (two entries)
 lacks room or the previous frame's queues are still draining. A layer's queue
-takes at most one hit a cycle out to its SRAM, so a word whose two hits go to
-one layer can lower ``hit_ready``.
+writes its SRAM through one port. A hit into the lower half of a word takes
+that port for one cycle, and a hit into the upper half for three, in the
+second of which a lower-half hit may be written. A word whose two hits go to
+one layer, or a run of upper-half hits in one layer, can therefore lower
+``hit_ready``.
 
 The claim of a buffer is made on the edge that accepts the start word. A
 start word inside an open frame is accepted whatever the state of its buffer,
-so its claim is made on the first edge after acceptance at which the buffer is
-free, and ``hit_ready`` stays low until then. On the ``clk`` edge after the
-claim, the buffer's snapshot register is loaded from the committed registers.
+so its claim is made on the first edge, from the one that accepts it, at
+which the buffer is free, and ``hit_ready`` stays low until then. On the
+``clk`` edge after the claim, the buffer's snapshot register is loaded from
+the committed registers.
 A frame therefore uses every COMMIT applied on or before the edge that claims
 its buffer, and a COMMIT is applied on the ``axi_clk`` edge at which
-``s_axi_bvalid`` rises for it. ``FRAMES`` counts a claim one edge after the
-snapshot is loaded.
+``s_axi_bvalid`` rises for it. ``FRAMES`` counts a claim on the edge that
+loads its snapshot.
 
 A hit is written by read-modify-write when it goes into the upper half of a
 word, because the macro has no write mask. The first hit of a word writes the
