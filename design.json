@@ -71,13 +71,13 @@
       "+test=low_occupancy +seed=2",
       "+test=random +seed=3",
       "+test=random +seed=4",
-      "+test=limits +seed=5",
+      "+test=limits,start_drops +seed=5",
       "+test=config +seed=6",
       "+test=axi +seed=7",
       "+test=reset_core +seed=8",
       "+test=reset_axi +seed=9",
       "+test=reset_min +seed=10",
-      "+test=open_cut +seed=11",
+      "+test=open_cut,held_group +seed=11",
       "+test=pair_drops +seed=12"
     ]
   },

@@ -18,6 +18,8 @@ drives ``tfp_top`` at its ports. Both run in Verilator (``--binary --timing``)
 and in the four-state simulator, select a run with ``+test=NAME`` and
 ``+seed=N``, and take the clock period from ``+period_ns``. A run passes when
 its last line is ``BENCH PASS``. A missing or empty vector file fails the run.
+A top run may name several tests separated by commas (``+test=A,B``). Each
+test after the first starts from both resets, as at power-up.
 
 Inputs change at the falling edge of ``clk``. Outputs are sampled 10 ps later,
 which gives the values that the next rising edge sees, so a handshake is
@@ -152,12 +154,14 @@ Agent           Behaviour
 =============== ==============================================================================
 Hit source      Sends the words of a play list of frames, each frame with the stray words
                 charged to it, with ``hit_valid`` high on a set share of cycles. A word stays
-                until taken. A start word waits until its frame's set is committed.
+                until taken. A start word waits until its frame's set is committed. A frame's
+                first word can wait a set number of idle cycles after the previous frame.
 Configuration   For each frame: writes the six staging registers, waits until the previous
                 frame's start word is taken, writes ``COMMIT``, waits for the response and
                 then opens the frame's start word. In the configuration runs the staging
                 writes may come before that start word and the commit comes at a random
-                cycle of the previous frame.
+                cycle of the previous frame. Where every frame of a test uses one set, it is
+                committed once and every start word is open from then on.
 AXI4-Lite       One request at a time (a write and a read together in one request where
                 tested), with random gaps between address and data and random delays of
                 ``s_axi_bready`` and ``s_axi_rready`` where tested
@@ -238,7 +242,9 @@ trailer is missing or fewer than three frames are played.
 The top runs are listed below. In Verilator they took 44 s together in run
 ``h_bench_top``, at a machine load average of about 11. The run before case
 ``merge_order`` was added (``h_r9_top``) took 31 s, with ``open_cut`` at 1.9 s
-against 3.8 s.
+against 3.8 s. The tests ``held_group`` and ``start_drops`` follow ``open_cut``
+and ``limits`` in the runs ``test=open_cut,held_group`` and
+``test=limits,start_drops``, because the sign-off takes at most twelve runs.
 
 ======================= =================================================================== =======
 Run                     Covers                                                              Seconds
@@ -288,6 +294,16 @@ test=pair_drops         Case ``pair_drops``: full bins, cut at its maximum, wind
                         saturates ``pair_drops`` and falls below the limit if any group
                         loses 4,096. Then one anchor of 67,584 drops, which saturates
                         its group's count.
+test=held_group         Case ``held_group``: zero weights, cut and window at their maxima,     <1
+                        two frames in bins 28 to 31 sent back to back with ``hit_valid``
+                        and ``trk_ready`` always high (784 tracks). A held group must not
+                        keep the others from their round loads. The frames must end
+                        within 10,000 cycles.
+test=start_drops        Case ``start_drops``: a one-word frame with a layer-2 and a layer-3    <1
+                        hit, then a start word whose slot 0 has layer code 6 or 7 or
+                        reserved bits set. The second word follows 0 to 3 idle cycles
+                        after an end word or inside an open frame, with the pair's first
+                        frame in either buffer. The drop counts in the second frame only.
 ======================= =================================================================== =======
 
 4 Coverage of the design review
@@ -328,6 +344,8 @@ Fit results of every tile at the track port         open_cut
 ``pair_drops`` beyond 4,096, saturated in a group   pair_drops
 and in the frame's sum
 Round robin among the groups at the frame merge     open_cut (case ``merge_order``)
+Round loads of the other groups while one is held   held_group
+Hit drops of a start word charged to its own frame  start_drops
 =================================================== ==========================================
 
 The phase order of a round in the top is fixed by the specification, section

@@ -35,6 +35,10 @@ module tfp_top_tb;
     int    seed = 0;
     real   period_ns;
 
+    // A run may name several tests, separated by commas. Each one after the
+    // first starts from both resets.
+    string test_list[$];
+
     initial begin
         if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -359,6 +363,10 @@ module tfp_top_tb;
     longint play_sof_cycle[$];
     longint play_done_cycle[$];
 
+    // Idle cycles before a frame's first word, by play list position. They
+    // count from the edge that took the previous frame's last word.
+    int     play_gap[int];
+
     int     send_index = 0;
     int     send_word = 0;
     bit     hit_presenting = '0;
@@ -443,6 +451,12 @@ module tfp_top_tb;
 
     logic hit_ready_before = '0;
 
+    function automatic bit in_play_gap();
+        if (send_index == 0 || !play_gap.exists(send_index)) return 1'b0;
+        if (send_word != frame_word_start[play_frame[send_index]]) return 1'b0;
+        return cycle <= play_done_cycle[send_index - 1] + play_gap[send_index];
+    endfunction
+
     task automatic drive_hit_port();
         int           f;
         logic [129:0] word;
@@ -459,7 +473,7 @@ module tfp_top_tb;
         if (!hit_presenting && send_index < play_frame.size()) begin
             f = play_frame[send_index];
             word = hit_word[send_word];
-            if (!(word[129] && (!play_go[send_index] || block_start_words)) && (rand32() % 100) < hit_valid_percent) hit_presenting = 1'b1;
+            if (!in_play_gap() && !(word[129] && (!play_go[send_index] || block_start_words)) && (rand32() % 100) < hit_valid_percent) hit_presenting = 1'b1;
         end
         if (hit_presenting) begin
             word = hit_word[send_word];
@@ -1627,6 +1641,160 @@ module tfp_top_tb;
         play_and_check(300_000);
     endtask
 
+    // Commits the set of the first frame not yet open, once in a test, and
+    // opens every frame of the list, so that start words do not wait for the
+    // configuration agent. Every frame must use that set.
+    logic [97:0] single_set = '0;
+    bit          single_set_written = '0;
+
+    task automatic open_with_single_set();
+        int resp;
+        foreach (play_frame[p]) begin
+            if (play_go[p]) continue;
+            if (!single_set_written) begin
+                single_set = frame_config[play_frame[p]];
+                for (int register = 0; register < 6; register++) begin
+                    axi_write(ADDR_W_PHI_123 + 8'(4 * register), config_field(single_set, register), 4'hF, resp);
+                    if (resp != RESP_OKAY) fail($sformatf("staging write answered %0d", resp));
+                end
+                axi_write(ADDR_COMMIT, 32'h1, 4'hF, resp);
+                if (resp != RESP_OKAY) fail($sformatf("COMMIT answered %0d", resp));
+                single_set_written = 1'b1;
+            end
+            if (frame_config[play_frame[p]] !== single_set) begin
+                fail($sformatf("case %s frame %0d needs a set of its own", case_name[frame_case[play_frame[p]]],
+                               frame_number_in_case[play_frame[p]]));
+            end
+            play_go[p] = 1'b1;
+        end
+    endtask
+
+    // Frame 1 follows frame 0 with no idle cycle, and trk_ready stays high.
+    // A block that stops shows as frames without their trailer.
+    task automatic run_held_group();
+        bit done;
+        int start;
+        int tracks_before;
+        int frames_before;
+        start = play_frame.size();
+        tracks_before = tracks_checked;
+        frames_before = frames_checked;
+        add_whole_case("held_group");
+        open_with_single_set();
+        wait_played(10_000, done);
+        if (!done) begin
+            fail($sformatf("held group: stopped after %0d tracks and %0d trailers, hit_ready %b, trk_valid %b",
+                           tracks_checked - tracks_before, frames_checked - frames_before, hit_ready, trk_valid));
+            finish_run();
+            return;
+        end
+        $display("held group: frame 0 taken on edges %0d to %0d, frame 1 on %0d to %0d, last trailer at %0d",
+                 play_sof_cycle[start], play_done_cycle[start], play_sof_cycle[start + 1], play_done_cycle[start + 1],
+                 last_trailer_cycle);
+        if (play_sof_cycle[start + 1] != play_done_cycle[start] + 1) fail("held group: frame 1 did not start on the edge after frame 0 ended");
+        wait_axi_idle();
+        check_frames_register();
+    endtask
+
+    // Every pair goes in alone, with 0 to 3 idle cycles before its second
+    // start word, first with frame 0 of the pair in buffer 0 and then, after
+    // the empty frame, in buffer 1.
+    task automatic run_start_drops();
+        int     first;
+        int     c;
+        int     pairs;
+        int     position;
+        bit     done;
+        longint spacing;
+        load_case("start_drops", first);
+        c = find_case("start_drops");
+        pairs = (case_frame_count[c] - 1) / 2;
+        for (int parity = 0; parity < 2; parity++) begin
+            if (parity == 1) begin
+                play_add(first + 2 * pairs);
+                open_with_single_set();
+                wait_played(1_000, done);
+                if (!done) begin
+                    finish_run();
+                    return;
+                end
+            end
+            for (int pair = 0; pair < pairs; pair++) begin
+                for (int gap = 0; gap < 4; gap++) begin
+                    position = play_frame.size();
+                    play_add(first + 2 * pair);
+                    play_add(first + 2 * pair + 1);
+                    play_gap[position + 1] = gap;
+                    open_with_single_set();
+                    wait_played(1_000, done);
+                    if (!done) begin
+                        finish_run();
+                        return;
+                    end
+                    spacing = play_sof_cycle[position + 1] - play_done_cycle[position];
+                    if (spacing != gap + 1) begin
+                        fail($sformatf("start drops: pair %0d with gap %0d, second start word taken %0d edges after the first word",
+                                       pair, gap, spacing));
+                    end
+                end
+            end
+        end
+        $display("start drops: %0d pairs, each with idle gaps 0 to 3 and in both buffers", pairs);
+        wait_axi_idle();
+        check_frames_register();
+    endtask
+
+    // Both resets as at power-up, and a clean play list and port state, so
+    // that the next test of a run starts as the first one did.
+    task automatic restart_bench();
+        wait_axi_idle();
+        assert_resets(1'b1, 1'b1);
+
+        // play list and expected output
+        play_frame.delete();
+        play_go.delete();
+        play_sof_taken.delete();
+        play_sof_cycle.delete();
+        play_done_cycle.delete();
+        play_gap.delete();
+        send_index = 0;
+        send_word = 0;
+        hit_presenting = 1'b0;
+        expect_play.delete();
+        expect_number.delete();
+        expect_loaded = 1'b0;
+        tracks_pending.delete();
+        tracks_left = 0;
+        frames_since_reset = 0;
+        trailer_cycle.delete();
+        trailer_fitted.delete();
+        fitted_total = 0;
+        first_hit_cycle = -1;
+        last_trailer_cycle = -1;
+
+        // configuration
+        config_next = 0;
+        committed_play = -1;
+        committed_valid = 1'b0;
+        single_set_written = 1'b0;
+
+        // port behaviour
+        config_policy = 0;
+        hit_valid_percent = 100;
+        trk_ready_percent = 100;
+        trk_long_stalls = 1'b0;
+        trk_force_low = 1'b0;
+        trk_stall_left = 0;
+        block_start_words = 1'b0;
+        axi_random_delays = 1'b0;
+        axi_random_ready = 1'b0;
+
+        repeat (10) @(negedge clk);
+        rst_n = 1'b1;
+        axi_rst_n = 1'b1;
+        repeat (4) @(negedge clk);
+    endtask
+
     // ========================================================================
     // Main sequence
     // ========================================================================
@@ -1652,7 +1820,37 @@ module tfp_top_tb;
         axi_reset_seen = 1'b0;
         power_on_reset();
 
-        case (test_name)
+        split_names(test_name, test_list);
+        foreach (test_list[t]) begin
+            if (t > 0) restart_bench();
+            run_test(test_list[t]);
+        end
+
+        repeat (20) @(negedge clk);
+        $display("test %s: %0d frames and %0d tracks checked, %0d archive words checked, %0d words accepted",
+                 test_name, frames_checked, tracks_checked, arc_words_checked, words_accepted);
+        if (frames_checked == 0) fail("no frame checked");
+        if (arc_words_checked == 0) fail("no archive word checked");
+        finish_run();
+    end
+
+    // ========================================================================
+    // Tests
+    // ========================================================================
+
+    function automatic void split_names(string names, ref string list[$]);
+        int start;
+        start = 0;
+        for (int i = 0; i <= names.len(); i++) begin
+            if (i == names.len() || names[i] == ",") begin
+                list.push_back(names.substr(start, i - 1));
+                start = i + 1;
+            end
+        end
+    endfunction
+
+    task automatic run_test(string name);
+        case (name)
             "workload": begin
                 config_pause = 1'b0;
                 check_identifier();
@@ -1743,18 +1941,17 @@ module tfp_top_tb;
                 config_pause = 1'b0;
                 run_reset_min();
             end
+            "held_group": begin
+                run_held_group();
+            end
+            "start_drops": begin
+                run_start_drops();
+            end
             default: begin
-                fail($sformatf("unknown test %s", test_name));
+                fail($sformatf("unknown test %s", name));
             end
         endcase
-
-        repeat (20) @(negedge clk);
-        $display("test %s: %0d frames and %0d tracks checked, %0d archive words checked, %0d words accepted",
-                 test_name, frames_checked, tracks_checked, arc_words_checked, words_accepted);
-        if (frames_checked == 0) fail("no frame checked");
-        if (arc_words_checked == 0) fail("no archive word checked");
-        finish_run();
-    end
+    endtask
 
     // ========================================================================
     // Watchdog

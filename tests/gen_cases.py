@@ -598,6 +598,66 @@ def merge_order_case(rng):
     return words, configs
 
 
+# Two frames in bins 28 to 31, offered back to back. A group held by its lane
+# kept the other groups from their round loads, and the block stopped after
+# 280 tracks of the first frame.
+HELD_GROUP_WORDS = (
+    ("3e00aa6e6bab2f339d00b3efd4ad0afd",
+     "3e006909db8e97a33c0070551f49b418",
+     "7e00e19d5cda94bc9c00fe61f74f6d49",
+     "7c00c565a50e5d125d001aefe11b9b01",
+     "3d000fe1a803c9f57c006c7122f7b7c0",
+     "9c009eae0e60ffb45d0023649511cc71",
+     "5e00cbb946c2f95b3c00f8d5257102eb",
+     "3d00018f8cf2e7157e006160174d1986",
+     "3d00bac89ce8b5f49d00fcc166245b13",
+     "7d00ca4fb740c9a17c005fd508f943c7",
+     "00000000000000005d0092f027ec9f0b"),
+    ("3d00f8d145edb6427d0022e4b0945ce7",
+     "5d00e96071a01a4e3f00fc6c313b485b",
+     "9e000501650a685d7d005951e1b6c348",
+     "9f00e529fd504e293d001c25187ad3e9",
+     "3f005cd545d3380d3e003302c7b3a975",
+     "5e00c153a627f4b05e0027c8155498b1",
+     "5e0099b03c523c3c5e00530cab20b9c4",
+     "5f0043d4ee63e4577d00453fc07351fa",
+     "5f00bce4ffa40a6d5f009dbde4783e17",
+     "7d00fe48fab952a55f00603f04456daf",
+     "7d00de6ae8c58f673d00bc3becc04a82",
+     "7d00f248d7f09b7c7e008da117efad34",
+     "9d00bfaf66aae4a45d00c12f37b19cb2"),
+)
+
+
+def held_group_case():
+    words = []
+    configs = []
+    for frame in HELD_GROUP_WORDS:
+        words += frame_words([int(word, 16) for word in frame])
+        configs.append(Config(0, 0, 0, 0, 0xFFFF, 0x3FFFF))
+    return words, configs
+
+
+def start_drop_case():
+    words = []
+    configs = []
+
+    # a one-word frame, then a start word whose slot 0 is dropped
+    first = pair_words([(100, 200, 300, 2, 9), (400, 500, 600, 3, 9)])[0]
+    faults = [(1, 1, 1, 6, 1), (1, 1, 1, 7, 1), (1, 1, 1, 1, 1, 0x81)]
+    for closed in (True, False):
+        for fault in faults:
+            second = pair_words([fault, (1, 1, 1, 1, 1)])[0]
+            words += frame_words([first], eof=closed)
+            words += frame_words([second])
+            configs += [DETECTOR_CONFIG] * 2
+
+    # an empty frame, which moves the next pair to the other buffer
+    words += frame_words([0])
+    configs.append(DETECTOR_CONFIG)
+    return words, configs
+
+
 # ============================================================================
 # Main
 # ============================================================================
@@ -618,6 +678,10 @@ TOP_NOTES = {
                   " each, whose sum saturates, then one anchor whose group count saturates.",
     "merge_order": "Cut and window at their maxima. Two frames of three equal anchors, one for each"
                    " group, of 768 tracks each, so that every group keeps the track port busy.",
+    "held_group": "Two frames in bins 28 to 31 with zero weights and the cut and window at their"
+                  " maxima, sent back to back, in which a held group competes for the round loads.",
+    "start_drops": "Pairs of one-word frames whose second start word drops its slot 0 for a bad"
+                   " layer code or reserved bits, after an end word or inside an open frame.",
 }
 
 
@@ -644,6 +708,8 @@ def generate(directory):
         "open_cut": lambda: open_cut_case(random.Random(207), 10),
         "pair_drops": lambda: pair_drop_case(random.Random(208)),
         "merge_order": lambda: merge_order_case(random.Random(209)),
+        "held_group": held_group_case,
+        "start_drops": start_drop_case,
     }
     for name, build in cases.items():
         words, configs = build()
