@@ -795,6 +795,19 @@ that holds the marker needs nothing more from its group. A backlog of a later
 frame can therefore hold only a group that has already delivered the markers
 that the merges wait for, and the merge cannot deadlock.
 
+A held group never keeps the other groups from what the groups share. Its
+outer-hit fetch stands, so it asks neither outer-hit port for a read, and
+each port's round-robin pointer moves on every grant. A claim is served in
+the cycle of its grant and moves the claim pointer, and a group asks for no
+claim while it holds two anchors. At the doublet generator a held group whose
+second doublet registers are free is granted as usual, and its round load
+ends within a bounded number of cycles because the generator and the load
+buses ignore ``hold``. A held group whose next load waits on its swap marker
+can still win the generator's arbiter. It then loses the cycle, and the
+pointer passes it, so the next group that asks is granted in the following
+cycle. The groups that the merges wait for therefore keep their round loads,
+reads and claims while another group is held.
+
 The sizes and rules of the linker are given below.
 
 =================== ==================================================================

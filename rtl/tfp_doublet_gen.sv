@@ -69,13 +69,15 @@ module tfp_doublet_gen
         .clk         (clk),
         .rst_n       (rst_n),
         .request     (load_request),
-        .accept      (accept && !grant_wait),
+        .accept      (accept),
         .grant       (grant),
         .grant_index (grant_index),
         .grant_any   (grant_any)
     );
 
-    // A granted group whose request must wait loses the cycle.
+    // A granted group whose request must wait loses the cycle, and the
+    // pointer still passes it. A held group would otherwise win every cycle
+    // and keep the other groups from their round loads.
     assign grant_wait = |(grant & load_wait);
     assign start      = accept && grant_any && !grant_wait;
     assign load_grant = start ? grant : '0;

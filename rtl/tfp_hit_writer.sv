@@ -349,7 +349,8 @@ module tfp_hit_writer
 
     // Tag and index drops are counted as their word moves on, full-bin drops
     // one cycle after they leave their queue. The last of them lands on the
-    // edge that hands the buffer over.
+    // edge that hands the buffer over. An ended frame counts nothing after
+    // that edge, since wr_buf still names it when the next start word moves.
     logic [7:0]  info_frame [2];
     logic [15:0] info_drops [2];
     logic [7:0]  info_malformed [2];
@@ -380,7 +381,7 @@ module tfp_hit_writer
                     info_drops[buffer]     <= {13'd0, word_drops};
                     info_malformed[buffer] <= pending_malformed;
                 end
-                else if (wr_buf == 1'(buffer)) begin
+                else if ((wr_buf == 1'(buffer)) & (frame_open | draining)) begin
                     info_drops[buffer] <= add_saturate_16(info_drops[buffer], drops);
                     if (close_open) begin
                         info_malformed[buffer] <= add_saturate_8(info_malformed[buffer]);

@@ -64,7 +64,8 @@ module tfp_top
     // The hit and track ports each have their own synchronizer of rst_n,
     // placed beside the port. It masks that port's handshake and resets the
     // unit behind it, so no reset wire crosses the die into a port's output
-    // path. All three copies see the pin on the same edges.
+    // path. The three copies sample the pin far apart on the die, so the
+    // ports and the core can enter and leave reset up to one clk edge apart.
     logic core_rst_n;
     logic hit_rst_n;
     logic track_rst_n;
