@@ -808,6 +808,15 @@ pointer passes it, so the next group that asks is granted in the following
 cycle. The groups that the merges wait for therefore keep their round loads,
 reads and claims while another group is held.
 
+With ``trk_ready`` high, a frame's trailer is valid on ``trk_data`` at most
+27 cycles after the last of the three groups' frame-end slots of the frame
+enters its issue register. Two cycles are added for each track or trailer
+word that leaves the track port in that time, and one for each cycle in which
+``hold`` is high for any group. The 27 cycles are the issue pipeline (2), the
+tile (21), the lane queue, the group merge, the group path and the frame
+merge (one each). The time from the frame's last triplet has no bound of its
+own, because another group can still be issuing the previous frame then.
+
 The sizes and rules of the linker are given below.
 
 =================== ==================================================================
