@@ -251,8 +251,37 @@ if {[info exists ::env(MARGIN_FENCES)] && $::env(MARGIN_FENCES) ne ""} {
                 incr members
             }
         }
-        puts [format "floorplan: %d cells of %s fenced on the %s edge, %.1f to %.1f um" \
-                  $members $pattern $side [um [expr {$low - $reach}]] [um [expr {$high + $reach}]]]
+
+        # A one-input cell between a pin and a fenced cell joins the fence.
+        # Left free, the archive registers' output inverters gathered in the
+        # channel mouths beside the east fence, where the router could not
+        # close 19 shorts.
+        set joined 0
+        foreach bterm [$block getBTerms] {
+            if {![string match $pins [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+            foreach iterm [[$bterm getNet] getITerms] {
+                set inst [$iterm getInst]
+                if {[$inst getRegion] ne "NULL"} continue
+                set other_nets {}
+                foreach pin [$inst getITerms] {
+                    if {[[$pin getMTerm] getSigType] ne "SIGNAL" || [$pin getNet] eq "NULL"} continue
+                    if {[$pin getNet] ne [$bterm getNet]} {
+                        lappend other_nets [$pin getNet]
+                    }
+                }
+                if {[llength $other_nets] != 1} continue
+                foreach pin [[lindex $other_nets 0] getITerms] {
+                    set neighbour_region [[$pin getInst] getRegion]
+                    if {$neighbour_region ne "NULL" && [$neighbour_region getName] eq [$region getName]} {
+                        $region addInst $inst
+                        incr joined
+                        break
+                    }
+                }
+            }
+        }
+        puts [format "floorplan: %d cells of %s and %d cells at their pins fenced on the %s edge, %.1f to %.1f um" \
+                  $members $pattern $joined $side [um [expr {$low - $reach}]] [um [expr {$high + $reach}]]]
     }
 }
 
