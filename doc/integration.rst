@@ -42,29 +42,29 @@ committed configuration is copied into a frame's snapshot (``axi_clk`` to
 ``clk``). A late ``axi_clk`` takes slack from the hold of the first group and
 from the setup of the second. An early ``axi_clk`` takes it from the setup of
 the first and from the hold of the second. The worst slacks of the routed top
-(top_route_05, ``make clock-relation``) are given below, with 30 ps of setup
+(top_relayout_01, ``make clock-relation``) are given below, with 30 ps of setup
 and 8 ps of hold uncertainty, 5% derates, both clock trees and extracted
 wires, the tiles timed by their views.
 
 =========================== ======= ========== ========== =================
 Paths                       Check   SS         FF         Reduced by
 =========================== ======= ========== ========== =================
-``clk`` to ``axi_clk``      setup   +541.2 ps  +761.3 ps  early ``axi_clk``
-``clk`` to ``axi_clk``      hold    +101.9 ps  +43.4 ps   late ``axi_clk``
-``axi_clk`` to ``clk``      setup   +524.1 ps  +754.4 ps  late ``axi_clk``
-``axi_clk`` to ``clk``      hold    +98.1 ps   +38.4 ps   early ``axi_clk``
+``clk`` to ``axi_clk``      setup   +454.7 ps  +732.3 ps  early ``axi_clk``
+``clk`` to ``axi_clk``      hold    +130.8 ps  +47.0 ps   late ``axi_clk``
+``axi_clk`` to ``clk``      setup   +568.6 ps  +777.0 ps  late ``axi_clk``
+``axi_clk`` to ``clk``      hold    +100.4 ps  +41.2 ps   early ``axi_clk``
 =========================== ======= ========== ========== =================
 
-``axi_clk`` may therefore arrive at its pin at most 38 ps before ``clk``, a
+``axi_clk`` may therefore arrive at its pin at most 41 ps before ``clk``, a
 bound set by hold at FF on the copy of the committed configuration into the
-frame snapshot (``u_config.committed`` to ``u_config.snap_0``), and at most
-43 ps after it, a bound set by hold at FF on the read of the frame counter
+frame snapshot (``u_config.committed`` to ``u_config.snap_1``), and at most
+47 ps after it, a bound set by hold at FF on the read of the frame counter
 (``u_hit_writer.frames_accepted`` to ``u_config.read_data``). Inside the block
 24 ``BUFx12f`` at the root of ``axi_clk``, the clock tree's own buffer type,
-hold its crossing registers 32 ps after the ``clk`` registers that they
-exchange data with at FF, toward the 196 ``clk`` endpoints that take data
+hold its crossing registers about 36 ps after the ``clk`` registers that
+they exchange data with at FF (clock tree stage), toward the 196 ``clk`` endpoints that take data
 from ``axi_clk`` (16 take it the other way). The paths between the two
-clocks carry 227 hold buffers (``make cell-breakdown``).
+clocks carry 100 hold buffers (``make cell-breakdown``).
 
 In shift mode both clocks run at 100 MHz from their pins. Chain 31 holds the
 configuration registers and shifts on ``axi_clk``, every other chain on

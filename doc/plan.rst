@@ -1137,13 +1137,13 @@ at SS drives such a segment and the next buffer in about 30 ps, so each
 stage takes 40 to 55 ps with the 5% derate, 0.35 to 0.45 ps per um.
 The 513 um from the pin to a tap thus take about 350 ps at SS. The taps
 arrive as given below, on extracted wires after the ECO stage
-(top_route_05).
+(top_relayout_01).
 
 =============== =============================== ===============================
 Corner          Taps (south, middle, north)     Largest difference
 =============== =============================== ===============================
-SS, late        347.0, 355.6, 347.5 ps          8.6 ps
-FF, early       182.6, 187.8, 183.7 ps          5.3 ps
+SS, late        350.4, 351.4, 342.1 ps          9.3 ps
+FF, early       185.1, 185.4, 180.3 ps          5.1 ps
 =============== =============================== ===============================
 
 Each tap drives the tiles' clock pins of its pair of rows and the
@@ -1155,7 +1155,7 @@ roots of their own beside their sinks, fed along lines of ``BUFx12f``: the
 south band's from the spine's foot, the others from a buffer beside the
 root. Once all trees stand, buffers are added ahead of each such root until
 the mean arrival of its registers meets that of the registers below the
-taps (ten ahead of the south band's root, up to three ahead of the
+taps (eleven ahead of the south band's root, one to three ahead of the
 others). The builder builds the gated nets first, then the regions, then
 the taps, so that each tree is balanced by the time behind its gates and
 roots. It is held to RVT cells and to clusters under 30 um, which keeps the
@@ -1163,16 +1163,15 @@ leaf buffers of the archive fences near their registers.
 
 Before the tree is built, a clock gate whose registers span more than
 40 um is copied for each part of them, split in halves along the longer
-side (94 of 468 gates, 583 copies, one merged back where legalizing left it
-far from its registers), and the gates farther than 20 um from the centre
+side (99 of 468 gates, 548 copies in top_relayout_01), and the gates farther than 20 um from the centre
 of their registers are moved beside them. The SRAMs are kept off the
 builder, which would put them on one macro tree with the tiles. Afterwards
 each SRAM's clock pin gets a ``BUFx6f`` of its own, driven from the tree
 above its nearest register, high enough that the SRAM is clocked at least
-40 ps before that register at SS (68 to 83 ps), so that the macro's hold is
+40 ps before that register at SS (48 to 69 ps), so that the macro's hold is
 met by the clock.
 
-The mean ``clk`` arrival at the top's registers is 653 ps at SS after the
+The mean ``clk`` arrival at the top's registers is 649 ps at SS after the
 ECO stage, against 702 ps in release 1.0 and the 500 ps aimed at. The trunk
 takes about 355 ps of it and the builder's trees below the taps 300 ps, in
 six to eight levels of RVT buffers at 35 to 55 ps each. Trials of three
@@ -1182,21 +1181,21 @@ trees lower, so the target is listed as open.
 ``axi_clk`` clocks only the 265 configuration flops, so its own tree is short.
 Buffers of the tree's own type (``BUFx12f``) at its root delay it until its
 114 crossing registers stand about 32 ps after their 212 ``clk`` partners at
-FF. The clocks enter on separate pins, so on-chip variation on both
+FF (36 ps at the clock tree stage of top_relayout_01). The clocks enter on separate pins, so on-chip variation on both
 latencies and the 8 ps hold uncertainty fall on every crossing. 196 ``clk``
 endpoints take data from ``axi_clk`` and 16 ``axi_clk`` endpoints from
 ``clk``, so ``axi_clk`` is the later clock, and the setup of each crossing
 (1 ns and more) absorbs the offset. The routed top's arrivals are given
-below, at SS on extracted wires (top_route_05).
+below, at SS on extracted wires (top_relayout_01, the trunk's report and
+``make port-clocks-top``).
 
 ================================ ===============================
 Pins                             Arrival
 ================================ ===============================
-``clk`` registers                625 to 690 ps, mean 653 ps
-``clk`` port registers           581 to 636 ps, between early and late
-``axi_clk`` port registers       683 to 686 ps, between early and late
-
-SRAMs                            68 to 83 ps before their nearest register
+``clk`` registers                619 to 673 ps, mean 649 ps
+``clk`` port registers           577 to 617 ps
+``axi_clk`` port registers       676 to 678 ps
+SRAMs                            48 to 69 ps before their nearest register
 ================================ ===============================
 
 The scan chains, stitched by location at placement, are stitched again
@@ -1206,9 +1205,9 @@ of a group stand in placement order. Chains keep their clock and their
 lengths, and a synchronizer's first stage stays just before its second. A
 link that still has less than 10 ps of hold slack at FF takes a lock-up
 latch (``DLLx1``, open while its clock is low) clocked by the launching
-flop's leaf net. The top's 58 latches and 2,202 links between groups, of
-16,273, are given in top_route_05; after the ECO stage 104 links carry a
-hold buffer.
+flop's leaf net. The top has 68 latches and 2,249 links between groups, of
+16,273, and after the ECO stage 229 links carry a hold buffer
+(top_relayout_01).
 
 The top routes signals on M2 to M7 and its clock on M4 to M7. The tiles
 block M2 to M6 and M7 runs vertically, so horizontal wires cross the array
@@ -1344,53 +1343,56 @@ Several units                   84
 Total                           19,523
 =============================== ========
 
-Release 1.1 rebuilt the top from its clock tree stage on (top_route_05).
-Release 1.0's own layout (top_route_04) had 16,443 hold buffers, fewer
-than the build above. The table below gives the top's own cells by kind
-after each stage of the release 1.1 flow, from ``make cell-breakdown``.
+Release 1.1 rebuilt the top with a new clock structure and scan order,
+and after the RTL mend of commit eab05e2 the top was built again from
+synthesis (top_relayout_01). Release 1.0's own layout (top_route_04) had
+16,443 hold buffers, fewer than the build above. The table below gives the
+top's own cells by kind after each stage of that build, from ``make
+cell-breakdown``.
 
 ========================== ======== ========== ======== ========
 Kind                       Placed   Clock tree Routed   ECO
 ========================== ======== ========== ======== ========
-Synthesized logic          25,345   25,054     24,953   24,953
+Synthesized logic          24,981   24,856     24,770   24,770
 Synthesized flops          16,281   16,281     16,281   16,281
 Synthesized clock gates    468      468        468      468
-Clock gate copies          0        582        582      582
+Clock gate copies          0        548        548      548
 Tie cells                  67       67         67       67
-Restructured logic         716      1,024      1,188    1,188
-Setup repair buffers       4,025    4,903      5,395    5,395
-Slew and load buffers      3,171    2,792      2,713    2,713
+Restructured logic         956      1,063      1,268    1,268
+Setup repair buffers       5,003    5,642      5,617    5,617
+Slew and load buffers      3,271    3,028      3,033    3,033
 Port buffers               1,418    1,418      1,418    1,418
-Scan enable buffers        627      710        732      733
-Clock tree                 0        3,585      3,585    3,585
-Scan lock-up latches       0        58         58       58
-Hold buffers               0        4,146      5,859    5,854
-Total                      52,118   61,088     63,299   63,295
-Area (um2)                 9,683.8  11,575.1   11,765.5 11,765.0
+Scan enable buffers        624      742        758      761
+Clock tree                 0        3,641      3,641    3,641
+Scan lock-up latches       0        68         68       68
+Hold buffers               0        3,713      5,229    5,457
+Total                      53,069   61,535     63,166   63,397
+Area (um2)                 9,713.0  11,788.6   11,949.6 11,967.3
 ========================== ======== ========== ======== ========
 
-The hold buffers after the ECO stage fall into the groups below, with
-release 1.0's layout beside them.
+The hold buffers after the ECO stage fall into the groups below, by the
+clocks that launch and capture their paths.
 
-======================================== ============ ============
-Paths through the buffer                 Release 1.0  Release 1.1
-======================================== ============ ============
-Scan chain links, flop to scan input     9,322        102
-Input ports to ``clk``                   2,734        3,719
-``clk`` to SRAM inputs                   1,521        4
-Between ``axi_clk`` and ``clk``          1,155        227
-Tile outputs to ``clk``                  548          159
-``clk`` to ``clk``                       842          1,225
-Other starts and ends                    321          418
-Total                                    16,443       5,854
-======================================== ============ ============
+======================================================== ========
+Paths through the buffer                                 Buffers
+======================================================== ========
+Input ports to ``clk``                                   3,338
+``clk`` to ``clk``                                       836
+``clk`` and input ports to ``clk``                       418
+Tile outputs to ``clk``                                  228
+``clk`` to ``clk`` scan inputs                           225
+``clk`` to SRAM inputs                                   157
+``axi_clk``, ``clk`` and input ports to ``axi_clk``      100
+``axi_clk`` and input ports to ``axi_clk``               92
+Other starts and ends                                    63
+Total                                                    5,457
+======================================================== ========
 
-The scan links and SRAM inputs lost nearly all their buffers and the
-crossings most of theirs. The input ports took more, since the archive
-port registers now stand at the late end of the port registers at FF
-(up to 369 ps against their mean of 352 ps). The clock cells and the
-gates and their copies add 1,097 um2, and the hold buffers give back
-885 um2, so the top's own area is 2.3% over release 1.0's.
+The scan links, the SRAM inputs and the crossings took few buffers, against
+9,322, 1,521 and 1,155 in release 1.0. The input ports took the most, since
+the archive port registers stand at the late end of the port registers at
+FF. The top's own area is 4.0% over release 1.0's (11,503.4 um2), mostly in
+the clock tree (887.8 um2) and the gate copies (383.8 um2).
 
 9 Timing budgets and Vt plan
 ============================
