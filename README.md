@@ -21,30 +21,37 @@ doc/images/tfp_top_routed.png and doc/images/tfp_tile_routed.png.
 | Release | Commit | Status | Main figures |
 |---|---|---|---|
 | 1.0 | d17e481 | every level SIGNOFF PASS under `--release` (release_01) | top: 71,305 own cells, 16,443 hold buffers, mean `clk` arrival 679 ps at SS and port register skew 46.7 ps in sign-off, 243.6 mW at TT |
-| 1.1 | in work (commit 0a97dd5 for its layouts) | the top rebuilt with a new clock structure and scan order (top_route_05); one `make signoff` of commit 0a97dd5 passed every own check and gave SIGNOFF PASS on both tiles; the closed top passed every check but its two new clock goals (SIGNOFF FAIL on goals), and the recovered top's run was stopped before it ended (signoff_make_03); `make release` has not run | see below |
+| 1.1 | in work (layouts of commit 5323777) | the top rebuilt with a new clock structure and scan order (top_route_05), then from synthesis after two RTL mends (top_rtl_01, top_relayout_01); `make signoff` of commit e9f60c0 gave SIGNOFF PASS on both tiles and passed every own check; the closed top's run had passed all 26 checks that had ended when it was stopped at the session's end, before its verdict, and the recovered top's run had not started (signoff_make_04); `make release` has not run | see below |
 
-Release 1.1 keeps release 1.0's RTL, synthesized netlist, tile (both
-layouts byte for byte), floorplan, pins and constraints, and rebuilds the
-top from its clock tree stage on (doc/plan.rst, section 8.6). Its targets
-and the figures reached so far are given below; those of the flow come
-from top_route_05 (flow of commit c9c5bab), the clock trials from
-top_cts_01.
+Release 1.1 keeps release 1.0's tile (both layouts byte for byte), outline,
+pins and constraints. It rebuilt the top's clock structure and scan order
+(doc/plan.rst, section 8.6), and two defects of the top's RTL were then
+mended, each with a test that fails before the mend (commit eab05e2,
+top_rtl_01): a held group could stop the doublet generator for good, and a
+dropped hit of a start word was also counted in the frame before. The top
+was therefore built again from synthesis, with the archive's output
+inverters fenced beside their pins (commit 5323777, top_relayout_01). The
+figures below come from that layout (closed top `7_eco.def`
+`0517d4744bda...`), built at `THREADS=8 CPUS=0-7`, and from the own checks
+and sign-off runs of one `make signoff` at commit e9f60c0 (signoff_make_04);
+the clock trials are in top_cts_01.
 
 | Figure | Release 1.0 | Target | Release 1.1 | Run |
 |---|---|---|---|---|
-| Hold buffers of the top after its ECO stage | 16,443 (19,523 in the plan's older build) | at most 9,700 | 5,854 | top_route_05 (`make cell-breakdown`) |
-| Scan links carrying a hold buffer | 6,795 of 16,273 | at most 3,300 | 104, with 58 lock-up latches | top_route_05 (scan link report) |
-| Hold buffers between `axi_clk` and `clk`, both directions | 1,155 | at most 500 | 227 | top_route_05 (`make cell-breakdown`) |
-| Mean `clk` arrival at the top's registers, SS | 702 ps (679 ps in sign-off) | at most 500 ps | 653 ps (622 ps in sign-off), missed (open) | top_route_05 (trunk report), signoff_make_03, top_cts_01 |
-| Largest difference of the three taps, SS / FF | none | at most 15 ps | 8.6 / 5.3 ps | top_route_05 (trunk report) |
-| Port register skew | 46.7 ps (sign-off) | at most 35 ps | 37.9 ps in sign-off, missed (open); own check 29.9 / 26.6 ps at SS / FF | top_route_05 (`make port-clocks-top`) |
-| Worst crossing pair at FF, hold | not bounded | offset toward the side with more endpoints | `axi_clk` 32 ps late; +38.4 ps from `axi_clk` to `clk`, +43.4 ps back | top_route_05 (`make clock-relation`) |
-| Top's own logic at TT on the workload | 26.12 mW of 243.6 (clock tree and gates 5.98, hold buffers 1.37) | reported | 33.26 mW of 250.77 (clock tree and gates 12.99, hold buffers 1.47), up by 7.1 mW | release_01, signoff_make_03 (`make power-breakdown`) |
-| Top's own cells / area | 71,305 / 11,503.4 um2 | none | 63,295 / 11,765.0 um2 | top_route_05 |
-| Top's Vt recovery | 10,958 cells changed, 1.1 / 6.8 / 92.1% SLVT / LVT / RVT, leakage 137.4 to 44.3 uW | mix met | 12,186 cells changed, 1.2 / 8.5 / 90.3%, leakage 135.7 to 36.5 uW, setup +9.0 ps at SS and hold +7.7 ps at FF on the sign-off's extraction | top_vt_eco_06 |
-| Flat timing of the closed top, func SS / FF | met | met | setup +17.4 / +202.4 ps, hold +21.1 / +7.8 ps | signoff_make_03 (`make flat-timing`) |
-| Flat timing of the recovered top, func SS / FF | met | met | setup +2.8 / +184.0 ps, hold +23.5 / +5.8 ps | signoff_make_03 (`make flat-timing-eco`) |
-| Sign-off of the closed top | SIGNOFF PASS | 28 checks passed, goals failed (arrival and port skew); setup +13.9 ps at SS, hold +2.1 ps at FF, drop 1.61%, clock slew 40.5 ps at TT, 11.534 G fits/s | signoff_make_03 |
+| Hold buffers of the top after its ECO stage | 16,443 (19,523 in the plan's older build) | at most 9,700 | 5,457 | top_relayout_01 (`make clock-targets`) |
+| Scan links carrying a hold buffer | 6,795 of 16,273 | at most 3,300 | 229, with 68 lock-up latches | top_relayout_01 (`make clock-targets`) |
+| Hold buffers between `axi_clk` and `clk`, both directions | 1,155 | at most 500 | 100 | top_relayout_01 (`make clock-targets`) |
+| Mean `clk` arrival at the top's registers, SS | 702 ps (679 ps in sign-off) | at most 500 ps | 649 ps, missed (open); 622 ps in sign-off on release 1.1's earlier layout, not read on this one | top_relayout_01 (trunk report), signoff_make_04, top_cts_01 |
+| Largest difference of the three taps, SS / FF | none | at most 15 ps | 9.3 / 5.1 ps | top_relayout_01 (`make clock-targets`) |
+| Port register skew | 46.7 ps (sign-off) | at most 35 ps | own check 25.5 / 33.4 ps at SS / FF; 37.9 ps in sign-off on release 1.1's earlier layout, not read on this one (open) | signoff_make_04 (`make port-clocks-top`) |
+| Worst crossing pair at FF, hold | not bounded | offset toward the side with more endpoints | `axi_clk` about 36 ps late; +41.2 ps from `axi_clk` to `clk`, +47.0 ps back | signoff_make_04 (`make clock-relation`) |
+| Top's own logic at TT on the workload | 26.12 mW of 243.6 (clock tree and gates 5.98, hold buffers 1.37) | reported | not read: the sign-off run stopped before its report; 33.26 mW of 250.77 on release 1.1's earlier layout | signoff_make_04 (`make power-breakdown`) |
+| Top's own cells / area | 71,305 / 11,503.4 um2 | none | 63,397 / 11,967.3 um2 | top_relayout_01 |
+| Top's Vt recovery | 10,958 cells changed, 1.1 / 6.8 / 92.1% SLVT / LVT / RVT, leakage 137.4 to 44.3 uW | mix met | 14,502 cells changed, 1.5 / 7.5 / 91.0%, own logic's leakage 212.7 to 53.0 uW, setup +9.0 ps at SS and hold +9.8 ps at FF on the open extractor's parasitics | top_relayout_01, signoff_make_04 (`make vt-report`) |
+| Flat timing of the closed top, func SS / FF | met | met | setup +15.6 / +201.3 ps, hold +23.8 / +7.8 ps | signoff_make_04 (`make flat-timing`) |
+| Flat timing of the recovered top, func SS / FF | met | met | setup +2.8 / +191.5 ps, hold +23.5 / +7.6 ps | signoff_make_04 (`make flat-timing-eco`) |
+| Sign-off of the closed top | SIGNOFF PASS | SIGNOFF PASS | no verdict: stopped after every check that had ended passed; setup +15.1 ps at SS, hold +9.8 ps at FF, drop 1.39% | signoff_make_04 |
+| Sign-off of the recovered top | SIGNOFF PASS | SIGNOFF PASS | not run | signoff_make_04 |
 
 ## RTL freeze and outlines
 
@@ -120,9 +127,12 @@ Closed:
 - Fixed-point model (model/) with its self-checks, and the generated test
   cases (tests/cases/, from tests/gen_cases.py).
 - Full-size RTL of every unit (rtl/), bit-exact to the model on every
-  committed case, frozen at commit 6be1774. One change since, with its
+  committed case, frozen at commit 6be1774. Changes since, each with its
   reason: the seed table's entries are 17 bits, since bit 17 was always zero
-  (b547554).
+  (b547554); the doublet generator's arbiter passes a held group whose load
+  waits, which had stopped the block for good, and the hit writer no longer
+  counts a start word's dropped hits in the frame before (eab05e2, tests
+  `held_group` and `start_drops`, top_rtl_01).
 - Tile and top testbenches, passing every run in Verilator and in a
   four-state simulator, with coverage over 90% of lines and branches in CI.
 - Both levels from synthesis through scan flop swap, floorplan, power grid,
@@ -157,11 +167,18 @@ Closed:
 - Release 1.1's flow for the top (doc/plan.rst, sections 8.6 and 8.7): a
   trunk, three equal branches and regional roots built by script, trees
   below them, split clock gates, scan chains stitched again on the tree
-  with 58 lock-up latches, the SRAMs' clocks ahead of their registers and
-  `axi_clk` offset toward its crossings (top_cts_01, top_route_05,
-  top_vt_eco_06). Every own check passed on its layouts in one
-  `make signoff` of commit 0a97dd5, and both tiles kept SIGNOFF PASS
-  (signoff_make_03). CI passed at 0a97dd5 in 907 s.
+  with lock-up latches, the SRAMs' clocks ahead of their registers and
+  `axi_clk` offset toward its crossings (top_cts_01, top_route_05). After
+  the RTL mends the top was built again from synthesis, with the output
+  inverters of the archive fenced beside their pins (top_relayout_01).
+  Every own check passed on its layouts in one `make signoff` of commit
+  e9f60c0, and both tiles kept SIGNOFF PASS (signoff_make_04).
+- The specification and interface state the design's real behaviour where
+  they had not: the cost of a hit into the upper half of a word, the claim
+  of a start word inside an open frame, when FRAMES counts, the one-edge
+  difference between the three `rst_n` synchronizers, the AXI4-Lite
+  readies, a write on the second `axi_clk` edge of a reset, and a bound on
+  the time from a frame's end to its trailer (doc/plan.rst, section 5.6).
 
 Open:
 
@@ -169,27 +186,50 @@ Open:
   the release commit d17e481, which differs from it only in documents, run
   records and the release target; at d17e481 its steps were run one by one
   (release_01).
-- Release 1.1 is not signed off. Its `make signoff` (signoff_make_03, commit
-  0a97dd5) gave SIGNOFF PASS on both tiles and every own check passed, but
-  the closed top failed its two new clock goals, and the recovered top's
-  run was stopped before it ended, so runs/signoff.csv still holds release
-  1.0's figures, and `make release` has not run. The sign-off figures of
-  the table above are release 1.0's where no 1.1 figure is given.
-- The port register skew reads 37.9 ps in sign-off against the 35 ps
-  aimed at (46.7 ps in release 1.0), one structure tried; it stands in
-  signoff/pending.
-- The mean `clk` arrival at the top's registers is 622 ps at SS in
-  sign-off against the 500 ps aimed at: three structures of the trunk and
+- Release 1.1 is not signed off. Its `make signoff` (signoff_make_04,
+  commit e9f60c0) gave SIGNOFF PASS on both tiles and every own check passed.
+  The closed top's run had passed all 26 checks that had ended (setup +15.1
+  ps at SS, hold +9.8 ps at FF, drop 1.39%, LVS and DRC) and was in its
+  routing check after 10,780 s when it was stopped at the session's end, so it has no
+  verdict, and the recovered top's run did not start. Both tops' sign-off
+  runs are still to be made on this layout, and `make release` has not
+  run. The
+  sign-off figures of the table of targets and results are release 1.0's.
+- The port register skew read 37.9 ps in sign-off on release 1.1's earlier
+  layout against the 35 ps aimed at (46.7 ps in release 1.0), one structure
+  tried; it stands in signoff/pending. The relaid top's own check reads its
+  port registers 25.5 / 33.4 ps from their mean at SS / FF.
+- The mean `clk` arrival at the top's registers read 622 ps at SS in
+  sign-off on release 1.1's earlier layout, and 649 ps in the relaid top's
+  flow, against the 500 ps aimed at: three structures of the trunk and
   its regions and the tree builder's options left its RVT trees below the
   taps at 300 to 330 ps (top_cts_01); the target stands in signoff/pending
   as a goal of both tops.
-- The top's own power at TT rose from 26.12 to 33.26 mW, as its clock
-  tree's cells grew from 2,034 (mostly `BUFx6f`) to 3,585 (mostly
-  `BUFx12f`) and the gates gained 582 copies; its own area rose 2.3%. The
-  hold buffers after the input ports grew from 2,734 to 3,719
-  (top_route_05, signoff_make_03).
-- The closed top holds +2.1 ps of hold at FF in sign-off, on an archive
-  input.
+- The top's own power at TT rose from 26.12 mW in release 1.0 to 33.26 mW
+  on release 1.1's earlier layout (not read on the relaid top), as its clock
+  tree's cells grew from 2,034 (mostly
+  `BUFx6f`) to 3,585 there and 3,641 in the relaid top (mostly `BUFx12f`),
+  and the gates gained 582 and 548 copies; the relaid top's own area is
+  4.0% over release 1.0's (top_relayout_01).
+- The relaid top's SRAM inputs took 157 hold buffers (4 in release 1.1's
+  earlier layout). Its SRAM clocks lead their registers by 48 to 69 ps,
+  where they led by 68 to 83, which gives the macros' hold less help; this
+  was not traced further. 229 scan links carry a hold buffer (104 before),
+  with 68 lock-up latches (58).
+- The relaid top's own logic leaks 53.0 uW at TT after its Vt recovery,
+  against 36.5 uW for release 1.1's earlier layout, at nearly the same Vt
+  shares (1.5 / 7.5 / 91.0% against 1.2 / 8.5 / 90.3%); its registers,
+  which the recovery does not swap, hold 30.7 uW of it. The cause was not
+  traced (`make vt-report`, signoff_make_04).
+- The test `held_group` is one fixed input whose hang depends on the old
+  RTL's exact timing, and the testbench cannot see whether a group was held
+  while its load waited, so a later timing change could let it pass without
+  reaching the hazard. The bench's twelve runs took 45 s together in
+  Verilator on a loaded machine, over the 40 s that the sign-off asks.
+- The bound on the time from a frame's end to its trailer (specification,
+  section 5.6) is derived from the RTL's register stages. It was checked
+  in simulation over 5,016 frames with a probe of the issue registers that
+  is not part of the project's testbenches, and no bench asserts it.
 - The functional false path to `scan_out` rests on the integration rule
   that `scan_out` is not used in functional operation; it has no proof or
   bench assertion. Without it, flat timing of the recovered top at func SS
@@ -230,8 +270,8 @@ It runs the model's and the hand-off check's self-checks, sign-off's lock,
 design, bench, coverage and mutant checks on both levels, the tile through
 placement with strict checks on constraints, macros and supplies, the
 tile's equivalence proof, early sign-off on both levels and the floorplan
-check. It passed in 907 s in a clean clone at commit 0a97dd5, beside that
-commit's layout builds.
+check. It passed in 1,339 s in a clean clone at commit e9f60c0, beside that
+commit's `make signoff`.
 Other targets are listed below.
 
 | Target | What it builds or runs |
