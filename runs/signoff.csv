@@ -27,19 +27,19 @@ tfp_tile_eco,timed_endpoints,18558
 tfp_tile_eco,wire_length_um,117513
 tfp_top,bench_fit_rate_end_to_end_gfps,11.22
 tfp_top,bench_fit_rate_gfps,11.534
-tfp_top,cell_area_um2,11503.3
+tfp_top,cell_area_um2,11966.7
 tfp_top,core_area_um2,170509
 tfp_top,die_area_um2,172395
-tfp_top,excepted_endpoints,6394
+tfp_top,excepted_endpoints,6518
 tfp_top,exceptions,10
-tfp_top,hold_slack_ns,0.007922
+tfp_top,hold_slack_ns,0.009801
 tfp_top,max_delays_ns,6
 tfp_top,period_ns,1
-tfp_top,power_mw,243.621
-tfp_top,setup_slack_ns,0.019094
-tfp_top,synth_cells,42790
-tfp_top,timed_endpoints,77518
-tfp_top,wire_length_um,1.14561e+06
+tfp_top,power_mw,251.987
+tfp_top,setup_slack_ns,0.015147
+tfp_top,synth_cells,42514
+tfp_top,timed_endpoints,78750
+tfp_top,wire_length_um,1.1729e+06
 tfp_top_eco,bench_fit_rate_end_to_end_gfps,11.22
 tfp_top_eco,bench_fit_rate_gfps,11.534
 tfp_top_eco,cell_area_um2,11503.3

@@ -47,18 +47,20 @@ cycles)::
 2 The closed top's run
 ======================
 
-The closed top's run had passed every check that had ended when it was
-stopped at the session's end, 10,780 s after it started and before its
-verdict. It was then in its routing check, which rechecks the router's
-markers window by window. The checks of the levels, the goals (mean
-arrival and port register skew) and the record had not reported, so the
-run gives no verdict and wrote no figures to runs/signoff.csv. The
-recovered top's run did not start. The 26 checks that had ended, all
-passed::
+The closed top's run took 11,439 s and ended::
 
-    lock size structure design bench coverage equiv rtl gatesim mutants
-    placement lvs grid crossings power parasitics electrical slack corners
-    macros drc exceptions clocks constrained sdc ir
+    SIGNOFF OPEN tfp_top (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check passed but the goals, where both clock goals stay open in
+signoff/pending::
+
+    fail clock_arrival_clk_func_SS_ns: 0.61921 (at most 0.5) [open: ...]
+    fail port_skew_ns: 0.04683 (at most 0.035) [open: ...]
+
+It wrote its 15 figures to runs/signoff.csv. The recovered top's run
+started after it and was stopped at the session's end before any of its
+checks had reported, so runs/signoff.csv still holds release 1.0's figures
+for that level.
 
 Its checks gave the figures below.
 
@@ -67,11 +69,18 @@ Check                                  This run        signoff_make_03
 ====================================== =============== ===============
 Setup, func SS                         +15.1 ps        +13.9 ps
 Hold, func FF                          +9.8 ps         +2.1 ps
-Static drop, VDD                       1.39%           1.61%
+Static drop                            1.44%           1.61%
+Clock slew at TT                       47.7 ps         40.5 ps
+Mean ``clk`` arrival, SS               619.2 ps        622.1 ps
+Port register skew                     46.8 ps         37.9 ps
+Power at TT, workload                  251.99 mW       250.77 mW
 ====================================== =============== ===============
 
-The run took longer than signoff_make_03's 6,192 s. Its exceptions, clocks
-and SDC checks ended at 9,937 s and its drop analysis at 10,780 s.
+The run took longer than signoff_make_03's 6,192 s: its exceptions, clocks
+and SDC checks ended at 9,937 s. The port register skew rose from 37.9 to
+46.8 ps against release 1.1's earlier layout, while the flow's own check
+reads the port registers 25.5 ps (SS) and 33.4 ps (FF) from their mean.
+The cause was not traced.
 
 3 Own checks
 ============
@@ -91,5 +100,8 @@ Every own check passed:
   leakage 212.7 to 53.0 uW at TT, block 2,535.8 to 1,542.5 uW),
 - the hand-off views of both recovered levels.
 
-``make power-breakdown`` reads a finished sign-off report, so it could not
-run on this one, and the relaid top's power is not given here.
+``make power-breakdown`` on the closed top's run gives the top's own cells
+34.48 mW at TT on the workload: clock tree and gates 12.38 mW, hold
+buffers 1.49 mW, flops and latches 7.25 mW and other logic 13.36 mW,
+against 33.26 mW in signoff_make_03. The sum equals the sign-off's power
+less the macros.

@@ -21,7 +21,7 @@ doc/images/tfp_top_routed.png and doc/images/tfp_tile_routed.png.
 | Release | Commit | Status | Main figures |
 |---|---|---|---|
 | 1.0 | d17e481 | every level SIGNOFF PASS under `--release` (release_01) | top: 71,305 own cells, 16,443 hold buffers, mean `clk` arrival 679 ps at SS and port register skew 46.7 ps in sign-off, 243.6 mW at TT |
-| 1.1 | in work (layouts of commit 5323777) | the top rebuilt with a new clock structure and scan order (top_route_05), then from synthesis after two RTL mends (top_rtl_01, top_relayout_01); `make signoff` of commit e9f60c0 gave SIGNOFF PASS on both tiles and passed every own check; the closed top's run had passed all 26 checks that had ended when it was stopped at the session's end, before its verdict, and the recovered top's run had not started (signoff_make_04); `make release` has not run | see below |
+| 1.1 | in work (layouts of commit 5323777) | the top rebuilt with a new clock structure and scan order (top_route_05), then from synthesis after two RTL mends (top_rtl_01, top_relayout_01); `make signoff` of commit e9f60c0 gave SIGNOFF PASS on both tiles and passed every own check; the closed top gave SIGNOFF OPEN, 28 checks passed and only its two clock goals open, and the recovered top's run was stopped at the session's end before any check reported (signoff_make_04); `make release` has not run | see below |
 
 Release 1.1 keeps release 1.0's tile (both layouts byte for byte), outline,
 pins and constraints. It rebuilt the top's clock structure and scan order
@@ -41,17 +41,17 @@ the clock trials are in top_cts_01.
 | Hold buffers of the top after its ECO stage | 16,443 (19,523 in the plan's older build) | at most 9,700 | 5,457 | top_relayout_01 (`make clock-targets`) |
 | Scan links carrying a hold buffer | 6,795 of 16,273 | at most 3,300 | 229, with 68 lock-up latches | top_relayout_01 (`make clock-targets`) |
 | Hold buffers between `axi_clk` and `clk`, both directions | 1,155 | at most 500 | 100 | top_relayout_01 (`make clock-targets`) |
-| Mean `clk` arrival at the top's registers, SS | 702 ps (679 ps in sign-off) | at most 500 ps | 649 ps, missed (open); 622 ps in sign-off on release 1.1's earlier layout, not read on this one | top_relayout_01 (trunk report), signoff_make_04, top_cts_01 |
+| Mean `clk` arrival at the top's registers, SS | 702 ps (679 ps in sign-off) | at most 500 ps | 649 ps (619 ps in sign-off), missed (open) | top_relayout_01 (trunk report), signoff_make_04, top_cts_01 |
 | Largest difference of the three taps, SS / FF | none | at most 15 ps | 9.3 / 5.1 ps | top_relayout_01 (`make clock-targets`) |
-| Port register skew | 46.7 ps (sign-off) | at most 35 ps | own check 25.5 / 33.4 ps at SS / FF; 37.9 ps in sign-off on release 1.1's earlier layout, not read on this one (open) | signoff_make_04 (`make port-clocks-top`) |
+| Port register skew | 46.7 ps (sign-off) | at most 35 ps | 46.8 ps in sign-off (37.9 ps on release 1.1's earlier layout), missed (open); own check 25.5 / 33.4 ps at SS / FF | signoff_make_04 (`make port-clocks-top`) |
 | Worst crossing pair at FF, hold | not bounded | offset toward the side with more endpoints | `axi_clk` about 36 ps late; +41.2 ps from `axi_clk` to `clk`, +47.0 ps back | signoff_make_04 (`make clock-relation`) |
-| Top's own logic at TT on the workload | 26.12 mW of 243.6 (clock tree and gates 5.98, hold buffers 1.37) | reported | not read: the sign-off run stopped before its report; 33.26 mW of 250.77 on release 1.1's earlier layout | signoff_make_04 (`make power-breakdown`) |
+| Top's own logic at TT on the workload | 26.12 mW of 243.6 (clock tree and gates 5.98, hold buffers 1.37) | reported | 34.48 mW of 251.99 (clock tree and gates 12.38, hold buffers 1.49), up by 8.4 mW | signoff_make_04 (`make power-breakdown`) |
 | Top's own cells / area | 71,305 / 11,503.4 um2 | none | 63,397 / 11,967.3 um2 | top_relayout_01 |
 | Top's Vt recovery | 10,958 cells changed, 1.1 / 6.8 / 92.1% SLVT / LVT / RVT, leakage 137.4 to 44.3 uW | mix met | 14,502 cells changed, 1.5 / 7.5 / 91.0%, own logic's leakage 212.7 to 53.0 uW, setup +9.0 ps at SS and hold +9.8 ps at FF on the open extractor's parasitics | top_relayout_01, signoff_make_04 (`make vt-report`) |
 | Flat timing of the closed top, func SS / FF | met | met | setup +15.6 / +201.3 ps, hold +23.8 / +7.8 ps | signoff_make_04 (`make flat-timing`) |
 | Flat timing of the recovered top, func SS / FF | met | met | setup +2.8 / +191.5 ps, hold +23.5 / +7.6 ps | signoff_make_04 (`make flat-timing-eco`) |
-| Sign-off of the closed top | SIGNOFF PASS | SIGNOFF PASS | no verdict: stopped after every check that had ended passed; setup +15.1 ps at SS, hold +9.8 ps at FF, drop 1.39% | signoff_make_04 |
-| Sign-off of the recovered top | SIGNOFF PASS | SIGNOFF PASS | not run | signoff_make_04 |
+| Sign-off of the closed top | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed, goals open (arrival and port skew); setup +15.1 ps at SS, hold +9.8 ps at FF, drop 1.44%, clock slew 47.7 ps at TT, 11.534 G fits/s | signoff_make_04 |
+| Sign-off of the recovered top | SIGNOFF PASS | SIGNOFF PASS | not run: stopped at the session's end | signoff_make_04 |
 
 ## RTL freeze and outlines
 
@@ -188,26 +188,25 @@ Open:
   (release_01).
 - Release 1.1 is not signed off. Its `make signoff` (signoff_make_04,
   commit e9f60c0) gave SIGNOFF PASS on both tiles and every own check passed.
-  The closed top's run had passed all 26 checks that had ended (setup +15.1
-  ps at SS, hold +9.8 ps at FF, drop 1.39%, LVS and DRC) and was in its
-  routing check after 10,780 s when it was stopped at the session's end, so it has no
-  verdict, and the recovered top's run did not start. Both tops' sign-off
-  runs are still to be made on this layout, and `make release` has not
-  run. The
+  The closed top gave SIGNOFF OPEN: 28 checks passed (setup +15.1 ps at
+  SS, hold +9.8 ps at FF, drop 1.44%), and only its two clock goals are
+  open. The recovered top's run was stopped at the session's end before any
+  check had reported, so it is still to be made on this layout, and `make
+  release` has not run. runs/signoff.csv holds this run's figures for both
+  tiles and the closed top, and release 1.0's for the recovered top. The
   sign-off figures of the table of targets and results are release 1.0's.
-- The port register skew read 37.9 ps in sign-off on release 1.1's earlier
-  layout against the 35 ps aimed at (46.7 ps in release 1.0), one structure
-  tried; it stands in signoff/pending. The relaid top's own check reads its
-  port registers 25.5 / 33.4 ps from their mean at SS / FF.
-- The mean `clk` arrival at the top's registers read 622 ps at SS in
-  sign-off on release 1.1's earlier layout, and 649 ps in the relaid top's
-  flow, against the 500 ps aimed at: three structures of the trunk and
+- The port register skew reads 46.8 ps in sign-off against the 35 ps aimed
+  at (46.7 ps in release 1.0, 37.9 ps on release 1.1's earlier layout), one
+  structure tried; it stands in signoff/pending. The relaid top's own check
+  reads its port registers 25.5 / 33.4 ps from their mean at SS / FF, and
+  the rise against the earlier layout was not traced.
+- The mean `clk` arrival at the top's registers reads 619 ps at SS in
+  sign-off (649 ps in the flow) against the 500 ps aimed at: three structures of the trunk and
   its regions and the tree builder's options left its RVT trees below the
   taps at 300 to 330 ps (top_cts_01); the target stands in signoff/pending
   as a goal of both tops.
-- The top's own power at TT rose from 26.12 mW in release 1.0 to 33.26 mW
-  on release 1.1's earlier layout (not read on the relaid top), as its clock
-  tree's cells grew from 2,034 (mostly
+- The top's own power at TT rose from 26.12 mW in release 1.0 to 34.48 mW
+  (33.26 mW on release 1.1's earlier layout), as its clock tree's cells grew from 2,034 (mostly
   `BUFx6f`) to 3,585 there and 3,641 in the relaid top (mostly `BUFx12f`),
   and the gates gained 582 and 548 copies; the relaid top's own area is
   4.0% over release 1.0's (top_relayout_01).
