@@ -59,12 +59,13 @@ Paths                       Check   SS         FF         Reduced by
 bound set by hold at FF on the copy of the committed configuration into the
 frame snapshot (``u_config.committed`` to ``u_config.snap_1``), and at most
 47 ps after it, a bound set by hold at FF on the read of the frame counter
-(``u_hit_writer.frames_accepted`` to ``u_config.read_data``). Inside the block
-24 ``BUFx12f`` at the root of ``axi_clk``, the clock tree's own buffer type,
-hold its crossing registers about 36 ps after the ``clk`` registers that
-they exchange data with at FF (clock tree stage), toward the 196 ``clk`` endpoints that take data
-from ``axi_clk`` (16 take it the other way). The paths between the two
-clocks carry 100 hold buffers (``make cell-breakdown``).
+(``u_hit_writer.frames_accepted`` to ``u_config.read_data``). Inside the
+block 24 ``BUFx12f`` at the root of ``axi_clk``, the clock tree's own buffer
+type, hold its crossing registers about 36 ps after the ``clk`` registers
+that they exchange data with at FF (clock tree stage), toward the 196
+``clk`` endpoints that take data from ``axi_clk`` (16 take it the other
+way). The paths between the two clocks carry 100 hold buffers (``make
+cell-breakdown``).
 
 In shift mode both clocks run at 100 MHz from their pins. Chain 31 holds the
 configuration registers and shifts on ``axi_clk``, every other chain on

@@ -1161,15 +1161,15 @@ the taps, so that each tree is balanced by the time behind its gates and
 roots. It is held to RVT cells and to clusters under 30 um, which keeps the
 leaf buffers of the archive fences near their registers.
 
-Before the tree is built, a clock gate whose registers span more than
-40 um is copied for each part of them, split in halves along the longer
-side (99 of 468 gates, 548 copies in top_relayout_01), and the gates farther than 20 um from the centre
-of their registers are moved beside them. The SRAMs are kept off the
-builder, which would put them on one macro tree with the tiles. Afterwards
-each SRAM's clock pin gets a ``BUFx6f`` of its own, driven from the tree
-above its nearest register, high enough that the SRAM is clocked at least
-40 ps before that register at SS (48 to 69 ps), so that the macro's hold is
-met by the clock.
+Before the tree is built, a clock gate whose registers span more than 40 um
+is copied for each part of them, split in halves along the longer side (99
+of 468 gates, 548 copies in top_relayout_01), and the gates farther than 20
+um from the centre of their registers are moved beside them. The SRAMs are
+kept off the builder, which would put them on one macro tree with the tiles.
+Afterwards each SRAM's clock pin gets a ``BUFx6f`` of its own, driven from
+the tree above its nearest register, high enough that the SRAM is clocked at
+least 40 ps before that register at SS (48 to 69 ps), so that the macro's
+hold is met by the clock.
 
 The mean ``clk`` arrival at the top's registers is 649 ps at SS after the
 ECO stage, against 702 ps in release 1.0 and the 500 ps aimed at. The trunk
@@ -1178,16 +1178,17 @@ six to eight levels of RVT buffers at 35 to 55 ps each. Trials of three
 structures and of the builder's options (top_cts_01) did not bring the
 trees lower, so the target is listed as open.
 
-``axi_clk`` clocks only the 265 configuration flops, so its own tree is short.
-Buffers of the tree's own type (``BUFx12f``) at its root delay it until its
-114 crossing registers stand about 32 ps after their 212 ``clk`` partners at
-FF (36 ps at the clock tree stage of top_relayout_01). The clocks enter on separate pins, so on-chip variation on both
-latencies and the 8 ps hold uncertainty fall on every crossing. 196 ``clk``
-endpoints take data from ``axi_clk`` and 16 ``axi_clk`` endpoints from
-``clk``, so ``axi_clk`` is the later clock, and the setup of each crossing
-(1 ns and more) absorbs the offset. The routed top's arrivals are given
-below, at SS on extracted wires (top_relayout_01, the trunk's report and
-``make port-clocks-top``).
+``axi_clk`` clocks only the 265 configuration flops, so its own tree is
+short. Buffers of the tree's own type (``BUFx12f``) at its root delay it
+until its 114 crossing registers stand about 32 ps after their 212 ``clk``
+partners at FF (36 ps at the clock tree stage of top_relayout_01). The
+clocks enter on separate pins, so on-chip variation on both latencies and
+the 8 ps hold uncertainty fall on every crossing. 196 ``clk`` endpoints take
+data from ``axi_clk`` and 16 ``axi_clk`` endpoints from ``clk``, so
+``axi_clk`` is the later clock, and the setup of each crossing (1 ns and
+more) absorbs the offset. The routed top's arrivals are given below, at SS
+on extracted wires (top_relayout_01, the trunk's report and ``make
+port-clocks-top``).
 
 ================================ ===============================
 Pins                             Arrival

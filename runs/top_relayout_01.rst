@@ -86,8 +86,8 @@ Flat timing, func SS setup / FF hold      +17.4 / +7.8 ps              +15.6 / +
 ========================================= ============================ ============================
 
 The crossing row gives ``axi_clk`` to ``clk`` first, then ``clk`` to
-``axi_clk``. The SRAMs' clock buffers stand 48 to 69 ps ahead of the
-registers beside them (68 to 83 ps in release 1.1), and the SRAM inputs
+``axi_clk``. At the clock tree stage the SRAMs' clock buffers stand 48 to
+69 ps ahead of the registers beside them (68 to 83 ps in release 1.1), and the SRAM inputs
 took 157 hold buffers where release 1.1 took 4.
 
 The Vt recovery of this top (``make vt-eco-top``, 1,778 s) changed 14,502

@@ -201,13 +201,13 @@ Open:
   reads its port registers 25.5 / 33.4 ps from their mean at SS / FF, and
   the rise against the earlier layout was not traced.
 - The mean `clk` arrival at the top's registers reads 619 ps at SS in
-  sign-off (649 ps in the flow) against the 500 ps aimed at: three structures of the trunk and
-  its regions and the tree builder's options left its RVT trees below the
+  sign-off (649 ps in the flow) against the 500 ps aimed at: three
+  structures of the trunk and its regions and the tree builder's options left its RVT trees below the
   taps at 300 to 330 ps (top_cts_01); the target stands in signoff/pending
   as a goal of both tops.
 - The top's own power at TT rose from 26.12 mW in release 1.0 to 34.48 mW
-  (33.26 mW on release 1.1's earlier layout), as its clock tree's cells grew from 2,034 (mostly
-  `BUFx6f`) to 3,585 there and 3,641 in the relaid top (mostly `BUFx12f`),
+  (33.26 mW on release 1.1's earlier layout), as its clock tree's cells
+  grew from 2,034 (mostly `BUFx6f`) to 3,585 there and 3,641 in the relaid top (mostly `BUFx12f`),
   and the gates gained 582 and 548 copies; the relaid top's own area is
   4.0% over release 1.0's (top_relayout_01).
 - The relaid top's SRAM inputs took 157 hold buffers (4 in release 1.1's
