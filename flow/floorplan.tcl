@@ -293,7 +293,7 @@ if {[info exists ::env(MARGIN_FENCES)] && $::env(MARGIN_FENCES) ne ""} {
 # that the channel's supply straps narrow with their via stacks. Cells in the
 # strip right at the mouth left no tracks for the archive wires turning into
 # the fences, and the router could not close 8 violations there
-# (top_route_06), so the first MOUTH_CLEAR um of each strip beside a channel
+# (top_route_03), so the first MOUTH_CLEAR um of each strip beside a channel
 # is kept free of cells.
 if {[info exists ::env(MOUTH_CLEAR)] && $::env(MOUTH_CLEAR) > 0} {
     set die   [$block getDieArea]
