@@ -428,11 +428,36 @@ puts "vt_recover: $tried swaps tried, [dict size $swapped] cells changed, stoppe
 # A weaker driver can break a slew or load limit. The swapped driver of each
 # violating net goes back to its original flavour. That only speeds its paths
 # up, so hold is read again in the figures below.
+#
+# The timer gives a net that case analysis holds constant no transition, and
+# it read 8 ps at scan enable pins that sign-off read at 346 ps against 320
+# (top_eco_signoff_02). The limits are therefore counted in the functional
+# mode with its port cases lifted, at both corners, and the cases are set
+# again for timing.
+set channel [open constraints/$::env(DESIGN_NAME).func.sdc]
+set port_cases [regexp -all -inline {set_case_analysis\s+([01])\s+\[get_ports\s+\{?([^\]\}\s]+)\}?\]} [read $channel]]
+close $channel
+set limit_scenes [list [sta::find_scene func_SS] [sta::find_scene func_FF]]
+
+proc limit_report {} {
+    set_mode func
+    foreach {match value port} $::port_cases {
+        unset_case_analysis [get_ports $port]
+    }
+    with_output_to_variable text {
+        report_check_types -scenes $::limit_scenes -max_slew -max_capacitance -max_fanout -violators
+    }
+    foreach {match value port} $::port_cases {
+        set_case_analysis $value [get_ports $port]
+    }
+    set_mode [lindex $::modes end]
+    return $text
+}
+puts "vt_recover: limits counted with the cases of [join [lmap {match value port} $port_cases {set port}] {, }] lifted"
+
 set undone_for_limits 0
 for {set round 0} {$round < 5} {incr round} {
-    with_output_to_variable text {
-        report_check_types -max_slew -max_capacitance -max_fanout -violators
-    }
+    set text [limit_report]
     set culprits {}
     foreach line [split $text "\n"] {
         if {![regexp {^\s*(\S+/\S+)\s.*VIOLATED} $line -> pin_name]} continue
@@ -454,10 +479,7 @@ for {set round 0} {$round < 5} {incr round} {
         incr undone_for_limits
     }
 }
-with_output_to_variable text {
-    report_check_types -max_slew -max_capacitance -max_fanout -violators
-}
-set limit_violations [regexp -all {VIOLATED} $text]
+set limit_violations [regexp -all {VIOLATED} [limit_report]]
 puts "vt_recover: $undone_for_limits swaps undone for limits, $limit_violations limit violations left"
 
 # ------------------------------------------------------------------------------
