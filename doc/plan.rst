@@ -1571,7 +1571,11 @@ each via with the platform's resistance, ``flow/extract_rc.tcl``), in both
 modes. A swap stays only while setup at SS and
 hold at FF keep the margins of section 9.3 in both modes; registers, clock
 gates, clock buffers and every cell with a pin on a clock network keep
-their flavour. A swapped cell keeps its place, and the stage compares the
+their flavour. A swap whose cell then drives a net over a slew or load
+limit is undone. Those limits are counted in the functional mode with the
+case analysis of its ports lifted, because the layout tool's timer gives a
+net that a case holds constant no transition (top_eco_signoff_02). A
+swapped cell keeps its place, and the stage compares the
 wiring of the start and final DEFs net by net. The top's recovery keeps
 its extra 9 ps on paths into the tiles by giving the tiles' clock pins that
 much more setup uncertainty in its own session. The results are given below

@@ -42,3 +42,5 @@ top_route_05,tfp_top,ECO stage (release 1.1 clock structure and scan order),12.9
 top_vt_eco_06,tfp_top,ECO (Vt recovery of the release 1.1 top at 9 ps),9.0,0.0,7.7,,,11765.0,63295
 top_relayout_01,tfp_top,ECO stage (top from synthesis after the RTL mend),14.3,0.0,10.1,3,0,11967.3,63397
 top_relayout_01,tfp_top_eco,ECO (Vt recovery of that top at 9 ps),9.0,0.0,9.8,,,11967.3,63397
+top_eco_signoff_02,tfp_top_eco,sign-off (FAIL: slew at 41 scan enable pins; stopped at 4273 s),6.1,0.0,9.8,0,0,11967.3,63397
+top_eco_signoff_02,tfp_top_eco,ECO (Vt recovery again with limits counted with the port cases lifted),9.0,0.0,9.8,,,11967.3,63397

@@ -21,7 +21,7 @@ doc/images/tfp_top_routed.png and doc/images/tfp_tile_routed.png.
 | Release | Commit | Status | Main figures |
 |---|---|---|---|
 | 1.0 | d17e481 | every level SIGNOFF PASS under `--release` (release_01) | top: 71,305 own cells, 16,443 hold buffers, mean `clk` arrival 679 ps at SS and port register skew 46.7 ps in sign-off, 243.6 mW at TT |
-| 1.1 | in work (layouts of commit 5323777) | the top rebuilt with a new clock structure and scan order (top_route_05), then from synthesis after two RTL mends (top_rtl_01, top_relayout_01); `make signoff` of commit e9f60c0 gave SIGNOFF PASS on both tiles and passed every own check; the closed top gave SIGNOFF OPEN, 28 checks passed and only its two clock goals open, and the recovered top's run was stopped at the session's end before any check reported (signoff_make_04); `make release` has not run | see below |
+| 1.1 | in work (layouts of commit 5323777, the top's recovery of commit 95780c2) | the top rebuilt with a new clock structure and scan order (top_route_05), then from synthesis after two RTL mends (top_rtl_01, top_relayout_01); `make signoff` of commit e9f60c0 gave SIGNOFF PASS on both tiles and passed every own check, and the closed top gave SIGNOFF OPEN, 28 checks passed and only its two clock goals open (signoff_make_04); the recovered top's first run failed its slew check, and its recovery was mended and run again (top_eco_signoff_02); `make release` has not run | see below |
 
 Release 1.1 keeps release 1.0's tile (both layouts byte for byte), outline,
 pins and constraints. It rebuilt the top's clock structure and scan order
@@ -47,11 +47,11 @@ the clock trials are in top_cts_01.
 | Worst crossing pair at FF, hold | not bounded | offset toward the side with more endpoints | `axi_clk` about 36 ps late; +41.2 ps from `axi_clk` to `clk`, +47.0 ps back | signoff_make_04 (`make clock-relation`) |
 | Top's own logic at TT on the workload | 26.12 mW of 243.6 (clock tree and gates 5.98, hold buffers 1.37) | reported | 34.48 mW of 251.99 (clock tree and gates 12.38, hold buffers 1.49), up by 8.4 mW | signoff_make_04 (`make power-breakdown`) |
 | Top's own cells / area | 71,305 / 11,503.4 um2 | none | 63,397 / 11,967.3 um2 | top_relayout_01 |
-| Top's Vt recovery | 10,958 cells changed, 1.1 / 6.8 / 92.1% SLVT / LVT / RVT, leakage 137.4 to 44.3 uW | mix met | 14,502 cells changed, 1.5 / 7.5 / 91.0%, own logic's leakage 212.7 to 53.0 uW, setup +9.0 ps at SS and hold +9.8 ps at FF on the open extractor's parasitics | top_relayout_01, signoff_make_04 (`make vt-report`) |
+| Top's Vt recovery | 10,958 cells changed, 1.1 / 6.8 / 92.1% SLVT / LVT / RVT, leakage 137.4 to 44.3 uW | mix met | 14,501 cells changed, 1.5 / 7.5 / 91.0%, own logic's leakage 212.7 to 53.0 uW, setup +9.0 ps at SS and hold +9.8 ps at FF on the open extractor's parasitics, one swap undone for a slew limit | top_eco_signoff_02 (`make vt-eco-top`, `make vt-report`) |
 | Flat timing of the closed top, func SS / FF | met | met | setup +15.6 / +201.3 ps, hold +23.8 / +7.8 ps | signoff_make_04 (`make flat-timing`) |
 | Flat timing of the recovered top, func SS / FF | met | met | setup +2.8 / +191.5 ps, hold +23.5 / +7.6 ps | signoff_make_04 (`make flat-timing-eco`) |
 | Sign-off of the closed top | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed, goals open (arrival and port skew); setup +15.1 ps at SS, hold +9.8 ps at FF, drop 1.44%, clock slew 47.7 ps at TT, 11.534 G fits/s | signoff_make_04 |
-| Sign-off of the recovered top | SIGNOFF PASS | SIGNOFF PASS | not run: stopped at the session's end | signoff_make_04 |
+| Sign-off of the recovered top | SIGNOFF PASS | SIGNOFF PASS | first run SIGNOFF FAIL on slew at 41 scan enable pins (0.346 ns against 0.320 at SS), stopped at 4,273 s with every other ended check passed; the recovery was mended (commit 95780c2), and the second run on its new result has not ended | top_eco_signoff_02 |
 
 ## RTL freeze and outlines
 
@@ -190,16 +190,28 @@ Open:
   commit e9f60c0) gave SIGNOFF PASS on both tiles and every own check passed.
   The closed top gave SIGNOFF OPEN: 28 checks passed (setup +15.1 ps at
   SS, hold +9.8 ps at FF, drop 1.44%), and only its two clock goals are
-  open. The recovered top's run was stopped at the session's end before any
-  check had reported, so it is still to be made on this layout, and `make
-  release` has not run. runs/signoff.csv holds this run's figures for both
-  tiles and the closed top, and release 1.0's for the recovered top. The
-  sign-off figures of the table of targets and results are release 1.0's.
-- The port register skew reads 46.8 ps in sign-off against the 35 ps aimed
-  at (46.7 ps in release 1.0, 37.9 ps on release 1.1's earlier layout), one
-  structure tried; it stands in signoff/pending. The relaid top's own check
-  reads its port registers 25.5 / 33.4 ps from their mean at SS / FF, and
-  the rise against the earlier layout was not traced.
+  open. The recovered top's first run (top_eco_signoff_02) failed its slew
+  check at 41 scan enable pins behind a buffer that the recovery had
+  swapped to RVT, since the recovery counted limits with `scan_en` held
+  constant, where the layout tool's timer sees no transition. The recovery
+  now counts them with the ports' cases lifted (commit 95780c2); the tile's
+  recovered layout came out byte for byte as before, and the top's undid
+  one swap. The recovered top's second run on that result has not ended,
+  and `make release` has not run. runs/signoff.csv holds signoff_make_04's
+  figures for both tiles and the closed top, and release 1.0's for the
+  recovered top. The sign-off figures of the table of targets and results
+  are release 1.0's.
+- The port register skew reads 46.8 ps in sign-off at FF (29.5 ps at SS)
+  against the 35 ps aimed at (46.7 ps in release 1.0, 37.9 ps on release
+  1.1's earlier layout), one structure tried; it stands in signoff/pending.
+  Its late end is one leaf buffer of the clock gate of
+  `u_archive_east.g_slice[1]`, which the tree builder put in the channel
+  mouth 36 to 41 um south of its 20 registers, at a cost of about 16 ps,
+  where the 2 um between the tile column and the east fence hold no cell
+  (top_port_skew_01). The own check (`make port-clocks-top`) reads the
+  port registers 25.5 / 33.4 ps from their mean at SS / FF, about 13 ps
+  short at FF, because it reads the layout tool's extraction, where the
+  trunk's long wires are faster.
 - The mean `clk` arrival at the top's registers reads 619 ps at SS in
   sign-off (649 ps in the flow) against the 500 ps aimed at: three
   structures of the trunk and its regions and the tree builder's options left its RVT trees below the
