@@ -1578,48 +1578,52 @@ net that a case holds constant no transition (top_eco_signoff_02). A
 swapped cell keeps its place, and the stage compares the
 wiring of the start and final DEFs net by net. The top's recovery keeps
 its extra 9 ps on paths into the tiles by giving the tiles' clock pins that
-much more setup uncertainty in its own session. The results are given below
-(tile_vt_eco_04 and top_vt_eco_05, the databases that make signoff rebuilds,
-signoff_make_02). The two earlier recoveries of the top, timed on the layout
-tool's extraction, are kept in top_vt_eco_03 and top_vt_eco_04.
+much more setup uncertainty in its own session. The results are given below,
+for the tile from tile_vt_eco_04 and for the relaid top of release 1.1 from
+top_eco_signoff_02, the databases that make signoff rebuilds. Release 1.0's
+recovery of its own top (top_vt_eco_05) changed 10,958 of 71,305 cells and
+left its own logic 44.3 uW of leakage.
 
 ============================== ======================= =======================
 Figure                         Tile                    Top, own logic
 ============================== ======================= =======================
 Setup floor at SS              15 ps                   9 ps, 18 ps into tiles
-Cells changed                  12,231 of 31,871        10,958 of 71,305
-LVT to RVT                     7,077                   4,917
-SLVT to LVT                    2,235                   2,186
-SLVT to RVT                    2,919                   3,855
+Cells changed                  12,231 of 31,871        14,501 of 63,397
+LVT to RVT                     7,077                   5,748
+SLVT to LVT                    2,235                   3,429
+SLVT to RVT                    2,919                   5,324
+Undone for limits              0                       1
 Nets routed again              0                       0
-SLVT / LVT / RVT, closed       18.2 / 31.3 / 50.5%     9.5 / 10.7 / 79.8%
-SLVT / LVT / RVT, recovered    2.0 / 16.1 / 81.9%      1.1 / 6.8 / 92.1%
-Leakage at TT, closed          107.7 uW                137.4 uW
-Leakage at TT, recovered       38.2 uW                 44.3 uW
-Setup WNS at SS (flow's timer) +75.7 to +15.0 ps       +19.0 to +9.0 ps
-Hold WNS at FF (flow's timer)  +7.8 to +7.6 ps         +8.0 to +7.7 ps
-Sign-off, setup SS / hold FF   +13.7 / +7.6 ps         +9.0 / +7.7 ps (slack
+SLVT / LVT / RVT, closed       18.2 / 31.3 / 50.5%     15.3 / 11.2 / 73.6%
+SLVT / LVT / RVT, recovered    2.0 / 16.1 / 81.9%      1.5 / 7.5 / 91.0%
+Leakage at TT, closed          107.7 uW                212.7 uW
+Leakage at TT, recovered       38.2 uW                 53.0 uW
+Setup WNS at SS (flow's timer) +75.7 to +15.0 ps       +18.1 to +9.0 ps
+Hold WNS at FF (flow's timer)  +7.8 to +7.6 ps         +9.8 to +9.8 ps
+Sign-off, setup SS / hold FF   +13.7 / +7.6 ps         +6.1 / +9.8 ps (slack
                                                        check)
-Flat timing, func SS / FF      (in the top)            setup +0.9 / +179.2 ps,
-                                                       hold +23.5 / +4.7 ps
+Flat timing, func SS / FF      (in the top)            setup +2.8 / +191.5 ps,
+                                                       hold +23.5 / +7.6 ps
 ============================== ======================= =======================
 
 The tile's recovery stopped on setup in the curvature unit's products and
-squares and the kink unit's product; the top's on the doublet buses into
-the tiles, in the linker's lanes and output stage and at the west archive
-stage's clock gate enable. 4,551 cells in the tile and 4,224 in the top
-were not tried, because their own worst path would have fallen below the
-floor. What leakage is left lies mostly in the cells that keep their
-flavour: the tile's registers and clock cells hold 28.5 of its 38.2 uW,
-the top's 25.3 of its 44.3 uW.
+squares and the kink unit's product, the top's on the doublet buses into
+the tiles, in the linker's lanes and at the hit writer's queue gate
+enables. 4,551 cells in the tile and 4,323 in the top were not tried,
+because their own worst path would have fallen below the floor. What
+leakage is left lies mostly in the cells that keep their flavour: the
+tile's registers and clock cells hold 28.5 of its 38.2 uW, the top's 34.4
+of its 53.0 uW.
 
-Flat timing reads the top's worst path, the frame scheduler's ``loading`` to
-``count_l3_total[5]``, at +0.9 ps where the sign-off reads it at +9.9 ps by
-the views: the flat run times it in the layout tool's timer, which reads its
-full-adder cells slower than OpenSTA (design review, finding 23).
+Flat timing reads the recovered top's worst path inside a tile copy, from
+``u_curvature.phi_low_product[18]`` to ``u_curvature.phi[1]`` of
+``u_tile[11]``, at +2.8 ps, where the tile's own sign-off reads its worst
+path at +13.7 ps. The flat run times the tile's cells in the layout tool's
+timer, which reads some gates slower than OpenSTA (design review, finding
+23, and flat_timing_02). This path was not compared gate by gate.
 
 ``make vt-report`` gives the shares and leakage of each partition, before
-and after, from the four routed DEFs and the TT Liberty (vt_leakage_02).
+and after, from the four routed DEFs and the TT Liberty (top_eco_signoff_02).
 Taps, fill and decaps are left out. The SRAMs' leakage is the single
 typical view's ``cell_leakage_power`` (128.9 uW each) and is an estimate.
 
@@ -1628,14 +1632,14 @@ Partition                       Cells    SLVT / LVT / RVT      Leakage,     Leak
                                          recovered             closed       recovered
 =============================== ======== ===================== ============ ============
 Tile (each of 12)               31,871   2.0 / 16.1 / 81.9%    107.7 uW     38.2 uW
-Top's own logic                 71,305   1.1 / 6.8 / 92.1%     137.4 uW     44.3 uW
+Top's own logic                 63,397   1.5 / 7.5 / 91.0%     212.7 uW     53.0 uW
 SRAMs (8), estimate             8 macros none                  1,031.2 uW   1,031.2 uW
-Block (12 tiles, top, 8 SRAMs)  453,757  1.9 / 14.6 / 83.5%    2,460.5 uW   1,533.8 uW
+Block (12 tiles, top, 8 SRAMs)  445,849  1.9 / 14.8 / 83.2%    2,535.8 uW   1,542.5 uW
 =============================== ======== ===================== ============ ============
 
-The block's logic cells were 16.8 / 28.0 / 55.1% SLVT / LVT / RVT when
-closed. Their leakage fell from 1,429.3 to 502.6 uW (64.8%); with the SRAMs'
-estimate the block's fell by 37.7%.
+The block's logic cells were 17.8 / 28.4 / 53.8% SLVT / LVT / RVT when
+closed. Their leakage fell from 1,504.6 to 511.3 uW (66.0%); with the SRAMs'
+estimate the block's fell by 39.2%.
 
 10 RTL freeze and outlines
 ==========================

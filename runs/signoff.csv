@@ -42,16 +42,16 @@ tfp_top,timed_endpoints,78750
 tfp_top,wire_length_um,1.1729e+06
 tfp_top_eco,bench_fit_rate_end_to_end_gfps,11.22
 tfp_top_eco,bench_fit_rate_gfps,11.534
-tfp_top_eco,cell_area_um2,11503.3
+tfp_top_eco,cell_area_um2,11966.7
 tfp_top_eco,core_area_um2,170509
 tfp_top_eco,die_area_um2,172395
-tfp_top_eco,excepted_endpoints,6394
+tfp_top_eco,excepted_endpoints,6518
 tfp_top_eco,exceptions,10
-tfp_top_eco,hold_slack_ns,0.007699
+tfp_top_eco,hold_slack_ns,0.009751
 tfp_top_eco,max_delays_ns,6
 tfp_top_eco,period_ns,1
-tfp_top_eco,power_mw,238.507
-tfp_top_eco,setup_slack_ns,0.008979
-tfp_top_eco,synth_cells,42790
-tfp_top_eco,timed_endpoints,77518
-tfp_top_eco,wire_length_um,1.14561e+06
+tfp_top_eco,power_mw,246.598
+tfp_top_eco,setup_slack_ns,0.006115
+tfp_top_eco,synth_cells,42514
+tfp_top_eco,timed_endpoints,78750
+tfp_top_eco,wire_length_um,1.1729e+06

@@ -63,5 +63,41 @@ Own leakage at TT               53.0 uW             53.0 uW
 ============
 
 The second run, on the new recovery (GDS ``375874f50d20...``) at commit
-95780c2, started at once and had not ended when this record was written.
+95780c2, took 12,284 s and ended::
 
+    SIGNOFF OPEN tfp_top_eco (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, faults, record
+
+Every check passed but the goals, where the two clock goals of the closed
+top stay open in signoff/pending, with the same figures, since the
+recovery keeps the clock cells::
+
+    fail clock_arrival_clk_func_SS_ns: 0.61921 (at most 0.5) [open: ...]
+    fail port_skew_ns: 0.04683 (at most 0.035) [open: ...]
+
+The frozen check found 14,501 cells resized and none added, removed or
+moved, and no net routed again. The run wrote its 15 figures to
+runs/signoff.csv. Its checks gave the figures below, beside those of the
+closed top (signoff_make_04) and of release 1.0's recovered top
+(signoff_make_02).
+
+====================================== ============= ============= =============
+Check                                  This run      Closed top    Release 1.0
+====================================== ============= ============= =============
+Setup, func SS                         +6.1 ps       +15.1 ps      +9.0 ps
+Hold, func FF                          +9.8 ps       +9.8 ps       +7.7 ps
+Worst slew, func SS                    0.310 ns      0.310 ns      not kept
+Static drop, VDD / VSS                 1.36 / 1.43%  1.39 / 1.44%  1.22 / 1.23%
+Clock slew at TT                       47.7 ps       47.7 ps       41.6 ps
+Power at TT, workload                  246.60 mW     251.99 mW     238.5 mW
+====================================== ============= ============= =============
+
+The worst setup path runs from the archive input ``arc_in_data[99]`` to
+``u_archive_west.g_slice[1].data_q[35]``, which the recovery's own timer
+had read at +9.0 ps or more. ``make power-breakdown`` on this run gives
+the top's own cells 33.64 mW at TT (clock tree and gates 12.38 mW, hold
+buffers 1.42 mW), against 34.48 mW closed.
+
+The own checks of the recovered top ran again on the new recovery, beside
+this run: flat timing (setup +2.8 ps at func SS, +191.5 ps at FF, hold
++23.5 and +7.6 ps, as before), the Vt shares and report (1.5 / 7.5 / 91.0%,
+own leakage 212.7 to 53.0 uW at TT) and the hand-off views, all passed.

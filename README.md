@@ -21,7 +21,7 @@ doc/images/tfp_top_routed.png and doc/images/tfp_tile_routed.png.
 | Release | Commit | Status | Main figures |
 |---|---|---|---|
 | 1.0 | d17e481 | every level SIGNOFF PASS under `--release` (release_01) | top: 71,305 own cells, 16,443 hold buffers, mean `clk` arrival 679 ps at SS and port register skew 46.7 ps in sign-off, 243.6 mW at TT |
-| 1.1 | in work (layouts of commit 5323777, the top's recovery of commit 95780c2) | the top rebuilt with a new clock structure and scan order (top_route_05), then from synthesis after two RTL mends (top_rtl_01, top_relayout_01); `make signoff` of commit e9f60c0 gave SIGNOFF PASS on both tiles and passed every own check, and the closed top gave SIGNOFF OPEN, 28 checks passed and only its two clock goals open (signoff_make_04); the recovered top's first run failed its slew check, and its recovery was mended and run again (top_eco_signoff_02); `make release` has not run | see below |
+| 1.1 | in work (layouts of commit 5323777, the top's recovery of commit 95780c2) | the top rebuilt with a new clock structure and scan order (top_route_05), then from synthesis after two RTL mends (top_rtl_01, top_relayout_01); `make signoff` of commit e9f60c0 gave SIGNOFF PASS on both tiles and passed every own check, and the closed top gave SIGNOFF OPEN, 28 checks passed and only its two clock goals open (signoff_make_04); the recovered top's first run failed its slew check, its recovery was mended, and its second run gave SIGNOFF OPEN, 29 checks passed and only the same two clock goals open (top_eco_signoff_02); `make release` has not run | see below |
 
 Release 1.1 keeps release 1.0's tile (both layouts byte for byte), outline,
 pins and constraints. It rebuilt the top's clock structure and scan order
@@ -31,10 +31,12 @@ top_rtl_01): a held group could stop the doublet generator for good, and a
 dropped hit of a start word was also counted in the frame before. The top
 was therefore built again from synthesis, with the archive's output
 inverters fenced beside their pins (commit 5323777, top_relayout_01). The
-figures below come from that layout (closed top `7_eco.def`
+mends reached the layout through synthesis, so no functional ECO or metal
+patch was made for them. The figures below come from that layout (closed top `7_eco.def`
 `0517d4744bda...`), built at `THREADS=8 CPUS=0-7`, and from the own checks
-and sign-off runs of one `make signoff` at commit e9f60c0 (signoff_make_04);
-the clock trials are in top_cts_01.
+and sign-off runs of one `make signoff` at commit e9f60c0 (signoff_make_04),
+but for the recovered top, whose recovery and sign-off were run again at
+commit 95780c2 (top_eco_signoff_02); the clock trials are in top_cts_01.
 
 | Figure | Release 1.0 | Target | Release 1.1 | Run |
 |---|---|---|---|---|
@@ -49,9 +51,9 @@ the clock trials are in top_cts_01.
 | Top's own cells / area | 71,305 / 11,503.4 um2 | none | 63,397 / 11,967.3 um2 | top_relayout_01 |
 | Top's Vt recovery | 10,958 cells changed, 1.1 / 6.8 / 92.1% SLVT / LVT / RVT, leakage 137.4 to 44.3 uW | mix met | 14,501 cells changed, 1.5 / 7.5 / 91.0%, own logic's leakage 212.7 to 53.0 uW, setup +9.0 ps at SS and hold +9.8 ps at FF on the open extractor's parasitics, one swap undone for a slew limit | top_eco_signoff_02 (`make vt-eco-top`, `make vt-report`) |
 | Flat timing of the closed top, func SS / FF | met | met | setup +15.6 / +201.3 ps, hold +23.8 / +7.8 ps | signoff_make_04 (`make flat-timing`) |
-| Flat timing of the recovered top, func SS / FF | met | met | setup +2.8 / +191.5 ps, hold +23.5 / +7.6 ps | signoff_make_04 (`make flat-timing-eco`) |
+| Flat timing of the recovered top, func SS / FF | met | met | setup +2.8 / +191.5 ps, hold +23.5 / +7.6 ps | top_eco_signoff_02 (`make flat-timing-eco`) |
 | Sign-off of the closed top | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed, goals open (arrival and port skew); setup +15.1 ps at SS, hold +9.8 ps at FF, drop 1.44%, clock slew 47.7 ps at TT, 11.534 G fits/s | signoff_make_04 |
-| Sign-off of the recovered top | SIGNOFF PASS | SIGNOFF PASS | first run SIGNOFF FAIL on slew at 41 scan enable pins (0.346 ns against 0.320 at SS), stopped at 4,273 s with every other ended check passed; the recovery was mended (commit 95780c2), and the second run on its new result has not ended | top_eco_signoff_02 |
+| Sign-off of the recovered top | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN: 29 checks passed, goals open (arrival and port skew); setup +6.1 ps at SS, hold +9.8 ps at FF, drop 1.43%, 246.60 mW at TT; the first run had failed its slew check at 41 scan enable pins, which the mended recovery (commit 95780c2) cleared | top_eco_signoff_02 |
 
 ## RTL freeze and outlines
 
@@ -68,53 +70,51 @@ its die's width and height as goals:
 ## Targets and results
 
 The table gives each target of the specification against its latest measured
-value, with the run that gave it (records in runs/). The closed levels'
-figures come from one `make signoff` in a clean clone of commit 370c50c
-(signoff_make_01), reproduced at 9a8bd96 (signoff_make_02), whose layouts equal those of top_route_04 and
-tile_signoff_04 byte for byte. The recovered levels' figures come from the
-Vt recovery stages of commit 6e137b8 on those layouts (tile_vt_eco_04,
-top_vt_eco_05, vt_leakage_02), timed on the sign-off's extraction, and from
-their sign-off runs. The release runs of commit d17e481 (release_01), on
-layouts equal byte for byte, passed the sign-off's comparison with that
-record at every level. Timing is at SS (0.63 V, 100 C) and FF with scan
-flops, clock gates, 5% OCV derates, 30 ps setup and 8 ps hold uncertainty,
-built clock trees and extracted wires.
+value, with the run that gave it (records in runs/). The figures come from
+release 1.1's layouts (top_relayout_01; the tile is release 1.0's, byte for
+byte), from one `make signoff` at commit e9f60c0 (signoff_make_04), and
+from the top's Vt recovery, its own checks and its sign-off run, made again
+at commit 95780c2 on the same closed layouts (top_eco_signoff_02). Timing
+is at SS (0.63 V, 100 C) and FF with scan flops, clock gates, 5% OCV
+derates, 30 ps setup and 8 ps hold uncertainty, built clock trees and
+extracted wires.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Release 1.0, every level under `--release` | SIGNOFF PASS, nothing open | commit d17e481: `tfp_tile` 28 checks, `tfp_tile_eco` 29, `tfp_top` 30, `tfp_top_eco` 31; `make release` 14,948 s | release_01 |
-| Sign-off, closed tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks | signoff_make_01 |
-| Sign-off, closed top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | signoff_make_01 |
-| Sign-off, recovered tile and top | SIGNOFF PASS | tile: SIGNOFF PASS, 28 checks, setup +13.7 ps at SS, hold +7.6 ps at FF; top: SIGNOFF PASS, 30 checks, setup +9.0 ps at SS, hold +7.7 ps at FF, drop 1.23%, 238.5 mW | signoff_make_02 |
-| `make signoff` wall time | well inside a session | 13,808 s for all four levels and every own check (7,019 s for the closed levels alone, signoff_make_01) | signoff_make_02 |
-| Setup / hold, tile | met | +73.7 ps at SS / +7.8 ps at FF, 0 TNS | signoff_make_01 |
-| Setup / hold, top | met | +19.1 ps at SS / +7.9 ps at FF, 0 TNS | signoff_make_01 |
-| Flat timing, closed top, func SS / FF | met | setup +9.3 / +190.1 ps, hold +6.9 / +7.8 ps, TNS 0 | signoff_make_01 (`make flat-timing`) |
-| Flat timing, closed top, shift SS / FF | met | setup +3,715 / +3,955 ps, hold +6.9 / +7.8 ps, TNS 0 | signoff_make_01 |
-| Flat timing, recovered top, func SS / FF | met | setup +0.9 / +179.2 ps, hold +23.5 / +4.7 ps, TNS 0 | top_vt_eco_05 (`make flat-timing-eco`) |
-| Flat timing, recovered top, shift SS / FF | met | setup +3,619 / +3,956 ps, hold +23.5 / +4.7 ps, TNS 0 | top_vt_eco_05 |
-| Port register clocks, from their mean | at most 50 ps | sign-off: top 46.7 ps (SS), 42.4 ps (FF); own check: tile 5.2 ps, top `clk` 38.7 / 39.3 ps, `axi_clk` 2.1 ps | signoff_make_01 |
-| Clock slew at the sinks, top | at most 60 ps at TT | 41.6 ps | signoff_make_01 |
-| `axi_clk` at its pin against `clk` | as wide as the paths allow | 98 ps early to 66 ps late | top_route_04 (`make clock-relation`) |
-| Static IR drop, tile / top | 0.5% / 2.5% | 0.30% / 1.23% VDD, 1.23% VSS | signoff_make_01 |
-| Power at TT on the workload, top | reported | 243.6 mW | signoff_make_01 |
-| Throughput at the design occupancy | at least 11.4 G fits/s | 11.534 G fits/s | signoff_make_01, bench test=workload |
-| Tile latency | at most 36 cycles | 21 cycles, closed and recovered | signoff_make_01, bench test=latency |
+| Sign-off, closed tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks | signoff_make_04 |
+| Sign-off, closed top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed, goals open (clock arrival and port skew, signoff/pending) | signoff_make_04 |
+| Sign-off, recovered tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks, setup +13.7 ps at SS, hold +7.6 ps at FF | signoff_make_04 |
+| Sign-off, recovered top | SIGNOFF PASS | SIGNOFF OPEN: 29 checks passed, goals open (clock arrival and port skew, signoff/pending); setup +6.1 ps at SS, hold +9.8 ps at FF | top_eco_signoff_02 |
+| `make signoff` wall time | well inside a session | 13,808 s for all four levels of release 1.0 (signoff_make_02); release 1.1's closed top alone took 11,439 s and its recovered top 12,284 s | signoff_make_04, top_eco_signoff_02 |
+| Setup / hold, tile | met | +73.7 ps at SS / +7.8 ps at FF, 0 TNS | signoff_make_04 |
+| Setup / hold, top | met | +15.1 ps at SS / +9.8 ps at FF, 0 TNS | signoff_make_04 |
+| Flat timing, closed top, func SS / FF | met | setup +15.6 / +201.3 ps, hold +23.8 / +7.8 ps, TNS 0 | signoff_make_04 (`make flat-timing`) |
+| Flat timing, closed top, shift SS / FF | met | setup +3,794 / +3,952 ps, hold +23.8 / +7.8 ps, TNS 0 | signoff_make_04 |
+| Flat timing, recovered top, func SS / FF | met | setup +2.8 / +191.5 ps, hold +23.5 / +7.6 ps, TNS 0 | top_eco_signoff_02 (`make flat-timing-eco`) |
+| Flat timing, recovered top, shift SS / FF | met | setup +3,795 / +3,954 ps, hold +23.5 / +7.6 ps, TNS 0 | top_eco_signoff_02 |
+| Port register clocks, from their mean | at most 50 ps | sign-off: top 29.5 ps (SS), 46.8 ps (FF); own check: tile 5.2 ps, top `clk` 25.5 / 33.4 ps, which reads the flow's extraction and falls about 13 ps short at FF (top_port_skew_01), `axi_clk` 3.0 ps | signoff_make_04 |
+| Clock slew at the sinks, top | at most 60 ps at TT | 47.7 ps | signoff_make_04 |
+| `axi_clk` at its pin against `clk` | as wide as the paths allow | 41 ps early to 47 ps late | signoff_make_04 (`make clock-relation`) |
+| Static IR drop, tile / top | 0.5% / 2.5% | 0.30% / 1.39% VDD, 1.44% VSS closed, 1.36% and 1.43% recovered | signoff_make_04, top_eco_signoff_02 |
+| Power at TT on the workload, top | reported | 251.99 mW closed, 246.60 mW recovered | signoff_make_04, top_eco_signoff_02 |
+| Throughput at the design occupancy | at least 11.4 G fits/s | 11.534 G fits/s | signoff_make_04, bench test=workload |
+| Tile latency | at most 36 cycles | 21 cycles, closed and recovered | signoff_make_04, bench test=latency |
 | Tile utilization | 58% | 58% sizing, 59.6% placed, 62.5% routed | tile_place_02, signoff_make_01 |
 | Plain channels between tile rows | at most 12 um | 11.84 to 11.89 um | `make check-floorplan` |
-| Cells, tile (synthesized / routed) | requirements' estimate 27,000; the sign-off limits' setting 54,000, of which it allows 1.5 times synthesized (81,000) | 29,306 / 31,871 | signoff_make_01 |
-| Cells, top (synthesized / routed) | requirements' estimate 17,000; the sign-off limits' setting 34,000, of which it allows 1.5 times synthesized (51,000) | 42,790 / 71,325 in release 1.0, of which 16,443 hold buffers | top_route_04 (`make cell-breakdown`) |
-| DRC, LVS, routing | clean | both levels clean (DRC on 348 of the top's 1,740 windows, LVS traced to cell pins), 0 router violations | signoff_make_01 |
-| Vt mix of logic cells after the recovery, tile | at most 35% SLVT, at least 30% RVT | 2.0 / 16.1 / 81.9% SLVT / LVT / RVT (closed 18.2 / 31.3 / 50.5%), 12,231 cells changed | tile_vt_eco_04 |
-| Vt mix of logic cells after the recovery, top | same | 1.1 / 6.8 / 92.1% (closed 9.5 / 10.7 / 79.8%), 10,958 cells changed; block 1.9 / 14.6 / 83.5% | top_vt_eco_05, vt_leakage_02 |
-| Leakage at TT, closed / recovered | recovered by the ECO | tile 107.7 to 38.2 uW, top's own logic 137.4 to 44.3 uW, SRAMs 1,031.2 uW (estimate from their typical view), block 2,460.5 to 1,533.8 uW | vt_leakage_02 (`make vt-report`) |
-| Coverage, tile / top | 90% lines and branches | 98.3% / 99.4% lines, 98.8% / 99.3% branches | signoff_make_01 |
-| Mutants caught, tile / top | 26 of 30 and 14 of 20 | 29 and 20 / 29 and 20 | signoff_make_01 |
+| Cells, tile (synthesized / routed) | requirements' estimate 27,000; the sign-off limits' setting 54,000, of which it allows 1.5 times synthesized (81,000) | 29,306 / 31,871 | signoff_make_04 |
+| Cells, top (synthesized / routed) | requirements' estimate 17,000; the sign-off limits' setting 34,000, of which it allows 1.5 times synthesized (51,000) | 42,534 / 63,397, of which 5,457 hold buffers | top_relayout_01 (`make cell-breakdown`) |
+| DRC, LVS, routing | clean | both levels clean (DRC on 348 of the top's 1,740 windows, LVS traced to cell pins), 0 router violations | signoff_make_04 |
+| Vt mix of logic cells after the recovery, tile | at most 35% SLVT, at least 30% RVT | 2.0 / 16.1 / 81.9% SLVT / LVT / RVT (closed 18.2 / 31.3 / 50.5%), 12,231 cells changed | tile_vt_eco_04, signoff_make_04 (`make vt-report`) |
+| Vt mix of logic cells after the recovery, top | same | 1.5 / 7.5 / 91.0% (closed 15.3 / 11.2 / 73.6%), 14,501 cells changed; block 1.9 / 14.8 / 83.2% | top_eco_signoff_02 (`make vt-report`) |
+| Leakage at TT, closed / recovered | recovered by the ECO | tile 107.7 to 38.2 uW, top's own logic 212.7 to 53.0 uW, SRAMs 1,031.2 uW (estimate from their typical view), block 2,535.8 to 1,542.5 uW | top_eco_signoff_02 (`make vt-report`) |
+| Coverage, tile / top | 90% lines and branches | 98.3% / 99.4% lines, 98.8% / 99.3% branches | signoff_make_04 |
+| Mutants caught, tile / top | 26 of 30 and 14 of 20 | 29 and 20 / 29 and 20 | signoff_make_04 |
 
-The top counts 71,325 routed cells of its own; with twelve tiles of 31,871
-the block places about 454,000 cells, against the 341,000 of the
-requirements' estimate. doc/plan.rst, section 8.7, breaks the top's cells
-down by unit and by kind.
+The top counts 63,397 routed cells of its own. With twelve tiles of 31,871
+the block places 445,849 cells, against the 341,000 of the requirements'
+estimate. doc/plan.rst, section 8.7, breaks the top's cells down by unit
+and by kind.
 
 ## Status
 
@@ -187,20 +187,21 @@ Open:
   records and the release target; at d17e481 its steps were run one by one
   (release_01).
 - Release 1.1 is not signed off. Its `make signoff` (signoff_make_04,
-  commit e9f60c0) gave SIGNOFF PASS on both tiles and every own check passed.
-  The closed top gave SIGNOFF OPEN: 28 checks passed (setup +15.1 ps at
-  SS, hold +9.8 ps at FF, drop 1.44%), and only its two clock goals are
-  open. The recovered top's first run (top_eco_signoff_02) failed its slew
-  check at 41 scan enable pins behind a buffer that the recovery had
-  swapped to RVT, since the recovery counted limits with `scan_en` held
-  constant, where the layout tool's timer sees no transition. The recovery
-  now counts them with the ports' cases lifted (commit 95780c2); the tile's
-  recovered layout came out byte for byte as before, and the top's undid
-  one swap. The recovered top's second run on that result has not ended,
-  and `make release` has not run. runs/signoff.csv holds signoff_make_04's
-  figures for both tiles and the closed top, and release 1.0's for the
-  recovered top. The sign-off figures of the table of targets and results
-  are release 1.0's.
+  commit e9f60c0) gave SIGNOFF PASS on both tiles and every own check passed,
+  and the closed top gave SIGNOFF OPEN: 28 checks passed (setup +15.1 ps at
+  SS, hold +9.8 ps at FF, drop 1.44%), with only its two clock goals open.
+  The recovered top's first run failed its slew check at 41 scan enable
+  pins behind a buffer that the recovery had swapped to RVT, since the
+  recovery counted limits with `scan_en` held constant, where the layout
+  tool's timer sees no transition. The recovery now counts them with the
+  ports' cases lifted (commit 95780c2). The tile's recovered layout came
+  out byte for byte as before, and the top's undid one swap. The recovered
+  top's run on that result gave SIGNOFF OPEN: 29 checks passed (setup
+  +6.1 ps at SS, hold +9.8 ps at FF), with only the same two goals open
+  (top_eco_signoff_02). `make release` cannot pass while the goals are
+  open, and has not run. No single `make signoff` has run at commit
+  95780c2 or later, so the four levels' figures come from two runs on the
+  same tile and closed top.
 - The port register skew reads 46.8 ps in sign-off at FF (29.5 ps at SS)
   against the 35 ps aimed at (46.7 ps in release 1.0, 37.9 ps on release
   1.1's earlier layout), one structure tried; it stands in signoff/pending.
@@ -281,8 +282,8 @@ It runs the model's and the hand-off check's self-checks, sign-off's lock,
 design, bench, coverage and mutant checks on both levels, the tile through
 placement with strict checks on constraints, macros and supplies, the
 tile's equivalence proof, early sign-off on both levels and the floorplan
-check. It passed in 1,339 s in a clean clone at commit e9f60c0, beside that
-commit's `make signoff`.
+check. It passed in 1,331 s in a clean clone at commit ca37d37, beside
+the recovered top's sign-off run.
 Other targets are listed below.
 
 | Target | What it builds or runs |
