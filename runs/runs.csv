@@ -44,3 +44,4 @@ top_relayout_01,tfp_top,ECO stage (top from synthesis after the RTL mend),14.3,0
 top_relayout_01,tfp_top_eco,ECO (Vt recovery of that top at 9 ps),9.0,0.0,9.8,,,11967.3,63397
 top_eco_signoff_02,tfp_top_eco,sign-off (FAIL: slew at 41 scan enable pins; stopped at 4273 s),6.1,0.0,9.8,0,0,11967.3,63397
 top_eco_signoff_02,tfp_top_eco,ECO (Vt recovery again with limits counted with the port cases lifted),9.0,0.0,9.8,,,11967.3,63397
+top_eco_signoff_02,tfp_top_eco,sign-off (OPEN: only the two clock goals),6.1,0.0,9.8,0,0,11966.7,63397
