@@ -46,18 +46,19 @@ the old one read none.
 The recovery then ran again on both levels (``make vt-eco-views-top
 THREADS=8 CPUS=0-7``). The tile found no violation, and its recovered
 layout came out byte for byte as before (``0787eb2b8b1e...``), so its
-sign-off of signoff_make_04 stands. The top undid one swap for limits
-(``load_slew1503``) and otherwise made the same choices:
+sign-off of signoff_make_04 stands. The top undid one swap for limits,
+and ``load_slew1503`` is LVT again in its new netlist. The two top results
+were not compared cell by cell.
 
-============================== =================== ===================
-Figure                          First recovery      This recovery
-============================== =================== ===================
-Cells changed                   14,502              14,501
-Undone for limits               0                   1
-Setup at SS / hold at FF        +9.0 / +9.8 ps      +9.0 / +9.8 ps
-Own leakage at TT               53.0 uW             53.0 uW
-``8_vt_eco.def``                ``97aa07163299...`` ``ad78ccf4ba04...``
-============================== =================== ===================
+============================== ===================== =====================
+Figure                         First recovery        This recovery
+============================== ===================== =====================
+Cells changed                  14,502                14,501
+Undone for limits              0                     1
+Setup at SS / hold at FF       +9.0 / +9.8 ps        +9.0 / +9.8 ps
+Own leakage at TT              53.0 uW               53.0 uW
+``8_vt_eco.def``               ``97aa07163299...``   ``ad78ccf4ba04...``
+============================== ===================== =====================
 
 3 Second run
 ============
