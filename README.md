@@ -32,11 +32,12 @@ dropped hit of a start word was also counted in the frame before. The top
 was therefore built again from synthesis, with the archive's output
 inverters fenced beside their pins (commit 5323777, top_relayout_01). The
 mends reached the layout through synthesis, so no functional ECO or metal
-patch was made for them. The figures below come from that layout (closed top `7_eco.def`
-`0517d4744bda...`), built at `THREADS=8 CPUS=0-7`, and from the own checks
-and sign-off runs of one `make signoff` at commit e9f60c0 (signoff_make_04),
-but for the recovered top, whose recovery and sign-off were run again at
-commit 95780c2 (top_eco_signoff_02); the clock trials are in top_cts_01.
+patch was made for them. The figures below come from that layout (closed
+top `7_eco.def` `0517d4744bda...`), built at `THREADS=8 CPUS=0-7`, and from
+the own checks and sign-off runs of one `make signoff` at commit e9f60c0
+(signoff_make_04), but for the recovered top, whose recovery and sign-off
+were run again at commit 95780c2 (top_eco_signoff_02). The clock trials
+are in top_cts_01.
 
 | Figure | Release 1.0 | Target | Release 1.1 | Run |
 |---|---|---|---|---|
@@ -103,7 +104,7 @@ extracted wires.
 | Tile utilization | 58% | 58% sizing, 59.6% placed, 62.5% routed | tile_place_02, signoff_make_01 |
 | Plain channels between tile rows | at most 12 um | 11.84 to 11.89 um | `make check-floorplan` |
 | Cells, tile (synthesized / routed) | requirements' estimate 27,000; the sign-off limits' setting 54,000, of which it allows 1.5 times synthesized (81,000) | 29,306 / 31,871 | signoff_make_04 |
-| Cells, top (synthesized / routed) | requirements' estimate 17,000; the sign-off limits' setting 34,000, of which it allows 1.5 times synthesized (51,000) | 42,534 / 63,397, of which 5,457 hold buffers | top_relayout_01 (`make cell-breakdown`) |
+| Cells, top (synthesized / routed) | requirements' estimate 17,000; the sign-off limits' setting 34,000, of which it allows 1.5 times synthesized (51,000) | 42,514 / 63,397, of which 5,457 hold buffers | signoff_make_04 (synthesized, runs/signoff.csv), top_relayout_01 (`make cell-breakdown`) |
 | DRC, LVS, routing | clean | both levels clean (DRC on 348 of the top's 1,740 windows, LVS traced to cell pins), 0 router violations | signoff_make_04 |
 | Vt mix of logic cells after the recovery, tile | at most 35% SLVT, at least 30% RVT | 2.0 / 16.1 / 81.9% SLVT / LVT / RVT (closed 18.2 / 31.3 / 50.5%), 12,231 cells changed | tile_vt_eco_04, signoff_make_04 (`make vt-report`) |
 | Vt mix of logic cells after the recovery, top | same | 1.5 / 7.5 / 91.0% (closed 15.3 / 11.2 / 73.6%), 14,501 cells changed; block 1.9 / 14.8 / 83.2% | top_eco_signoff_02 (`make vt-report`) |
